@@ -57,10 +57,10 @@ module core_ctrl (
   localparam int STAGES = 15;
 
   logic       token_valid [STAGES];
-  logic [8:0] token_index [STAGES];
+  logic [STAGES-1:0][8:0] token_index;
   logic       token_parity [STAGES];
-  logic [7:0] token_variable [14];
-  logic [3:0] token_coefficient [12];
+  logic [13:0][7:0] token_variable;
+  logic [11:0][3:0] token_coefficient;
   logic       token_bypass [2];
   logic       token_first [2];
   logic       live [STAGES];

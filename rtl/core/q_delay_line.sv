@@ -12,8 +12,8 @@ module q_delay_line #(
 );
 
   logic         slot_clk;
-  logic [111:0] difference_stage [Q_DEPTH];
-  logic [3:0]   decision_stage [DECISION_DEPTH];
+  logic [Q_DEPTH-1:0][111:0] difference_stage;
+  logic [DECISION_DEPTH-1:0][3:0] decision_stage;
 
   clock_gate u_gate (
     .clk        (clk),
