@@ -62,9 +62,28 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $x $y $clock]
 }
 
-# Each chain ends on the clk flip-flop nearest its scan_out pin, so that the
-# port is driven from the top's own tree. Synchronizer stages are passed over,
-# because their outputs are resets and crossings.
+# a reset pin tied high, or none, is no reset
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
+# Each chain ends on the clk flip-flop with a reset nearest its scan_out pin,
+# so that the port is driven from the top's own tree and is known after
+# reset. Synchronizer stages are passed over, because their outputs are
+# resets and crossings.
 set last_flops {}
 for {set index 0} {$index < $chain_count} {incr index} {
   lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] placed pin_x pin_y
@@ -72,7 +91,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set best_distance 0
   for {set position 0} {$position < [llength $flops]} {incr position} {
     lassign [lindex $flops $position] inst x y clock
-    if {$clock ne "clk" || [string match {*_stage*} [$inst getName]]} {
+    if {$clock ne "clk" || [string match {*_stage*} [$inst getName]] || ![has_reset $inst]} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]

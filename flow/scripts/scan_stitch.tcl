@@ -25,6 +25,24 @@ proc place_beside_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
+# a reset pin tied high, or none, is no reset
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
 # scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
@@ -80,13 +98,14 @@ foreach chain $chains {
   set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
   set path [concat $upper $lower]
 
-  # a synchronizer's first stage never ends a chain
+  # a chain ends on a flop with a reset, never on a synchronizer's first
+  # stage, so that scan_out is known after reset
   set last [expr {[llength $path] - 1}]
   while {$last > 0} {
-    set name [[lindex $path $last 0] getName]
-    set matched 0
+    set inst [lindex $path $last 0]
+    set matched [expr {![has_reset $inst]}]
     foreach pattern $last_exclude {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern [$inst getName]]} {
         set matched 1
       }
     }
