@@ -58,6 +58,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# The antenna diodes at the cores' pins load long nets, which read 12% over
+# the slew limit once extracted; repair works to a tighter slew to cover it.
+export SLEW_MARGIN = 40
+
 export SKIP_REPORT_METRICS ?= 0
 
 # clock tree: trunk by script, the tree builder below the split
@@ -74,5 +78,5 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# the core's own layout, merged into the GDS
-export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/ldpc_core/results/ihp-sg13g2/ldpc_core/base/6_final.gds
+# the core's repaired layout, merged into the GDS
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds
