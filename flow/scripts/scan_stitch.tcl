@@ -80,6 +80,43 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set chains [lsort -integer -index 1 $chains]
 
+# Each chain ends on the flop with a reset nearest its scan_out pin, never on
+# a synchronizer's first stage, so that scan_out is known after reset. Most
+# datapath flops have no reset, and a band may hold none that does.
+set last_flops {}
+foreach chain $chains {
+  set index [lindex $chain 0]
+  lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] pin_placed pin_x pin_y
+  set best -1
+  set best_distance 0
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    lassign [lindex $flops $position] inst x y
+    if {![has_reset $inst]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $last_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 916 "no flop with a reset is left to end scan chain $index"
+  }
+  dict set last_flops $index [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+}
+set flop_count [llength $flops]
+
 # One horizontal band of equal count for each chain, walked west along its
 # upper half and back east along its lower half, so that both ends of the
 # chain lie at the east edge, where the scan pins are.
@@ -98,23 +135,7 @@ foreach chain $chains {
   set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
   set path [concat $upper $lower]
 
-  # a chain ends on a flop with a reset, never on a synchronizer's first
-  # stage, so that scan_out is known after reset
-  set last [expr {[llength $path] - 1}]
-  while {$last > 0} {
-    set inst [lindex $path $last 0]
-    set matched [expr {![has_reset $inst]}]
-    foreach pattern $last_exclude {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      break
-    }
-    incr last -1
-  }
-  set path [concat [lreplace $path $last $last] [list [lindex $path $last]]]
+  lappend path [dict get $last_flops $index]
 
   # scan_in through a port buffer to the first flop, each Q to the next SCD
   set scan_in [$block findBTerm "scan_in\[$index\]"]
