@@ -349,7 +349,11 @@ Resets
 The first beat offered after ``rst_n`` is released is taken as symbol 0 of a
 new frame as soon as ``s_axis_tready`` is high. The first ring frame that
 arrives after ``ring_rst_n`` is released is handled normally. The first TAP
-operation after ``trst_n`` is released starts from Test-Logic-Reset.
+operation after ``trst_n`` is released starts from Test-Logic-Reset. The
+board must hold ``tms`` high while ``trst_n`` is released, as IEEE 1149.1
+recommends, because ``trst_n`` acts on the TAP without a synchronizer and
+the TAP then stays in Test-Logic-Reset whatever the release's timing to
+``tck``.
 
 Where requests meet
 ===================

@@ -50,7 +50,7 @@ gds = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_core0/scan_in*"]
 stage = "layout"
 reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the cores' chains after global placement, so each core's scan_in is fed by the top's segment and no longer by the port"
 
@@ -63,3 +63,80 @@ reason = "each top segment ends in a lockup latch before it enters u_core0, and 
 what = "constant_output"
 names = ["m_axis_tuser[7]"]
 reason = "TUSER bit 7 is reserved and always 0 in the interface"
+
+# handshakes between clk, ring_clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+to = ["u_regfile.u_request_sync.first_stage"]
+reason = "ring access requests, each held high until the register file's acknowledge comes back through the ring node's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.acknowledge", "u_regfile.not_ready"]
+to = ["u_ring_node.u_acknowledge_sync.first_stage", "u_ring_node.u_clk_reset_sync.first_stage"]
+reason = "the acknowledges, each held until its request falls, and the clk domain's reset state, a level set while clk is in reset and cleared one cycle after release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_tap.test_logic_reset"]
+to = ["u_bist_ctrl.u_tap_sync.first_stage"]
+reason = "the BIST request, held until acknowledged or cancelled, and the Test-Logic-Reset state, which lasts at least one tck period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.bist_acknowledge", "u_bist_ctrl.bist_busy"]
+to = ["u_tap.u_bist_sync.first_stage"]
+reason = "the BIST acknowledge, held until the request falls, and the busy level of a run"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_data"]
+to = ["u_regfile.response_data", "u_regfile.input_enable", "u_regfile.max_iter"]
+reason = "The ring node loads an access only into a channel whose request and synchronized acknowledge are low, and holds it while the request is high. The register file takes it only in a cycle that its synchronized request enables."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_data"]
+to = ["u_ring_node.ring_out_data"]
+reason = "Read data is written in the cycle that raises the acknowledge and held until the next request on that channel. The ring node selects it only once the synchronized acknowledge has arrived."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mask"]
+to = ["u_bist_ctrl.select"]
+reason = "The mask is loaded with the request and not changed while a request is pending. clk takes it only in the cycle that the synchronized request enables."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.select", "u_bist_ctrl.bist_cycles", "u_bist_ctrl.u_in_buf_bist.done", "u_bist_ctrl.u_in_buf_bist.fail", "u_bist_ctrl.u_reorder_bist.done", "u_bist_ctrl.u_reorder_bist.fail", "u_core*.bist_done", "u_core*.bist_fail"]
+to = ["u_tap.data_shift"]
+reason = "BIST results change only while a request is pending or a run is going on, and when rst_n clears them. Capture-DR of BIST_STATUS selects them only while the request and the synchronized acknowledge and busy levels are all low."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_clock_reset.u_clk_reset.first_stage", "u_clock_reset.u_clk_reset.second_stage", "u_clock_reset.u_ring_reset.first_stage", "u_clock_reset.u_ring_reset.second_stage"]
+modes = ["func", "bist"]
+reason = "each reset is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, so the reset ports drive the flip-flops and the cores directly, and the tester holds them steady through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "trst_n resets the TAP directly, release included, as IEEE 1149.1 requires. With tms held high at release, as that standard asks, every TAP flip-flop's next state equals its reset state, so a release near a tck edge changes nothing."
+
+# scan
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_top_*"]
+to = ["u_core0.scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "The cores read scan_in only while scan_en is high, in shift, where the tester runs clk and ring_clk in phase. The lockup latch that ends each top segment holds its bit across that change of clock."
