@@ -149,6 +149,13 @@ The bench drives the three clocks asynchronously: ``clk`` at ``+period_ns``,
      - drives ``tms`` and ``tdi`` on the falling edge of ``tck`` and samples
        ``tdo`` on the rising edge, and follows the TAP state itself
 
+All three resets fall at 1 ns. ``rst_n`` and ``ring_rst_n`` rise at 101 ns
+and fall again at 251 ns, after three ``ring_clk`` edges have set their
+reset synchronizers. In simulation a synchronizer that starts low from a
+random state gives the flip-flops behind it no falling edge, so only the
+second fall is sure to reset them. The port checks below start with that
+second fall.
+
 Checks made in every run:
 
 * Beat ``b`` of a frame is byte ``b mod 2`` of word ``b / 2`` of its
@@ -213,7 +220,12 @@ Checks made in every run:
        in the first ``clk`` cycle. The write may be done or not ready, and ``MAX_ITER`` must read
        accordingly (no write made before or during the reset may run). The
        three frames sent after the release decode with sequence numbers
-       from 0, and the counters read 3, 3 and 0
+       from 0, and the counters read 3, 3 and 0. Then four rounds in which
+       ``rst_n`` is asserted for six cycles while all four cores are in the
+       first iterations of ``low_snr`` frames, 400 to 409 cycles after the
+       fourth frame's last beat. After each release four one-iteration
+       ``iters`` frames, one for each core, must leave converged after one
+       iteration
      -
    * - ``reset_ring``
      - ``ring_rst_n`` asserted alone two ``ring_clk`` cycles after a
@@ -225,10 +237,14 @@ Checks made in every run:
    * - ``reset_tap``
      - ``trst_n`` asserted during a BYPASS scan, during a pending BIST
        request and during a BIST run, with traffic, and five ``tms`` highs
-       during another BIST run. After each release the
+       during another BIST run. ``tms`` is high through each release of
+       ``trst_n``. After each release the
        first TAP operation starts from Test-Logic-Reset and reads
        ``IDCODE``. The cancelled request never runs, each cancelled run
-       leaves every done and fail bit clear, and traffic continues
+       leaves every done and fail bit clear, and traffic continues.
+       ``BIST_SELECT`` captures 0 after each ``trst_n`` that cancelled a
+       request or a run, and the cancelled run's mask after the five
+       ``tms`` highs
      -
    * - ``registers``
      - reset values of addresses 0x00 to 0x0A, 0x0B and 0x7F. Writes to
@@ -244,10 +260,14 @@ Checks made in every run:
      -
    * - ``tap``
      - ``IDCODE`` after ``trst_n``, after loading 0001, after five ``tms``
-       highs and through a scan that passes Pause-DR. IR capture is 0101 on
-       every instruction scan. BYPASS is selected by 1111 and by every
-       unused code. A ``BIST_SELECT`` without the start bit, or with an
-       empty mask, starts nothing
+       highs, through a scan that passes Pause-DR and after an instruction
+       scan that passes Pause-IR. IR capture is 0101 on every instruction
+       scan. BYPASS is selected by 1111 and by every unused code. An
+       instruction scan from Capture-IR straight to Update-IR selects
+       ``BIST_STATUS``, which must shift out 53 captured zeros ahead of
+       the shifted-in pattern. A ``BIST_SELECT`` without the start bit,
+       with an empty mask, or updated from Capture-DR without a shift
+       starts nothing, and ``BIST_SELECT`` captures 0 before and after them
      -
    * - ``bist``
      - all 18 memories started from the TAP, with ``s_axis_tready`` low,
@@ -256,7 +276,11 @@ Checks made in every run:
        whose ``BIST_CYCLES`` field must equal the register pair. Then
        ``u_post_hi`` of ``u_core1`` (index 5) with ``u_reorder`` (index 17),
        which must take 2,560 to 2,816 cycles. Then the mixed selection
-       0x0AB05, which must take 5,120 to 5,376 cycles. Then a frame decodes
+       0x0AB05, which must take 5,120 to 5,376 cycles. ``BIST_SELECT``
+       captures the last accepted mask in bits 17:0 and 0 in bit 18: all
+       memories after the ignored request, the pair after its run, and
+       0x0AB05 after five ``tms`` highs that follow its run. Then a frame
+       decodes
      - ``bist_cycles``
    * - ``bist_traffic``
      - four ``low_snr`` frames keep the cores busy, a fifth frame waits in
@@ -363,13 +387,18 @@ Results
 =======
 
 Both benches pass every run against the current RTL, with the vector sets of
-``tests/cases``, under ``signoff run --only bench``. Simulation takes 1.2 to
-2.4 s for the seven core runs and 2.4 to 4.6 s for the twelve top runs,
-depending on the load of the machine, against the 40 s limit of each level.
-Every run also passes with six other ``$urandom`` seeds
-(``+verilator+seed``), and from all-one and random initial states of the
-design and the memories (``--x-initial unique`` with
-``+verilator+rand+reset`` 1 and 2).
+``tests/cases``, under ``signoff run --only bench``. ``signoff`` reports 3.2 to
+3.3 s of simulation for the seven core runs and 8.5 to 9.8 s for the twelve
+top runs (``rtl_simulation_s``, on a machine shared with flow runs), against
+the 40 s limit of each level. Every run also passes with six other
+``$urandom`` seeds (``+verilator+seed`` 2 to 7), and from an all-one initial
+state of the design and the memories (``--x-initial unique`` with
+``+verilator+rand+reset+1``).
+From a random initial state (``+verilator+rand+reset+2``) every core run
+passes. Every top run stops at the first rising edge of ``clk`` on the
+concurrent assertion at line 446 of ``core_ctrl.sv``, which is not disabled
+in reset and sees the random tokens of a core whose reset has not acted yet.
+Built with ``--no-assert``, every top run passes from a random state too.
 
 .. list-table::
    :header-rows: 1
@@ -399,15 +428,65 @@ design and the memories (``--x-initial unique`` with
      - 5,129
      - 11,999
 
-The mutant check passes at both levels (``signoff run --only mutants``). Five
-core mutants survive (three of the 30 drawn over all modules, two of the 20
-in control logic) and two top mutants (one and one). Line and branch
-coverage are 97.8% and 97.0% for the core, 97.3% and 96.2% for the top.
+Coverage
+--------
+
+``signoff`` measures line and branch coverage over all runs of a level's
+bench, against a bar of 90% for each. Neither level has an exclusion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - exclusions
+     - run
+   * - core
+     - 98.5% (531 of 539)
+     - 98.0% (246 of 251)
+     - none
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at the
+       working tree of 2026-12-20
+   * - top
+     - 98.7% (1,002 of 1,015)
+     - 98.2% (488 of 497)
+     - none
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at the
+       working tree of 2026-12-20
+
+At both levels the default items of the state machines in ``march_engine``
+and ``core_ctrl`` stay uncovered, since no state code leads there. So does
+the fail branch of the March C- engines, which needs a memory fault, and the
+true branch of ``early_read`` in ``core_ctrl``, a function that only an
+assertion calls and that is true only when the assertion fails. No vector
+set drives a transform sum to the saturation at -128 (``log_add.sv`` line
+70). At the top four more branches stay uncovered. Two of them stop a
+March C- engine in the first two cycles of its run, which the TAP cannot
+time to the cycle. ``scan_mode`` is held low, so the reset synchronizers are
+never bypassed, and ``MAX_ITER`` stores 1 for a write of 0, so no core sees
+a ``cfg_max_iter`` of 0.
+
+Mutants
+-------
+
+The mutant check passes at both levels in the runs named above. At the top
+all 30 mutants drawn over all modules and all 20 in control logic are
+caught. Two more are proved equivalent and one is set aside by rule. In the
+core 27 of the 30 and 18 of the 20 are caught. One more of each draw is
+proved equivalent and one of the 30 is set aside, which leaves the five
+survivors below.
+
+The capture value of ``BIST_SELECT``, read in the ``bist`` and ``reset_tap``
+runs, catches a mask bit cleared by a Test-Logic-Reset. The reset rounds of
+``reset_clk`` catch a ``token_valid`` of ``u_core0`` without reset, which
+costs the next frame of that core a second iteration.
 
 Surviving mutants
 -----------------
 
-No port-level test can show the survivors below, for the reasons given.
+No port-level test can show the survivors below, for the reasons given. All
+are in the core, and the top has none.
 
 .. list-table::
    :header-rows: 1
@@ -440,21 +519,6 @@ No port-level test can show the survivors below, for the reasons given.
      - between the last reads of two consecutive checks there are
        4 + 2s such cycles (s stall slots), so the flag has its correct value
        whenever it is used
-   * - top
-     - ``tap.sv`` line 162, mask bit 8 cleared by a Test-Logic-Reset
-     - the mask is taken only with a request, and a Test-Logic-Reset
-       cancels any pending request. Only the capture value of
-       ``BIST_SELECT`` would show it, and :doc:`interface` does not define
-       that value
-   * - top
-     - ``core_ctrl.sv`` line 165, ``token_valid`` of ``u_core0`` not reset
-     - the old tokens leave the pipeline within 30 cycles of the release,
-       while the top needs 256 input beats before it can load a core. What
-       they leave is the change flag of the syndrome, which shows only when
-       the next frame of ``u_core0`` converges in one iteration. The
-       ``reset_clk`` run sends such a frame to ``u_core0`` first, but
-       whether an old token's write is a change depends on the data in the
-       pipeline at the reset
 
 Own checks
 ==========
@@ -506,8 +570,8 @@ RTL assertions
 
 The RTL contains immediate assertions of the SRAM datasheet rules
 (``sram_port_rules``) and concurrent assertions of the check loop and the
-memory pins (``core_ctrl``), which the sign-off bench build leaves out. The
-script builds each bench with Verilator and ``--assert``, the kit's
+memory pins (``core_ctrl``). The sign-off bench is built without
+``--assert``, so the project's own script checks them. It builds each bench with Verilator and ``--assert``, the kit's
 behavioural SRAM models under ``FUNCTIONAL`` and a simulation model of the
 clock gate cell (``scripts/models/sg13g2_slgcp_1.v``), and runs every
 ``plusargs`` entry at ``+period_ns=8.695``. A run fails on an assertion

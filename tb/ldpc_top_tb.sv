@@ -12,6 +12,7 @@ module ldpc_top_tb;
   localparam int LIMIT = 2;
   localparam int MAX_ERRORS = 8;
   localparam logic [31:0] IDCODE = 32'h1005_11D3;
+  localparam logic [3:0] IDCODE_INSTRUCTION = 4'b0001;
   localparam logic [17:0] ALL_MEMORIES = 18'h3_FFFF;
 
   logic clk = 1'b0;
@@ -78,6 +79,7 @@ module ldpc_top_tb;
   int errors = 0;
   longint cycle = 0;
   longint watchdog_cycles = 100000;
+  bit judging = 1'b0;
 
   task automatic fail(string message);
     errors++;
@@ -279,12 +281,12 @@ module ldpc_top_tb;
     logic [7:0] byte_value;
     logic [7:0] user;
     edges_after_reset = rst_n ? edges_after_reset + 1 : 0;
-    if (cycle > 1 && edges_after_reset <= 2 && (s_axis_tready || m_axis_tvalid))
+    if (judging && edges_after_reset <= 2 && (s_axis_tready || m_axis_tvalid))
       fail($sformatf("s_axis_tready %b, m_axis_tvalid %b in reset or the first cycle after", s_axis_tready,
                      m_axis_tvalid));
     if (!rst_n) begin
       was_stalled = 1'b0;
-    end else begin
+    end else if (judging) begin
       if (was_stalled && (!m_axis_tvalid || {m_axis_tdata, m_axis_tuser, m_axis_tlast} != held[16:0]))
         fail("m_axis changed while stalled");
       was_stalled = m_axis_tvalid && !m_axis_tready;
@@ -332,7 +334,7 @@ module ldpc_top_tb;
     frames_dropped = 0;
     frames_failed = 0;
     #1;
-    if (s_axis_tready || m_axis_tvalid)
+    if (judging && (s_axis_tready || m_axis_tvalid))
       fail("s_axis_tready or m_axis_tvalid high after rst_n fell");
   end
 
@@ -410,9 +412,9 @@ module ldpc_top_tb;
 
     // output side
     if (!ring_rst_n) begin
-      if (ring_out_data != 0 || ring_out_mark != 0)
+      if (judging && (ring_out_data != 0 || ring_out_mark != 0))
         fail("ring output not 0 in ring reset");
-    end else begin
+    end else if (judging) begin
       sent = ring_pipe[(ring_sample - 6) & 15];
       case (sent.role)
         PASS:
@@ -594,6 +596,17 @@ module ldpc_top_tb;
     tap_step(1'b0, 1'b0, out);
   endtask
 
+  // tms is held high through the release, as the interface asks of the board
+  task automatic tap_reset_trst();
+    #13;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (2)
+      @(posedge tck);
+    #20;
+    trst_n = 1'b1;
+  endtask
+
   // from Run-Test/Idle back to Run-Test/Idle
   task automatic tap_scan(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
     bit out;
@@ -629,6 +642,15 @@ module ldpc_top_tb;
     logic [63:0] unused;
     tap_instruction(4'b0100);
     tap_scan(1'b0, 19, {45'd0, 1'b1, mask}, unused);
+  endtask
+
+  // shifting in 0 leaves bit 18 clear, so the read-back requests nothing
+  task automatic bist_mask_expect(logic [17:0] mask, string when);
+    logic [63:0] value;
+    tap_instruction(4'b0100);
+    tap_scan(1'b0, 19, 64'h0, value);
+    if (value[18:0] !== {1'b0, mask})
+      fail($sformatf("BIST_SELECT captured %h %s, expected %h", value[18:0], when, {1'b0, mask}));
   endtask
 
   logic [17:0] bist_done;
@@ -747,7 +769,7 @@ module ldpc_top_tb;
     logic [7:0] value;
     load_set(LOW_SNR);
     load_set(ITERS);
-    watchdog_cycles = 30000;
+    watchdog_cycles = 50000;
     ready_mode = 1;
     fork
       for (int f = 0; f < 8; f++)
@@ -803,6 +825,24 @@ module ldpc_top_tb;
     reg_expect(7'h05, 8'd3, "FRAMES_IN after clk reset");
     reg_expect(7'h06, 8'd3, "FRAMES_OUT after clk reset");
     reg_expect(7'h07, 8'd0, "FRAMES_DROPPED after clk reset");
+
+    // Assert rst_n while all four cores are in their first iterations, then give every core a frame
+    // that converges in one iteration. A change left over from the interrupted frame would cost it
+    // a second iteration. Each round moves the reset by a few cycles against the edge slots.
+    ready_mode = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int f = 0; f < 4; f++)
+        send(LOW_SNR, 8 + f);
+      wait_clk(400 + 3 * round);
+      #(period_ns * 0.37);
+      rst_n = 1'b0;
+      wait_clk(6);
+      rst_n = 1'b1;
+      wait_clk(2);
+      for (int f = 0; f < 4; f++)
+        send(ITERS, f % 2);
+      wait_frames_out(4, 4000);
+    end
   endtask
 
   task automatic test_reset_ring();
@@ -863,12 +903,7 @@ module ldpc_top_tb;
     tap_step(1'b0, 1'b0, out);
     repeat (20)
       tap_step(1'b0, 1'b1, out);
-    #13;
-    trst_n = 1'b0;
-    repeat (2)
-      @(posedge tck);
-    #20;
-    trst_n = 1'b1;
+    tap_reset_trst();
     tap_idle();
     tap_idcode("after a TAP reset in a scan");
 
@@ -877,14 +912,10 @@ module ldpc_top_tb;
     bist_status();
     if (!bist_busy)
       fail("BIST request not pending during traffic");
-    #13;
-    trst_n = 1'b0;
-    repeat (2)
-      @(posedge tck);
-    #20;
-    trst_n = 1'b1;
+    tap_reset_trst();
     tap_idle();
     tap_idcode("after a TAP reset with BIST pending");
+    bist_mask_expect(18'd0, "after trst_n cancelled a request");
     bist_status();
     if (bist_busy)
       fail("BIST request still pending after a TAP reset");
@@ -899,18 +930,14 @@ module ldpc_top_tb;
       @(posedge tck);
     if (s_axis_tready)
       fail("s_axis_tready high during BIST");
-    #13;
-    trst_n = 1'b0;
-    repeat (2)
-      @(posedge tck);
-    #20;
-    trst_n = 1'b1;
+    tap_reset_trst();
     tap_idle();
+    bist_mask_expect(18'd0, "after trst_n stopped a run");
     bist_status();
     if (bist_busy || bist_done != 0 || bist_fail != 0)
       fail($sformatf("BIST after a TAP reset: busy %b, done %h, fail %h", bist_busy, bist_done, bist_fail));
 
-    // five tms highs stop a run in the same way
+    // five tms highs stop a run in the same way, and keep the mask
     bist_request(ALL_MEMORIES);
     repeat (30)
       @(posedge tck);
@@ -918,6 +945,7 @@ module ldpc_top_tb;
     bist_status();
     if (bist_busy || bist_done != 0 || bist_fail != 0)
       fail($sformatf("BIST after five tms highs: busy %b, done %h, fail %h", bist_busy, bist_done, bist_fail));
+    bist_mask_expect(ALL_MEMORIES, "after five tms highs stopped a run");
     send(ITERS, 12);
     wait_frames_out(11, 12000);
   endtask
@@ -1055,10 +1083,49 @@ module ldpc_top_tb;
     if (value[31:0] !== IDCODE)
       fail($sformatf("IDCODE %h through Pause-DR", value[31:0]));
 
-    // BIST_SELECT without a start, or with an empty mask, does nothing
-    tap_instruction(4'b0100);
+    // an instruction scan through Pause-IR
+    tap_instruction(4'b1111);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, IDCODE_INSTRUCTION[i], out);
+      value[i] = out;
+      if (i == 1) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (value[3:0] !== 4'b0101)
+      fail($sformatf("IR captured %b through Pause-IR", value[3:0]));
+    tap_idcode("after an instruction scan through Pause-IR");
+
+    // Capture-IR straight to Update-IR loads the captured 0101, BIST_STATUS
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_scan(1'b0, 64, pattern, value);
+    if (value !== {pattern[10:0], 53'd0})
+      fail($sformatf("BIST_STATUS after an empty instruction scan shifted out %h for %h", value, pattern));
+
+    // BIST_SELECT without a start, with an empty mask, or updated without a shift does nothing
+    bist_mask_expect(18'd0, "after trst_n");
     tap_scan(1'b0, 19, {45'd0, 1'b0, ALL_MEMORIES}, value);
     tap_scan(1'b0, 19, {45'd0, 1'b1, 18'd0}, value);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    bist_mask_expect(18'd0, "without an accepted request");
     bist_status();
     if (bist_busy || bist_done != 0 || bist_fail != 0 || bist_cycles != 0)
       fail("BIST status not clear without a request");
@@ -1082,6 +1149,7 @@ module ldpc_top_tb;
 
     // a second request during the run is ignored
     bist_request(18'd1);
+    bist_mask_expect(ALL_MEMORIES, "after a request during the run");
     bist_wait(14000);
     bist_check(ALL_MEMORIES, 5120, 11999);
     $display("FIGURE bist_cycles %0d", bist_cycles);
@@ -1090,9 +1158,14 @@ module ldpc_top_tb;
     bist_request(pair);
     bist_wait(8000);
     bist_check(pair, 2560, 2816);
+    bist_mask_expect(pair, "after a run");
     bist_request(mixed);
     bist_wait(8000);
     bist_check(mixed, 5120, 5376);
+
+    // the mask survives five tms highs
+    tap_reset_tms();
+    bist_mask_expect(mixed, "after five tms highs");
 
     // decoding after BIST
     send(ITERS, 0);
@@ -1189,12 +1262,22 @@ module ldpc_top_tb;
     reg_expect(7'h07, 8'd1, "FRAMES_DROPPED after a reset in a frame");
   endtask
 
-  // every reset falls once at the start, so that asynchronous resets act at once
+  // Every reset falls at the start, so that asynchronous resets act at once. A reset synchronizer
+  // that starts low from a random state gives the flip-flops behind it no edge to act on, so rst_n
+  // and ring_rst_n fall again once three ring_clk edges have set their synchronizers. Outputs are
+  // judged from the second fall on.
   initial begin
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #150;
+    judging = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     wait_clk(4);
     #3.7;
     rst_n = 1'b1;
