@@ -29,6 +29,45 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# The tree builder leaves a few register clock pins on a long wire of an upper
+# branch. One phase flip-flop 690 um from its driver read 186 ps of slew at
+# the typical corner, against 150 ps, so such pins get a buffer half way.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 500 * $dbu} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer "clock_split_$split"]
+    $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "clock_split_net_$split"]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split
+  }
+}
+utl::info FLW 961 "$split register clock pins put behind a buffer"
+global_connect
 repair_design_helper
 repair_timing_helper -hold
 detailed_placement
