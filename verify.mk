@@ -22,10 +22,14 @@ SRAM_LIBERTY := $(foreach macro,$(CORE_SRAMS) $(TOP_SRAMS),\
 
 .PHONY: verify verify-bad-input assertions fourstate scanshift clocks
 .PHONY: assertions-bad-input fourstate-bad-input scanshift-bad-input clocks-bad-input
+.PHONY: fourstate-netlists fourstate-core-netlist fourstate-core-netlist-bad-input
+.PHONY: bist-rtl bist-netlist bist-core-netlist bist-top-rtl-core-netlist
+.PHONY: bist-netlist-bad-input bist-core-netlist-bad-input
 
-verify: assertions fourstate scanshift clocks
+verify: assertions fourstate scanshift clocks fourstate-netlists bist-rtl bist-netlist
 
-verify-bad-input: assertions-bad-input fourstate-bad-input scanshift-bad-input clocks-bad-input
+verify-bad-input: assertions-bad-input fourstate-bad-input scanshift-bad-input clocks-bad-input \
+  bist-netlist-bad-input
 
 # RTL assertions, in every bench run
 assertions:
@@ -47,25 +51,29 @@ assertions-bad-input:
 
 # Four-state simulation of the top. Icarus cannot read the RTL's unpacked
 # array parameters, so the RTL is elaborated by Yosys first. A netlist is
-# simulated by setting FOURSTATE_DESIGN to its files.
+# simulated by setting FOURSTATE_DESIGN to its files. FOURSTATE_TOP=ldpc_core
+# runs the core alone.
 FOURSTATE_DIR ?= $(VERIFY_DIR)/fourstate
 FOURSTATE_RTL_ROOT ?= .
-FOURSTATE_DESIGN ?= $(FOURSTATE_DIR)/ldpc_top_rtl.v
+FOURSTATE_TOP ?= ldpc_top
+FOURSTATE_BENCH ?= $(if $(filter ldpc_core,$(FOURSTATE_TOP)),fourstate_core_tb,fourstate_tb)
+FOURSTATE_DESIGN ?= $(FOURSTATE_DIR)/$(FOURSTATE_TOP)_rtl.v
 
-$(FOURSTATE_DIR)/ldpc_top_rtl.v: $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*/*.sv)
-	mkdir -p $(FOURSTATE_DIR)
-	$(YOSYS) -q -l $(FOURSTATE_DIR)/elaborate.log -p "\
-	  read_liberty -lib $(CELL_LIBERTY) $(SRAM_LIBERTY); \
-	  read_slang --ignore-assertions --top ldpc_top \
-	    $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/common/*.sv $(FOURSTATE_RTL_ROOT)/rtl/core/*.sv \
-	      $(FOURSTATE_RTL_ROOT)/rtl/top/*.sv)); \
-	  hierarchy -top ldpc_top; proc; bwmuxmap; opt_clean; \
-	  write_verilog -noattr $@"
+elaborate = mkdir -p $(dir $(2)); \
+  $(YOSYS) -q -l $(2:.v=.log) -p "\
+  read_liberty -lib $(CELL_LIBERTY) $(SRAM_LIBERTY); \
+  read_slang --ignore-assertions --top $(1) \
+    $(sort $(wildcard $(3)/rtl/common/*.sv $(3)/rtl/core/*.sv $(3)/rtl/top/*.sv)); \
+  hierarchy -top $(1); proc; bwmuxmap; opt_clean; \
+  write_verilog -noattr $(2)"
+
+$(FOURSTATE_DIR)/%_rtl.v: $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*/*.sv)
+	$(call elaborate,$*,$@,$(FOURSTATE_RTL_ROOT))
 
 fourstate: $(FOURSTATE_DESIGN)
 	mkdir -p $(FOURSTATE_DIR)
 	rm -f $(FOURSTATE_DIR)/fourstate.vvp
-	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE_DIR)/fourstate.vvp \
+	iverilog -g2012 -DFUNCTIONAL -s $(FOURSTATE_BENCH) -o $(FOURSTATE_DIR)/fourstate.vvp \
 	  $(SRAM_MODELS) $(CELL_VERILOG) $(FOURSTATE_DESIGN) scripts/fourstate_tb.v \
 	  2>&1 | grep -v "ifnone with an edge-sensitive path" || true
 	test -s $(FOURSTATE_DIR)/fourstate.vvp
@@ -83,6 +91,44 @@ fourstate-bad-input:
 	  FOURSTATE_RTL_ROOT=$(VERIFY_DIR)/fourstate_bad/source; then \
 	  echo "m_axis_tlast without reset passed"; false; \
 	else echo "m_axis_tlast without reset fails, as it must"; fi
+
+# Final netlists, written from the databases. NETLIST_CORE_ODB and
+# NETLIST_TOP_ODB may name earlier databases, but the top's 4_cts.odb has
+# cells and nets of the same name until the final renaming, which Icarus
+# rejects.
+VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/base
+NETLIST_CORE_ODB ?= $(VERIFY_CORE_RESULTS)/6_final.odb
+NETLIST_TOP_ODB ?= $(VERIFY_TOP_RESULTS)/6_final.odb
+
+export_netlist = mkdir -p $(dir $(2)); rm -f $(2); \
+  ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD) -exit -no_init scripts/export_netlist.tcl \
+    > $(2:.v=.export.log) 2>&1 || { tail -n 3 $(2:.v=.export.log); exit 1; }; \
+  test -s $(2) && echo "$(2) written from $(1)"
+
+# the top with four instances of the core's netlist
+FOURSTATE_NET_DIR := $(VERIFY_DIR)/fourstate_net
+
+fourstate-netlists:
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(FOURSTATE_NET_DIR)/ldpc_core.v)
+	@$(call export_netlist,$(NETLIST_TOP_ODB),$(FOURSTATE_NET_DIR)/ldpc_top.v)
+	$(MAKE) --no-print-directory -f verify.mk fourstate FOURSTATE_DIR=$(FOURSTATE_NET_DIR) \
+	  FOURSTATE_DESIGN="$(FOURSTATE_NET_DIR)/ldpc_top.v $(FOURSTATE_NET_DIR)/ldpc_core.v"
+
+# the core's outputs, seen alone
+fourstate-core-netlist:
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(VERIFY_DIR)/fourstate_core_net/ldpc_core.v)
+	$(MAKE) --no-print-directory -f verify.mk fourstate FOURSTATE_DIR=$(VERIFY_DIR)/fourstate_core_net \
+	  FOURSTATE_TOP=ldpc_core FOURSTATE_DESIGN=$(VERIFY_DIR)/fourstate_core_net/ldpc_core.v
+
+# the flip-flop that ends chain 0 loses its reset in a copy of the netlist
+fourstate-core-netlist-bad-input:
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(VERIFY_DIR)/fourstate_core_bad/ldpc_core.v)
+	$(PYTHON) scripts/fourstate_drop_reset.py --netlist $(VERIFY_DIR)/fourstate_core_bad/ldpc_core.v \
+	  --out $(VERIFY_DIR)/fourstate_core_bad/ldpc_core_no_reset.v --latch scan_lockup_0
+	@if $(MAKE) --no-print-directory -f verify.mk fourstate FOURSTATE_DIR=$(VERIFY_DIR)/fourstate_core_bad \
+	  FOURSTATE_TOP=ldpc_core FOURSTATE_DESIGN=$(VERIFY_DIR)/fourstate_core_bad/ldpc_core_no_reset.v; then \
+	  echo "chain 0 ending without reset passed"; false; \
+	else echo "chain 0 ending without reset fails, as it must"; fi
 
 # Scan shift through every chain of a netlist written from the database.
 # For the top, set SCAN_TOP=ldpc_top, the top's database and log, the core's
@@ -126,6 +172,84 @@ scanshift-bad-input: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	@if $(call scan_shift,$(SCAN_DIR)/chain_3_cut.v,$(SCAN_DIR)/chain_3_cut,$(SCAN_STITCH_LOG)); then \
 	  echo "a cut chain passed"; false; \
 	else echo "the cut chain 3 fails, as it must"; fi
+
+# March C- on every memory, through the TAP at the top and through the BIST
+# ports of a core alone. Icarus is used for its four states, since an unknown
+# status bit must fail. The cells are modelled from their Liberty functions,
+# as in the scan shift run, because the kit's flip-flop models switch in the
+# same time step as the clock-tree buffers in front of them, and a flip-flop
+# deep in one tree then takes the new value of one in a shallower tree.
+BIST_TIMEOUT ?= 3600
+BIST_NET_DIR := $(VERIFY_DIR)/bist_net
+BIST_CORE_NET_DIR := $(VERIFY_DIR)/bist_core_net
+BIST_RTL_DIR := $(VERIFY_DIR)/bist_rtl
+BIST_CELLS := $(SCAN_DIR)/cells.v scripts/models/sg13g2_slgcp_1.v
+
+bist_sim = mkdir -p $(2); rm -f $(2)/bist.vvp $(2)/bist.log; \
+  iverilog -g2012 -DFUNCTIONAL -s $(1) -o $(2)/bist.vvp $(SRAM_MODELS) $(BIST_CELLS) $(3) \
+    scripts/bist_netlist_tb.v > $(2)/compile.log 2>&1; \
+  grep -v "ifnone with an edge-sensitive path" $(2)/compile.log; \
+  test -s $(2)/bist.vvp || exit 1; \
+  timeout $(BIST_TIMEOUT) vvp -n $(2)/bist.vvp > $(2)/bist.log 2>&1; status=$$?; \
+  cat $(2)/bist.log; test $$status -eq 0 || { echo "vvp exits with $$status"; exit 1; }; \
+  grep -qx "BIST PASS" $(2)/bist.log && ! grep -q "BIST FAIL" $(2)/bist.log
+
+$(BIST_RTL_DIR)/%_rtl.v: $(wildcard rtl/*/*.sv)
+	$(call elaborate,$*,$@,.)
+
+bist-rtl: $(BIST_RTL_DIR)/ldpc_top_rtl.v $(BIST_RTL_DIR)/ldpc_core_rtl.v $(SCAN_DIR)/cells.v
+	@$(call bist_sim,bist_top_tb,$(BIST_RTL_DIR)/top,$(BIST_RTL_DIR)/ldpc_top_rtl.v)
+	@$(call bist_sim,bist_core_tb,$(BIST_RTL_DIR)/core,$(BIST_RTL_DIR)/ldpc_core_rtl.v)
+
+# The top's RTL with the core's netlist in all four places, for use before the
+# top has a database. The core is kept as a black box, and its parameter
+# dropped, since the netlist has none.
+$(BIST_RTL_DIR)/ldpc_top_cores.v: $(wildcard rtl/*/*.sv)
+	mkdir -p $(BIST_RTL_DIR)
+	$(YOSYS) -q -l $(BIST_RTL_DIR)/ldpc_top_cores.log -p "\
+	  read_liberty -lib $(CELL_LIBERTY) $(SRAM_LIBERTY); \
+	  read_slang --ignore-assertions --blackboxed-module ldpc_core --top ldpc_top \
+	    $(sort $(wildcard rtl/common/*.sv rtl/core/*.sv rtl/top/*.sv)); \
+	  hierarchy -top ldpc_top; proc; bwmuxmap; opt_clean; setparam -unset BUTTERFLIES t:ldpc_core; \
+	  write_verilog -noattr $@"
+
+bist-top-rtl-core-netlist: $(BIST_RTL_DIR)/ldpc_top_cores.v $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(VERIFY_DIR)/bist_top_rtl_core_net/ldpc_core.v)
+	@$(call bist_sim,bist_top_tb,$(VERIFY_DIR)/bist_top_rtl_core_net,$(BIST_RTL_DIR)/ldpc_top_cores.v \
+	  $(VERIFY_DIR)/bist_top_rtl_core_net/ldpc_core.v)
+
+bist-netlist: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_NET_DIR)/ldpc_core.v)
+	@$(call export_netlist,$(NETLIST_TOP_ODB),$(BIST_NET_DIR)/ldpc_top.v)
+	@$(call bist_sim,bist_top_tb,$(BIST_NET_DIR),$(BIST_NET_DIR)/ldpc_top.v $(BIST_NET_DIR)/ldpc_core.v)
+
+bist-core-netlist: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_CORE_NET_DIR)/ldpc_core.v)
+	@$(call bist_sim,bist_core_tb,$(BIST_CORE_NET_DIR),$(BIST_CORE_NET_DIR)/ldpc_core.v)
+
+# Bit 7 of a memory's read data held at 0 in a copy of the netlist. The run
+# must fail on that memory's fail bit, not on anything else.
+bist-netlist-bad-input: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_NET_DIR)_bad/ldpc_core.v)
+	@$(call export_netlist,$(NETLIST_TOP_ODB),$(BIST_NET_DIR)_bad/ldpc_top.v)
+	$(PYTHON) scripts/bist_stuck_bit.py --netlist $(BIST_NET_DIR)_bad/ldpc_top.v \
+	  --out $(BIST_NET_DIR)_bad/ldpc_top_stuck.v --macro RM_IHPSG13_2P_512x32_c2_bm_bist --pin B_DOUT --bit 7
+	@if ($(call bist_sim,bist_top_tb,$(BIST_NET_DIR)_bad,$(BIST_NET_DIR)_bad/ldpc_top_stuck.v \
+	  $(BIST_NET_DIR)_bad/ldpc_core.v)); then \
+	  echo "a stuck read bit of u_in_buf passed"; false; \
+	elif grep -qx "memory 16 done 1 fail 1" $(BIST_NET_DIR)_bad/bist.log; then \
+	  echo "the stuck read bit of u_in_buf fails, as it must"; \
+	else echo "the run failed without the fail bit of u_in_buf"; false; fi
+
+bist-core-netlist-bad-input: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_CORE_NET_DIR)_bad/ldpc_core.v)
+	$(PYTHON) scripts/bist_stuck_bit.py --netlist $(BIST_CORE_NET_DIR)_bad/ldpc_core.v \
+	  --out $(BIST_CORE_NET_DIR)_bad/ldpc_core_stuck.v --macro RM_IHPSG13_1P_512x32_c2_bm_bist --pin A_DOUT --bit 7
+	@if ($(call bist_sim,bist_core_tb,$(BIST_CORE_NET_DIR)_bad,$(BIST_CORE_NET_DIR)_bad/ldpc_core_stuck.v)); then \
+	  echo "a stuck read bit of u_chk_hi passed"; false; \
+	elif grep -qx "memory 3 done 1 fail 1" $(BIST_CORE_NET_DIR)_bad/bist.log; then \
+	  echo "the stuck read bit of u_chk_hi fails, as it must"; \
+	else echo "the run failed without the fail bit of u_chk_hi"; false; fi
 
 # Insertion and skew of clk at both corners, and the hold buffers' share.
 # For the top, BLOCK_LIBERTY (the core's abstract) and BLOCK_REPORTS

@@ -154,3 +154,101 @@ module fourstate_tb;
   end
 
 endmodule
+
+module fourstate_core_tb;
+
+  parameter real CLK_PERIOD = 8.695;
+  parameter integer RESET_CYCLES = 20;
+  parameter integer CHECK_CYCLES = 600;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+
+  wire unload_valid;
+  wire [15:0] unload_data;
+  wire unload_last;
+  wire [3:0] unload_status;
+  wire stat_idle;
+  wire stat_frame_done;
+  wire [3:0] bist_done;
+  wire [3:0] bist_fail;
+  wire [9:0] scan_out;
+
+  ldpc_core dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load_valid(1'b0),
+    .load_data(96'd0),
+    .load_last(1'b0),
+    .unload_valid(unload_valid),
+    .unload_data(unload_data),
+    .unload_last(unload_last),
+    .unload_status(unload_status),
+    .cfg_max_iter(3'd7),
+    .stat_idle(stat_idle),
+    .stat_frame_done(stat_frame_done),
+    .bist_run(1'b0),
+    .bist_select(4'd0),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(10'd0),
+    .scan_out(scan_out)
+  );
+
+  always #(CLK_PERIOD / 2) clk = !clk;
+
+  integer errors = 0;
+  integer cycle = 0;
+  reg checking = 1'b0;
+
+  task check_known(input [255:0] name, input [15:0] value, input integer width);
+    integer bit_index;
+    begin
+      for (bit_index = 0; bit_index < width; bit_index = bit_index + 1) begin
+        if (value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1) begin
+          if (errors < 20) begin
+            $display("FOURSTATE FAIL %0s[%0d] is %b at %0.1f ns, clk cycle %0d after reset",
+                     name, bit_index, value[bit_index], $realtime, cycle);
+          end
+          errors = errors + 1;
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (checking) begin
+      check_known("stat_idle", stat_idle, 1);
+      check_known("stat_frame_done", stat_frame_done, 1);
+      check_known("unload_valid", unload_valid, 1);
+      check_known("unload_last", unload_last, 1);
+      if (unload_valid === 1'b1) begin
+        check_known("unload_data", unload_data, 16);
+        check_known("unload_status", unload_status, 4);
+      end
+      check_known("bist_done", bist_done, 4);
+      check_known("bist_fail", bist_fail, 4);
+      check_known("scan_out", scan_out, 10);
+      cycle = cycle + 1;
+    end
+  end
+
+  initial begin
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    checking = 1'b1;
+    repeat (CHECK_CYCLES) @(posedge clk);
+    if (errors == 0) begin
+      $display("checked %0d clk cycles after reset", CHECK_CYCLES);
+      $display("FOURSTATE PASS");
+    end else begin
+      $display("%0d unknown output bits", errors);
+      $display("FOURSTATE FAIL");
+    end
+    $finish;
+  end
+
+endmodule
