@@ -107,6 +107,9 @@ include flow/ldpc_core/make.mk
 # the project's own checks: RTL assertions, four-state, scan shift, clock figures
 include verify.mk
 
+# the power of the workload against all memories under BIST
+include power.mk
+
 # hand-off views of both levels
 include flow/handoff/make.mk
 
