@@ -395,10 +395,13 @@ the 40 s limit of each level. Every run also passes with six other
 state of the design and the memories (``--x-initial unique`` with
 ``+verilator+rand+reset+1``).
 From a random initial state (``+verilator+rand+reset+2``) every core run
-passes. Every top run stops at the first rising edge of ``clk`` on the
-concurrent assertion at line 446 of ``core_ctrl.sv``, which is not disabled
-in reset and sees the random tokens of a core whose reset has not acted yet.
-Built with ``--no-assert``, every top run passes from a random state too.
+passes. The top runs stopped there at the first rising edge of ``clk`` on
+the two last concurrent assertions of ``core_ctrl.sv``, which were not
+disabled in reset and saw the random tokens of a core whose reset had not
+acted yet. The sign-off gate-level runs of the top, which take the core from
+its RTL, failed on them from two of the three random starts. Both
+assertions are now disabled while ``rst_n`` is low, as the other assertions
+of ``core_ctrl.sv`` are.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +584,7 @@ message, an error line, a ``BENCH FAIL`` line, a non-zero exit, a time-out
 The bad inputs are two patches, applied to a copy of ``rtl``. In
 ``tests/cases/assertion_bypass_stage.patch`` the inter-layer bypass is taken
 from stage 11 instead of stage 12, and the core's ``workload`` run stops at
-the bypass assertion of ``core_ctrl.sv`` (line 446). In
+the bypass assertion of ``core_ctrl.sv`` (line 446, the last one). In
 ``tests/cases/assertion_sram_read_write.patch`` ``u_post_lo`` reads in every
 write cycle, and the run stops at the single-port rule of
 ``sram_port_rules.sv`` (line 40) after 161 ns.

@@ -442,7 +442,8 @@ module core_ctrl (
     return found;
   endfunction
 
-  assert property (@(posedge clk) (live[0] && !odd) |-> !early_read());
-  assert property (@(posedge clk) (live[0] && !odd) |-> (token_bypass[0] == (live[13] && token_variable[13] == token_variable[0])));
+  assert property (@(posedge clk) disable iff (!rst_n) (live[0] && !odd) |-> !early_read());
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (live[0] && !odd) |-> (token_bypass[0] == (live[13] && token_variable[13] == token_variable[0])));
 
 endmodule
