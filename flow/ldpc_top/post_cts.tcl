@@ -16,6 +16,64 @@ proc leaf_driver {net} {
   return [[$net getFirstOutput] getInst]
 }
 
+# clock tree that a net of the tree builder belongs to
+proc tree_root {net} {
+  return [regsub {^clknet_([0-9]+_)*(_leaf_|leaf_[0-9]+_)?} [$net getName] ""]
+}
+
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder hangs a few registers on an upper branch beside the next
+# level's buffers, where they are clocked one or two levels early (0.66 ns at
+# the slow corner on four u_axis_out and u_reorder_buffer registers, over the
+# port registers' 0.5 ns window). They move to the nearest leaf of the same
+# tree with room.
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_*leaf_* [$net getName]] && ![drives_buffers $net]} {
+    lappend leaves $net
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_*leaf_* [$net getName]] || ![drives_buffers $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne $iterm} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      if {[tree_root $leaf] ne [tree_root $net] || [clock_loads $leaf] >= $fanout_limit} {
+        continue
+      }
+      lassign [[leaf_driver $leaf] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 949 "no leaf of [tree_root $net] with room for [$inst getName]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+utl::info FLW 950 "$moved registers moved from upper branches to leaves"
+
 # registers that capture a memory's read data, through buffers
 proc capture_registers {memory} {
   set found {}
