@@ -110,6 +110,9 @@ include verify.mk
 # the power of the workload against all memories under BIST
 include power.mk
 
+# both levels' final netlists in one timing session: boundary paths, flat clock
+include flat.mk
+
 # hand-off views of both levels
 include flow/handoff/make.mk
 

@@ -1,0 +1,308 @@
+=====================
+Flat timing and clock
+=====================
+
+Sign-off times the top with the core's Liberty view, so a path that crosses
+the boundary of an ``ldpc_core`` partition is timed only up to the core's
+pins, and the clock figures of the two levels are composed from each level's
+own. The flat checks time the top and its four cores as one design: the
+top's netlist with ``u_core0`` to ``u_core3`` linked to the core's netlist,
+each level with its own extracted parasitics, in one OpenSTA (``sta``)
+session for each corner and mode. ``flat.mk`` holds the targets, which write
+under ``build/verify/flat``.
+
+Inputs
+======
+
+The netlists are written from the final databases with
+``scripts/export_netlist.tcl``. Each input can be set on the make command
+line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - default
+     - variable
+   * - core database
+     - ``build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb``
+     - ``FLAT_CORE_ODB``
+   * - top database
+     - ``build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb``
+     - ``FLAT_TOP_ODB``
+   * - core parasitics, read into each of the four instances
+     - ``build/signoff/ldpc_core/parasitics/@CORNER@.spef``
+     - ``FLAT_CORE_SPEF``
+   * - top parasitics
+     - ``build/signoff/ldpc_top/parasitics/@CORNER@.spef``
+     - ``FLAT_TOP_SPEF``
+   * - constraints
+     - ``sdc/ldpc_top.sdc``
+     - ``FLAT_SDC``
+   * - modes
+     - ``func shift capture bist``
+     - ``FLAT_MODES``
+
+The slow corner reads the kit's ``slow_1p08V_125C`` views of the cells and
+the SRAMs, and the fast corner the cells' ``fast_1p32V_m40C`` and the SRAMs'
+``fast_1p32V_m55C``. Only the memories that the netlists instantiate are
+read. Note that sign-off times the cells with the copies of these views in
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which differ from the kit's in some
+pin capacitances. On the repaired core alone (fast corner, ``func``, sign-off's
+parasitics) the worst hold slack is -0.011 ns with the kit's views and
+0.023 ns with the platform's copies, which is sign-off's own figure.
+
+The parasitics are sign-off's own extraction of each level and corner,
+which sign-off writes when it runs on the final database. The files of the
+two corners differ only in their capacitance unit, 1.12 pF at the slow
+corner and 0.88 pF at the fast. ``@CORNER@`` stands for the corner's name
+(``slow_1p08V_125C`` or ``fast_1p32V_m40C``). The flow's ``6_final.spef`` is
+not used by default for two reasons. It is extracted once, with nominal RC,
+for both corners. And the top's is written before the renaming stage
+(``flow/ldpc_top/eco_names.tcl``) gives new names to the nets that carry an
+instance's name, so it does not match the final netlist: read with it, the
+session stops on ``Warning 1652`` for the nodes of the renamed
+``clock_delay_*`` nets. Either file can still be named in the variables.
+
+Session
+=======
+
+Both scripts load the design in the same way (``scripts/flat_timing.tcl``,
+whose first part ``scripts/flat_clock.tcl`` sources):
+
+#. The Liberty views of the corner.
+#. Both netlists, linked as ``ldpc_top`` with no black boxes.
+#. The top's SPEF, then the core's SPEF once for each instance
+   (``read_spef -path u_coreN``).
+#. The SDC, with ``SIGNOFF_MODE`` set to the mode as sign-off sets it, and
+   ``clock_tree_built`` set. All clocks are propagated.
+#. Both SPEF files again.
+
+The order of the parasitics matters. Read after a core's, the top's SPEF
+cuts the core's part off every net that crosses the boundary, which then
+counts as partly annotated. The second reading follows the SDC because a
+port load that is set after the parasitics is timed wrongly until the SPEF
+is read again.
+
+A session fails on a missing input file, on any warning or error while the
+Liberty, the netlists, the SPEF or the SDC are read (an unknown cell or
+module, a SPEF net or pin that the netlist lacks, a constraint that matches
+nothing), and when a driver that has loads has no parasitics or only part of
+them. A driver without loads, such as an unread input port or the output of
+a clock tree's dummy load, needs none.
+
+Flat timing
+===========
+
+Every constrained path is timed as the SDC constrains it, derates,
+uncertainty and exceptions included. The worst setup and hold slack is
+reported for each group below. Setup covers all late checks (setup,
+recovery, the bounds on crossings and resets), and hold all early checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - paths
+   * - ``top_to_core``
+     - from a flip-flop, latch or SRAM of the top, or an input port, to a
+       flip-flop, latch or SRAM of any core
+   * - ``core_to_top``
+     - from any core to a flip-flop, latch or SRAM of the top, or an output
+       port
+   * - ``core_to_core``
+     - from any core through an output pin of a core to any core, such as
+       the scan chains that run from one core into the next
+   * - ``all``
+     - every path of the design, those inside the cores and inside the top
+       included
+
+A session passes when no slack is negative and both ``top_to_core`` and
+``core_to_top`` hold at least one path. ``core_to_core`` may be empty in a
+mode. The report (``timing.CORNER.MODE.rpt``) gives the slack and both ends of
+each group's worst path, then the full paths with the clock tree expanded.
+``flat-timing`` tabulates the eight reports in ``timing.txt`` and fails when
+any of them is missing or fails.
+
+The port budgets of the SDC count from the mean clock arrival at the
+registers (``at_mean_arrival``). In the flat session that mean is taken
+over the registers of all five netlists, while sign-off of the top takes it
+over the top's registers alone. Paths from and to the ports are therefore
+timed against another reference register than at sign-off, and their slack
+can differ from the top's sign-off figures.
+
+Flat clock
+==========
+
+The clock figures follow the rules of ``scripts/clock_insertion.tcl``, on
+the flat design. The derates of the SDC are removed, so every figure is a
+nominal delay. The sinks of ``clk`` are every flip-flop and latch clock pin
+on ``clk`` and every clock pin of the 18 SRAMs (``A_CLK``, ``A_BIST_CLK``,
+and ``B_CLK`` and ``B_BIST_CLK`` of the two-port memories), at the top and
+in all four cores. Insertion is the arrival at a sink, counted from the
+``clk`` port, and skew is the largest less the smallest insertion of one
+corner and mode. A sink behind an inverting branch is counted from the clock
+edge that reaches it first. ``ring_clk`` and ``tck``, which clock only
+registers of the top, are measured in the same way.
+
+The limits of the clock insertion check apply: insertion of ``clk``, skew of
+each of the three clocks, and the area of the hold buffers against the
+standard cells of each level. The insertion of ``ring_clk`` and ``tck`` is
+reported without a limit, because the specification counts insertion from
+the corner pin. Hold buffers are the instances named ``holdN`` by the flow's
+hold repair, and cell areas are the Liberty areas of all cells but the
+memories, fillers and decaps. A sink without an arrival fails the check, as
+does a clock that reaches no register.
+
+Bad inputs
+==========
+
+``flat-bad-input`` runs the timing session twice at the fast corner in
+``func``, and fails unless both runs fail for the stated reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - expected failure
+   * - ``tests/cases/flat_core0_clock_late.sdc``: the top's SDC, with
+       derates of 2.0 on the clock buffers (``clkbuf_*``) and clock nets
+       (``clknet_*``) of ``u_core0``, so that its registers are clocked late
+       by about the core's own latency
+     - negative hold slack in ``top_to_core``
+   * - a core SPEF that does not exist
+     - ``missing input``
+
+Running
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``flat-netlists``
+     - writes ``ldpc_core.v`` and ``ldpc_top.v`` from the databases
+   * - ``flat-timing``
+     - the netlists, then a timing session for each corner and mode,
+       ``FLAT_JOBS`` (4) at a time, and the table
+   * - ``flat-clock``
+     - the netlists, then a clock session for each corner and mode, and the
+       table
+   * - ``flat``
+     - both
+   * - ``flat-bad-input``
+     - the two bad inputs above
+
+The scripts also time a single level. Without ``FLAT_CORE_NETLIST`` the
+netlist in ``FLAT_TOP_NETLIST`` is linked alone, as the design named by
+``FLAT_DESIGN``, and only the group ``all`` is reported.
+
+Results
+=======
+
+The checks ran on the top's routed database and the repaired core that the
+top was built on, each with sign-off's parasitics of that database. The core
+has since been repaired once more, so the figures below do not cover the
+current core. All 16 sessions read their inputs without a warning, and every
+driver with loads is annotated (1,833 drivers without loads are left
+without parasitics). The flat design holds 1,089 sequential cells at the top
+and 5,208 in each core.
+
+.. list-table:: Flat timing, worst slack (ns)
+   :header-rows: 1
+
+   * - corner, modes
+     - check
+     - ``top_to_core``
+     - ``core_to_top``
+     - ``core_to_core``
+     - ``all``
+   * - slow, ``func``, ``capture``, ``bist``
+     - setup
+     - 2.952 to 3.072
+     - 0.912
+     - 0.712
+     - 0.086
+   * - slow, ``shift``
+     - setup
+     - 16.503
+     - 17.821
+     - 16.364
+     - 12.753
+   * - slow, every mode
+     - hold
+     - 0.720
+     - 0.739
+     - 5.493 (21.145 in ``shift``)
+     - 0.130
+   * - fast, every mode but ``shift``
+     - setup
+     - 6.423 to 6.491
+     - 3.263
+     - 2.760
+     - 2.526
+   * - fast, ``shift``
+     - setup
+     - 18.538
+     - 18.915
+     - 18.413
+     - 13.930
+   * - fast, every mode
+     - hold
+     - 0.165
+     - 0.305
+     - 4.746 (20.399 in ``shift``)
+     - -0.000
+
+Every boundary path meets setup and hold in every mode. ``flat-timing``
+fails at the fast corner, in every mode, on a path inside ``u_core2``: from
+``u_update/post_write_data[90]`` through hold buffer ``hold13512`` to
+``A_DIN[26]`` of ``u_post_hi``, with a slack below 0.5 ps. The worst setup
+path of the slow corner runs from port ``m_axis_tready`` to
+``u_axis_out.m_axis_tdata[4]``. The worst hold path across the boundary runs
+from ``u_llr_expander.load_data[70]`` to ``u_core2/load_data_pin[70]``.
+
+.. list-table:: Flat clock (ns), equal in every mode
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - ``ring_clk`` insertion
+     - ``ring_clk`` skew
+     - ``tck`` insertion
+     - ``tck`` skew
+   * - slow
+     - 2.598 to 3.413
+     - 0.815
+     - 3.584 to 3.625
+     - 0.041
+     - 0.560 to 0.620
+     - 0.060
+   * - fast
+     - 1.136 to 1.578
+     - 0.442
+     - 1.540 to 1.580
+     - 0.040
+     - 0.236 to 0.269
+     - 0.032
+
+``clk`` has 21,710 sinks (21,670 register clock pins and 40 SRAM clock
+pins). ``flat-clock`` fails at the slow corner, in every mode, on a skew of
+0.815 ns. Both extremes are registers of the top: ``u_axis_out.frames_out[0]``
+at 2.598 ns and ``u_axis_out.m_axis_tuser[4]`` at 3.413 ns. Hold buffers are
+262 cells and 4,278 of 147,151 um2 (2.91%) at the top, and 755 cells and
+12,329 of 672,806 um2 (1.83%) in each core.
+
+On the core alone, with the same database and parasitics, this script gives
+the figures of ``scripts/clock_insertion.tcl`` at the slow corner: 2.016 to
+2.414 ns and 651 hold buffers after clock tree synthesis, and 1.863 to
+2.245 ns and 672 hold buffers on the routed core before its repair. The cell
+areas differ by under 0.01%, since this script takes the Liberty area and
+that one the LEF area.
+
+Both bad inputs fail as they must. The late clock of ``u_core0`` gives
+``FAIL hold top_to_core slack -0.2587 ns`` (from
+``u_llr_expander.load_valid[0]`` to ``u_core0/load_valid_pin``), and the
+missing SPEF stops the session with ``missing input``.
