@@ -42,6 +42,7 @@ foreach net [$block getNets] {
   }
 }
 set moved 0
+set kept 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]] || [string match clknet_*leaf_* [$net getName]] || ![drives_buffers $net]} {
     continue
@@ -65,14 +66,16 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 949 "no leaf of [tree_root $net] with room for [$inst getName]"
+      utl::warn FLW 949 "no leaf of [tree_root $net] with room for [$inst getName], which stays on [$net getName]"
+      incr kept
+      continue
     }
     $iterm disconnect
     $iterm connect $best
     incr moved
   }
 }
-utl::info FLW 950 "$moved registers moved from upper branches to leaves"
+utl::info FLW 950 "$moved registers moved from upper branches to leaves, $kept left where no leaf had room"
 
 # registers that capture a memory's read data, through buffers
 proc capture_registers {memory} {
