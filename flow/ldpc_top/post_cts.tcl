@@ -176,8 +176,8 @@ foreach memory [$block getInsts] {
   utl::info FLW 943 "[$memory getName]: [llength $clock_pins] clock pins on [$leaf getName] with [dict get $counts $leaf] of [llength $captures] capture registers"
 }
 
-# A clock buffer over the fanout limit gets a twin on the same input, which
-# takes the loads nearest to it.
+# A clock buffer over the fanout limit gets twins on the same input, one for
+# each further group of loads, taken in order from west to east.
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [clock_loads $net] <= $fanout_limit} {
@@ -187,14 +187,6 @@ foreach net [$block getNets] {
   if {[$buffer findITerm A] eq "NULL"} {
     utl::error FLW 946 "[$net getName] has [clock_loads $net] loads and no buffer to split"
   }
-  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_twin"]
-  lassign [$buffer getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm X] connect $twin_net
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -202,12 +194,26 @@ foreach net [$block getNets] {
       lappend loads [list $iterm $load_x]
     }
   }
-  foreach entry [lrange [lsort -integer -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $twin_net
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  lassign [$buffer getLocation] x y
+  for {set group 1} {$group < $groups} {incr group} {
+    set suffix [expr {$group == 1 ? "_twin" : "_twin_$group"}]
+    set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]$suffix"]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "[$net getName]$suffix"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
   }
-  utl::info FLW 947 "[$net getName]: [llength $loads] loads split with [$twin getName]"
+  utl::info FLW 947 "[$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
 # The top's own sinks are delayed to the middle of the core's internal
