@@ -153,7 +153,10 @@ All three resets fall at 1 ns. ``rst_n`` and ``ring_rst_n`` rise at 101 ns
 and fall again at 251 ns, after three ``ring_clk`` edges have set their
 reset synchronizers. In simulation a synchronizer that starts low from a
 random state gives the flip-flops behind it no falling edge, so only the
-second fall is sure to reset them. The port checks below start with that
+second fall is sure to reset them. Between the two falls the cores run from
+that random state with ``rst_n`` high. The bench therefore turns the design's
+assertions off at time 0 and back on four ``clk`` cycles after the second
+fall, while every reset is still low. The port checks below start with that
 second fall.
 
 Checks made in every run:

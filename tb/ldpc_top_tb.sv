@@ -1265,8 +1265,10 @@ module ldpc_top_tb;
   // Every reset falls at the start, so that asynchronous resets act at once. A reset synchronizer
   // that starts low from a random state gives the flip-flops behind it no edge to act on, so rst_n
   // and ring_rst_n fall again once three ring_clk edges have set their synchronizers. Outputs are
-  // judged from the second fall on.
+  // judged from the second fall on. The design's assertions stay off until that fall has acted,
+  // because between the two falls the cores run from their random state with rst_n high.
   initial begin
+    $assertoff;
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1279,6 +1281,7 @@ module ldpc_top_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_clk(4);
+    $asserton;
     #3.7;
     rst_n = 1'b1;
     #11.9;
