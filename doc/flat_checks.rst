@@ -201,13 +201,13 @@ netlist in ``FLAT_TOP_NETLIST`` is linked alone, as the design named by
 Results
 =======
 
-The checks ran on the top's routed database and the repaired core that the
-top was built on, each with sign-off's parasitics of that database. The core
-has since been repaired once more, so the figures below do not cover the
-current core. All 16 sessions read their inputs without a warning, and every
-driver with loads is annotated (1,833 drivers without loads are left
-without parasitics). The flat design holds 1,089 sequential cells at the top
-and 5,208 in each core.
+The checks ran on the top's routed database of 4da8bbf and the repaired
+core of 488b76c that it was built on, each with sign-off's parasitics of
+that database (runs ``core-signoff-2`` and ``top-signoff-2``). All 16
+sessions read their inputs without a warning, and every driver with loads
+is annotated (1,842 drivers without loads are left without parasitics). The
+flat design holds 1,089 sequential cells at the top and 5,208 in each core.
+Both checks pass.
 
 .. list-table:: Flat timing, worst slack (ns)
    :header-rows: 1
@@ -220,48 +220,49 @@ and 5,208 in each core.
      - ``all``
    * - slow, ``func``, ``capture``, ``bist``
      - setup
-     - 2.952 to 3.072
-     - 0.912
-     - 0.712
-     - 0.086
+     - 2.710 to 3.020
+     - 1.669
+     - 0.994
+     - 0.234
    * - slow, ``shift``
      - setup
-     - 16.503
-     - 17.821
-     - 16.364
-     - 12.753
+     - 16.237
+     - 17.764
+     - 16.647
+     - 13.186
    * - slow, every mode
      - hold
-     - 0.720
-     - 0.739
-     - 5.493 (21.145 in ``shift``)
-     - 0.130
+     - 0.834
+     - 0.700
+     - 5.518 (21.170 in ``shift``)
+     - 0.140
    * - fast, every mode but ``shift``
      - setup
-     - 6.423 to 6.491
-     - 3.263
-     - 2.760
-     - 2.526
+     - 6.392 to 6.428
+     - 3.259
+     - 2.867
+     - 2.733
    * - fast, ``shift``
      - setup
-     - 18.538
-     - 18.915
-     - 18.413
-     - 13.930
+     - 18.501
+     - 18.912
+     - 18.519
+     - 14.099
    * - fast, every mode
      - hold
-     - 0.165
-     - 0.305
-     - 4.746 (20.399 in ``shift``)
-     - -0.000
+     - 0.231
+     - 0.280
+     - 4.763 (20.416 in ``shift``)
+     - 0.003
 
-Every boundary path meets setup and hold in every mode. ``flat-timing``
-fails at the fast corner, in every mode, on a path inside ``u_core2``: from
-``u_update/post_write_data[90]`` through hold buffer ``hold13512`` to
-``A_DIN[26]`` of ``u_post_hi``, with a slack below 0.5 ps. The worst setup
-path of the slow corner runs from port ``m_axis_tready`` to
-``u_axis_out.m_axis_tdata[4]``. The worst hold path across the boundary runs
-from ``u_llr_expander.load_data[70]`` to ``u_core2/load_data_pin[70]``.
+The worst setup path of the slow corner lies inside ``u_core3``, from the
+phase flip-flop of an inverse transform stage to its butterfly. The worst
+hold path of the fast corner runs from ``u_axis_in.read_slot`` to
+``B_ADDR[8]`` of ``u_in_buf``, 3 ps, where sign-off reads +0.017 ns with the
+platform's Liberty. Across the boundary the tightest hold paths are
+``u_llr_expander.load_valid[3]`` to ``u_core3/load_valid_pin`` (+0.231 ns)
+and ``u_core2/u_ctrl/unload_data[5]`` to ``u_unload_arbiter.hold_data[37]``
+(+0.280 ns).
 
 .. list-table:: Flat clock (ns), equal in every mode
    :header-rows: 1
@@ -274,26 +275,26 @@ from ``u_llr_expander.load_data[70]`` to ``u_core2/load_data_pin[70]``.
      - ``tck`` insertion
      - ``tck`` skew
    * - slow
-     - 2.598 to 3.413
-     - 0.815
-     - 3.584 to 3.625
-     - 0.041
-     - 0.560 to 0.620
-     - 0.060
+     - 3.003 to 3.423
+     - 0.420
+     - 3.644 to 3.681
+     - 0.037
+     - 0.552 to 0.607
+     - 0.054
    * - fast
-     - 1.136 to 1.578
-     - 0.442
-     - 1.540 to 1.580
-     - 0.040
-     - 0.236 to 0.269
-     - 0.032
+     - 1.394 to 1.615
+     - 0.221
+     - 1.572 to 1.592
+     - 0.020
+     - 0.235 to 0.266
+     - 0.031
 
 ``clk`` has 21,710 sinks (21,670 register clock pins and 40 SRAM clock
-pins). ``flat-clock`` fails at the slow corner, in every mode, on a skew of
-0.815 ns. Both extremes are registers of the top: ``u_axis_out.frames_out[0]``
-at 2.598 ns and ``u_axis_out.m_axis_tuser[4]`` at 3.413 ns. Hold buffers are
-262 cells and 4,278 of 147,151 um2 (2.91%) at the top, and 755 cells and
-12,329 of 672,806 um2 (1.83%) in each core.
+pins). Both extremes of the slow corner lie in the cores:
+``u_core0/u_delay.difference_stage[738]`` at 3.003 ns and a butterfly
+register of ``u_core2/u_forward`` at 3.423 ns. Hold buffers are 249 cells
+and 4,066 of 147,017 um2 (2.77%) at the top, and 758 cells and 12,378 of
+672,879 um2 (1.84%) in each core.
 
 On the core alone, with the same database and parasitics, this script gives
 the figures of ``scripts/clock_insertion.tcl`` at the slow corner: 2.016 to

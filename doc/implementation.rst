@@ -24,18 +24,18 @@ grid.
 
    * - quantity
      - value
-   * - standard cells after scan replacement (synthesis of c502dc0)
-     - 571,200 um2
+   * - standard cells after scan replacement (synthesis of e43cb22)
+     - 569,336 um2
    * - four SRAMs
      - 372,500 um2 (93,181 + 49,488 + 150,102 + 79,720)
    * - core at 52%
-     - 1,653.60 x 1,096.20 um
+     - 1,652.16 x 1,096.20 um
    * - die
-     - 1,668.96 x 1,111.32 um (1.502:1)
+     - 1,667.52 x 1,111.32 um (1.500:1)
    * - band between the SRAM rows
      - 786 um, 746 um clear of keep-outs
    * - strip east of the SRAM rows
-     - 412 um
+     - 411 um
    * - cell density outside keep-outs
      - 41%
 
@@ -261,8 +261,8 @@ Both are rounded up to whole sites and rows. Before the die is set, the same
 hook swaps every flip-flop outside the TAP for its scan twin
 (``flow/scripts/scan_replace.tcl``), since the TAP stays under ``tck`` and
 ``trst_n``. The placed core abstract is
-1,668.96 by 1,111.32 um, so the die is 4,735.68 by 2,370.06 um and the spine
-is 1,277.76 um wide. The 60 um margin holds the supply ring in its outer
+1,667.52 by 1,111.32 um, so the die is 4,735.68 by 2,370.06 um and the spine
+is 1,280.64 um wide. The 60 um margin holds the supply ring in its outer
 20 um (the rows start 20 um inside the die edge) and 40 um of rows for port
 buffers and the clock trunk.
 

@@ -529,47 +529,64 @@ are in the core, and the top has none.
 Own checks
 ==========
 
-Four checks of the project's own cover what ``signoff`` does not. They are
-the targets of ``verify.mk``, write only under ``build/verify``, and read the
-databases that the flow left in ``build``. Each has a ``-bad-input`` target
-that feeds it a broken input and fails unless the check rejects it. A missing
-database, log or tool fails the check.
+The project's own checks cover what ``signoff`` does not. They are the
+targets of ``verify.mk``, ``flat.mk`` and ``power.mk``, write only under
+``build/verify``, and read the databases that the flow left in ``build``.
+Each has a bad-input target that feeds it a broken input and fails unless
+the check rejects it. A missing database, log or tool fails the check.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - script
      - target
      - reads
-     - result on the current design
+     - result on the final netlists
    * - RTL assertions
-     - ``scripts/run_assertions.py``
      - ``assertions``
      - ``designs/*.json``, both benches, the kit's SRAM models
      - all 7 core runs and all 12 top runs pass, with no assertion failure
    * - four-state reset
-     - ``scripts/fourstate_tb.v``
-     - ``fourstate``
-     - the top's RTL, elaborated by Yosys, or ``FOURSTATE_DESIGN``
-     - RTL passes for 600 ``clk`` cycles. The placed top with the routed
-       cores leaves ``scan_out`` unknown
+     - ``fourstate``, ``fourstate-netlists``
+     - the top's RTL; the top's and the core's final netlists
+     - pass on the RTL and on the netlists, 600 ``clk`` cycles after reset
+       with every control output known
    * - scan shift
-     - ``scripts/scan_shift.py``
      - ``scanshift``
-     - ``6_final.odb`` of the core, the stitching log of placement
-     - ten chains of 519 or 520 flip-flops, ratio 1.0019, all shift
-   * - clock insertion
-     - ``scripts/clock_insertion.tcl``
+     - the final netlist, the stitching log of placement
+     - core: ten chains of 519 or 520 flip-flops, ratio 1.0019; top: ten
+       chains of 2,174 (964 top flip-flops, the rest in the four cores),
+       ratio 1.0000; all shift
+   * - BIST on the netlists
+     - ``bist-netlist``
+     - the top's and the core's final netlists
+     - all 18 memories done and passed, ``BIST_CYCLES`` 5,129
+       (:doc:`netlist_sims`)
+   * - clock insertion of the core
      - ``clocks``
      - ``6_final.odb`` and ``6_final.spef`` of the core
-     - slow 2.330 ns and 0.498 ns skew, fast 1.061 ns and 0.222 ns, hold
-       buffers 1.78% of the cell area
+     - CLOCKS pass, hold buffers 1.84% of the cell area
+   * - flat timing
+     - ``flat-timing``
+     - both final netlists, sign-off's parasitics of each corner
+     - pass in all four modes at both corners; worst boundary setup
+       +0.994 ns (core to core, slow), worst boundary hold +0.231 ns (top
+       to core, fast) (:doc:`flat_checks`)
+   * - flat clock
+     - ``flat-clock``
+     - the same
+     - pass in all four modes; ``clk`` 3.003 to 3.423 ns and 0.420 ns of
+       skew at the slow corner over 21,710 sinks; hold buffers 2.77% of
+       the top's cell area, 1.84% of the core's (:doc:`flat_checks`)
+   * - power peak
+     - ``power``
+     - both final netlists and their SPEF, RTL activity
+     - workload 397.52 mW against 363.61 mW with all 18 memories under
+       BIST, so the workload is the peak (:doc:`power_peak`)
 
-The core's figures come from its run to GDS at c502dc0 (``6_final.odb``,
-``6_final.spef`` and ``4_cts.odb``), and the top's from its placed database
-(``3_place.odb``) of the top flow that followed 00135b2, with its chains
-stitched. The RTL checks ran on b60973f.
+The figures come from the core's layout of 488b76c and the top's of
+4da8bbf, the layouts of runs ``core-signoff-2`` and ``top-signoff-2`` in
+``runs/``.
 
 RTL assertions
 --------------
@@ -620,14 +637,11 @@ bit of the outputs below must be 0 or 1.
    * - ``tdo_en``
      - every rising edge of ``tck``
 
-A netlist is simulated by naming its files in ``FOURSTATE_DESIGN``. With the
-top's placed netlist (written from ``3_place.odb``) and the core's routed
-netlist, every output but ``scan_out`` is known. ``scan_out`` is unknown in
-all 600 cycles, because each chain ends on a flip-flop without reset
-(``u_unload_arbiter.hold_data[15]`` on the top's chain 0,
-``load_data_pin[31]`` on the core's) and with ``scan_en`` low the lockup
-latch passes that flip-flop's content. The check passes on the netlists only
-once every chain ends on a flip-flop with a reset.
+The final netlists are simulated by ``fourstate-netlists``
+(:doc:`netlist_sims`), and every output is known there too. An earlier
+build left ``scan_out`` unknown, because its chains ended on flip-flops
+without reset and with ``scan_en`` low the lockup latch passes that
+flip-flop's content. Every chain now ends on a flip-flop with a reset.
 
 The bad input (``tests/cases/fourstate_tlast_no_reset.patch``) removes the
 reset of ``m_axis_tlast`` in ``axis_out``. The run reports ``m_axis_tlast[0] is
@@ -731,35 +745,22 @@ estimates.
      - hold buffers
    * - ``6_final.odb`` with SPEF
      - slow
-     - 1.832
-     - 2.330
-     - 0.498
-     - 735, 12,002 of 674,186 um2 (1.78%)
+     - 1.863
+     - 2.247
+     - 0.384
+     - 758, 12,378 of 672,863 um2 (1.84%)
    * - ``6_final.odb`` with SPEF
      - fast
-     - 0.839
-     - 1.061
-     - 0.222
-     -
-   * - ``4_cts.odb``
-     - slow
-     - 2.028
-     - 2.532
-     - 0.504
-     - 665, 10,859 of 672,308 um2 (1.62%)
-   * - ``4_cts.odb``
-     - fast
-     - 0.962
-     - 1.300
-     - 0.338
+     - 0.849
+     - 1.023
+     - 0.174
      -
 
 Skew here is the spread over all sinks, which is larger than the skew
-between launching and capturing registers that sign-off reports (0.40 ns on
-the same database). The latest sink at the slow corner is ``A_BIST_CLK`` of
-``u_chk_hi``. The
-core's 2.330 ns is above the 2.2 ns that the implementation allots to the
-core, and leaves 2.77 ns of the 5.1 ns limit for the top's trunk.
+between launching and capturing registers that sign-off reports. The
+core's 2.247 ns at the slow corner is within 0.05 ns of the 2.2 ns that the
+implementation allots to the core, and leaves 2.85 ns of the 5.1 ns limit
+for the top's trunk.
 
 The bad input is the core's ``3_place.odb``, whose clock is still one
 unbuffered net. It fails with an insertion of 34.372 ns and a skew of
@@ -771,5 +772,5 @@ For the top, ``BLOCK_LIBERTY`` gives the core's timing abstract and
 stands for ``slow`` and ``fast``). Each core then counts
 as a sink at its ``clk`` pin, with the core's smallest and largest insertion
 added to the arrival there. This composes the two levels from the core's
-extremes and is not a flat timing of the top with the core's netlist and
-parasitics. The top has no clock tree yet, so no top figure exists.
+extremes. The flat figures of both levels come from ``flat-clock``
+(:doc:`flat_checks`).
