@@ -602,6 +602,41 @@ and every change between ``clk`` and ``ring_clk``. The TAP and its registers
 stay on ``tck`` and ``trst_n``, as IEEE 1149.1 requires, and are not
 scanned.
 
+Outlines
+========
+
+The core's outline is set by its starting utilization of 52% (standard
+cells after scan replacement and the four SRAMs, over the core area) at an
+aspect ratio of 3:2. The top's die is twice as wide as it is high, and its
+height holds two cores, a 25 um channel between them and a 60 um margin on
+each side. The figures are those of the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width (um)
+     - die height (um)
+     - die area (mm2)
+     - core area (um)
+   * - ``ldpc_core``
+     - 1,667.52
+     - 1,111.32
+     - 1.853
+     - 1,652.16 x 1,096.20
+   * - ``ldpc_top``
+     - 4,735.68
+     - 2,370.06
+     - 11.224
+     - 4,695.36 x 2,324.70
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section. A later change to
+``rtl/`` needs a reason from a sign-off report, a design review finding or a
+failing test, named in its commit message.
+
 Code tables
 ===========
 
