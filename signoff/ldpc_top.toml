@@ -1,6 +1,9 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "designs/ldpc_top.json"
 
+# the kit's DRC deck takes over an hour on the whole die
+patience = 3
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -50,7 +53,7 @@ gds = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_core0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the cores' chains after global placement, so each core's scan_in is fed by the top's segment and no longer by the port"
 
