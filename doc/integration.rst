@@ -44,8 +44,9 @@ quarter of the period on the scan ports) count from the mean clock arrival
 at the block's own port registers, not from the ``clk`` pin. The demapper,
 the deframer, the ring neighbours and the tester must therefore clock their
 registers at that same latency, at each corner, as :doc:`implementation`
-("Top port budgets") states. The mean arrivals of the routed top (run
-``top-route-1``, the flow's extraction, 5% derates averaged) are:
+("Top port budgets") states. The mean arrivals at the port registers of
+the routed top, as sign-off's clocks check reads them (run
+``top-signoff-2``, sign-off's extraction), are:
 
 .. list-table::
    :header-rows: 1
@@ -54,20 +55,22 @@ registers at that same latency, at each corner, as :doc:`implementation`
      - slow corner
      - fast corner
    * - ``clk``
-     - 2.85 ns
-     - 1.25 ns
+     - 3.24 ns
+     - 1.46 ns
    * - ``ring_clk``
-     - 3.50 ns
-     - 1.53 ns
+     - 3.65 ns
+     - 1.57 ns
    * - ``tck``
-     - 0.54 ns
+     - 0.55 ns
      - 0.24 ns
 
 A neighbour clocked earlier than these figures takes hold margin from the
 block's inputs and setup margin from the block's outputs; one clocked later
 takes setup margin from the inputs and hold margin from the outputs. The
-mismatch allowed at each port is that port's slack in the sign-off run,
-which is not yet complete for the top.
+mismatch allowed at each port is that port's slack in the sign-off run. In
+the run of that layout the worst input setup slack is +0.346 ns
+(``s_axis_tvalid``) and the worst output hold slack +0.218 ns
+(``ring_out_data``).
 
 Scan
 ====

@@ -250,3 +250,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router), deck not finished
      - 142,238 (standard cells only)
      - a361bae, with the net renaming of 133c0b2
+   * - :doc:`core-signoff-2`
+     - ``ldpc_core``
+     - rebuilt from an empty build folder, repaired, GDS, full sign-off
+     - +0.554
+     - 0.00
+     - +0.023 (fast corner)
+     - 0
+     - 0 (router), 0 (deck)
+     - 1,045,350
+     - layout of 488b76c, sign-off at 43ee261
+   * - :doc:`top-signoff-2`
+     - ``ldpc_top``
+     - rebuilt on the repaired core, GDS, full sign-off
+     - +0.346
+     - 0.00
+     - +0.017 (fast corner)
+     - 0
+     - 0 (router), deck not finished
+     - 146,144 (standard cells only)
+     - layout of 4da8bbf, sign-off at 4da8bbf

@@ -12,47 +12,70 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Status: not signed off.** Both levels are routed to GDS at 115 MHz on
-their designed floorplans. The core's full sign-off run passes every check
-but one (`rtl`, a register-naming fault of synthesis); the top's timing and
-layout checks pass but for slew at four antenna diodes, and its logic,
-deck and level checks are open. `signoff/pending` lists every open item
-with its figure.
+**Status: the core is signed off, the top is not.** Both levels are routed
+to GDS at 115 MHz on their designed floorplans, both rebuilt from an empty
+build folder. The core's full sign-off run ends with SIGNOFF PASS.
+The top's full sign-off run passes timing, clocks, power, IR drop, routing,
+crossings, coverage and mutants, and fails on one antenna net and two clock
+buffers over the fanout limit; its rtl and equiv checks stay open on the
+cores' rewired `scan_in` pins, and its DRC deck had not finished when these
+figures were written (the core's alone took 113 min). `signoff/pending`
+lists each open item with its figure. The RTL is frozen (see the
+specification, section RTL freeze).
 
 ## Targets
 
-Sign-off figures are from `signoff run` on the routed layouts: the core at
-commit 133c0b2 (run `core-eco-1`), the top at commit a361bae with the net
-renaming stage of 133c0b2 (run `top-route-1`). Bench figures are from the
-RTL at 8ae3899, unchanged since in function.
+Sign-off figures are from `signoff run` on the routed layouts of this
+build: the core's layout of 488b76c judged at 43ee261 (run
+`core-signoff-2`), the top's layout of 4da8bbf judged at 4da8bbf (run
+`top-signoff-2`). Bench figures are from the RTL at 43ee261, frozen at
+1baefe5 without change. The own checks ran on the same final netlists.
+Flow changes committed after these layouts (ddd4e26, the clock fanout
+split) have not been run to GDS yet.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.461 ns | +0.108 ns |
-| hold slack, every mode, both corners | at least 0 | +0.035 ns | +0.007 ns |
-| clock latency (mean) and skew, sign-off | | 2.05 ns, 0.40 ns | 3.59 ns, 0.37 ns (top registers) |
-| insertion and skew, flat from the corner pin | 5.1 ns, 0.8 ns | | 2.62 to 3.02 ns, 0.41 ns (top tree plus the core's range, not flat) |
-| hold buffers | under 10% of cell area | 1.5% | 2.9% |
-| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.045% | 0.074% |
-| power, low-SNR workload | | 66.7 mW | 9.3 mW (own logic) |
-| DRC and LVS | clean | clean | open |
+| setup slack, every mode, slow corner | at least 0 | +0.554 ns | +0.346 ns |
+| hold slack, every mode, both corners | at least 0 | +0.023 ns | +0.017 ns |
+| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | setup +0.994 ns, hold +0.231 ns (all paths: +0.234 ns, +0.003 ns) | |
+| insertion and skew of `clk`, flat from the corner pin to 21,710 sinks, slow corner | 5.1 ns, 0.8 ns | 3.003 to 3.423 ns, 0.420 ns | |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.167 ns | 0.142 ns |
+| clock slew, typical corner | 150 ps | 119.65 ps | 50.20 ps |
+| hold buffers | under 10% of cell area | 1.84% | 2.77% |
+| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.084% |
+| power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 10.43 mW (own logic) |
+| power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 397.5 mW, BIST 363.6 mW: the workload is the peak |
+| DRC and LVS | clean | clean (862 rules) | LVS of the top's own netlist clean; DRC not finished |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
-| BIST of all memories | under 12,000 cycles | 5,128 | 5,129 |
-| synthesized cells | planned 17,000 and 11,000 | 27,837 (20,600 without ABC buffers) | 5,511 |
-| placed cells | | 38,476 (tie cells, scan, tree and repair included) | 8,450 |
-| outline | 3:2 at 52%, 2:1 | 1,668.96 x 1,111.32 um | 4,735.68 x 2,370.06 um |
+| BIST of all memories, bench and final netlists | under 12,000 cycles | 5,128 (bench), 5,129 (netlist) | 5,129 (bench and netlists) |
+| line and branch coverage | 90% each | 98.5%, 98.0% | 98.7%, 98.2% |
+| synthesized cells | planned 17,000 and 11,000 | 29,348 (27,579 without buffers and ties) | 5,517 |
+| placed cells, final | | 38,522 (scan, tree, repair and ties included) | 8,642 |
+| outline | 3:2 at 52%, 2:1 | 1,667.52 x 1,111.32 um | 4,735.68 x 2,370.06 um |
 | channels between cores | at most 25 um | | 25 um |
-| scan chains | ten, within 2% | 519 to 520 | 2,174 each |
-| sign-off | SIGNOFF PASS | FAIL (`rtl`) | open |
+| scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each |
+| four-state reset, final netlists | no control output unknown | | pass, 600 cycles |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | open: antenna (1 net, ratio 206 against 200), electrical (2 clock buffers driving 16 against 8), rtl and equiv (`u_core0/scan_in`), DRC not finished |
 
-The top's DRC run (kit deck, in tiles) had not finished after an hour when
-this session stopped, so the top's DRC has no result yet, and the top's
-gate-level benches were not run.
+The own checks are described in `doc/verification.rst` (scan shift, clock
+insertion, assertions, four-state), `doc/netlist_sims.rst` (four-state and
+BIST on the netlists), `doc/flat_checks.rst` (flat timing and clock) and
+`doc/power_peak.rst` (power peak).
 
-The IR drop is judged at the power of the workload. The comparison with all
-18 SRAMs under BIST, which decides the peak, is not written yet.
+The TAP is not scanned: its registers stay on `tck` and `trst_n`, as
+IEEE 1149.1 requires.
+
+Known gaps besides the pending items:
+
+| gap | effect |
+|---|---|
+| the flow times with the kit's Liberty (`libs.ref`), sign-off with the platform's copies in `$FLOW_HOME` | hold differs by up to 30 ps; flat timing reads +0.003 ns where sign-off reads +0.017 ns on the same top path |
+| the top's `6_final.spef` is written before its net renaming step | nine renamed clock nets have no parasitics in the flow's SPEF; flat timing reads sign-off's extraction instead |
+| 28 registers of `u_llr_expander.gated_clk` sit on upper tree branches, all leaves being full | they pass timing; the flat skew of 0.420 ns includes them |
+| the top bench turns every assertion off until the second reset fall | an assertion added to the bench later is also off for the first 290 ns |
+| four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 
 ## Layout of the repository
 
@@ -78,10 +101,11 @@ command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels |
+| `make ci` | the test command: lock, design, bench, coverage (90% of lines and branches) and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
 | `make core-gds`, `make core-eco` | the core flow to GDS, and the repair on its routed database |
 | `make top-gds` | the top flow to GDS, with the core's latest views |
-| `make verify` | the project's own checks: RTL assertions, four-state simulation, scan flush, clock figures |
+| `make verify` | the project's own checks: RTL assertions, four-state simulation of RTL and netlists, scan flush, clock figures, BIST on the netlists |
+| `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level, the hand-off views and the own checks |
 | `python3 model/gen_vectors.py` | writes the vectors in `tests/cases/` again |
