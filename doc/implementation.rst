@@ -506,7 +506,12 @@ corner, because the two are in phase in ``shift``. The SRAMs' ``CLK`` and
 ``BIST_CLK`` pins are taken off the tree before synthesis and hung afterwards
 on the leaf net that clocks most of their read-data registers. Other
 registers on that leaf move to the nearest leaf with room, to keep the
-fanout limit of 8.
+fanout limit of 8. Before that, any register that the tree builder hung on
+an upper branch beside the next level's buffers moves to the nearest leaf
+of its tree with room, since it would be clocked a level or two early; where
+every leaf is full it stays and is named in a warning. A clock buffer left
+over the fanout limit is split over as many buffers on the same input as the
+limit needs.
 
 The constraints are then read again with the tree built, the design is
 repaired for slew, capacitance, setup and hold at both corners with a hold
@@ -526,33 +531,22 @@ and routes the new buffers (``flow/ldpc_top/post_global_route.tcl``).
      - slow
      - fast
    * - core's own latency, ``clk`` pin to registers (routed core)
-     - 1.81 to 2.21 ns
-     - 0.81 to 1.02 ns
-   * - corner pin to the cores' ``clk`` pins, global route
-     - 1.32 to 1.35 ns
-     - 0.64 to 0.66 ns
-   * - insertion, flat, global route
-     - 3.13 to 3.62 ns
-     - 1.42 to 1.68 ns
-   * - skew, flat, global route
-     - 0.50 ns
-     - 0.27 ns
-   * - insertion, flat, extracted
-     - 2.62 to 3.02 ns
-     - 1.16 to 1.38 ns
-   * - skew, flat, extracted
-     - 0.41 ns
-     - 0.21 ns
+     - 1.86 to 2.25 ns
+     - 0.85 to 1.02 ns
+   * - insertion, flat, sign-off's extraction
+     - 3.00 to 3.42 ns
+     - 1.39 to 1.62 ns
+   * - skew, flat, sign-off's extraction
+     - 0.42 ns
+     - 0.22 ns
    * - hold buffers, routed
-     - 255 cells, 2.9% of the cell area
+     - 249 cells, 2.8% of the cell area
      -
 
-The flat figures come from ``scripts/clock_insertion.tcl``, which adds the
-core's own range at each ``clk`` pin. The limits are 5.1 ns and 0.8 ns. Note
-that the extracted figures put all four ``clk`` pins at the same arrival, and
-that reading the flow's SPEF reports over 1,000 coupling nodes on the trunk's
-nets that it cannot find (STA-1652), so the trunk's share of them is less
-certain than the global-route figures.
+The flat figures come from ``flat-clock`` (:doc:`flat_checks`), which times
+the top's netlist with four copies of the core's, each with sign-off's
+parasitics, from the corner pin to all 21,710 register and SRAM clock pins
+(run ``top-signoff-2``). The limits are 5.1 ns and 0.8 ns.
 
 Top scan
 ========
