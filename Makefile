@@ -124,7 +124,8 @@ ci-flow: core-check core-bad-input core-early
 
 ci: ci-signoff ci-flow top-early assertions fourstate
 
+# The flat checks read both levels' sign-off parasitics, so they come last.
 signoff: core-eco
 	$(SIGNOFF) run signoff/ldpc_core.toml --out build/signoff/ldpc_core
 	$(MAKE) top-signoff
-	$(MAKE) handoff verify
+	$(MAKE) handoff verify power flat
