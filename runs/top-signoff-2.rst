@@ -113,10 +113,9 @@ run had passed.
        which the top's stitching feeds from its own segments;
        ``[[inserted]]`` takes only the top's ports
    * - lvs
-     - the top's own netlist compares clean (831,615 instances, 8,278 nets,
-       98 ports; no open, short or port fault); the item for the inside of
-       ``ldpc_core`` errs, since that run started before the core's run had
-       passed, and is being run again
+     - pass, 12 of 12 items, in a run of its own once the core's run had
+       passed: 831,615 instances, 8,278 nets and 98 ports compared, no open,
+       short or port fault, the core taken as signed off by its own run
    * - drc
      - not finished
 

@@ -16,7 +16,7 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 to GDS at 115 MHz on their designed floorplans, both rebuilt from an empty
 build folder. The core's full sign-off run ends with SIGNOFF PASS.
 The top's full sign-off run passes timing, clocks, power, IR drop, routing,
-crossings, coverage and mutants, and fails on one antenna net and two clock
+crossings, coverage, mutants, levels and LVS, and fails on one antenna net and two clock
 buffers over the fanout limit; its rtl and equiv checks stay open on the
 cores' rewired `scan_in` pins, and its DRC deck had not finished when these
 figures were written (the core's alone took 113 min). `signoff/pending`
@@ -45,7 +45,7 @@ split) have not been run to GDS yet.
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.084% |
 | power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 10.43 mW (own logic) |
 | power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 397.5 mW, BIST 363.6 mW: the workload is the peak |
-| DRC and LVS | clean | clean (862 rules) | LVS of the top's own netlist clean; DRC not finished |
+| DRC and LVS | clean | clean (862 rules) | LVS clean; DRC not finished |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
