@@ -16,6 +16,24 @@ proc leaf_driver {net} {
   return [[$net getFirstOutput] getInst]
 }
 
+# the net among these whose driver is nearest the instance, with room left
+proc nearest_with_room {nets inst limit} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach net $nets {
+    if {[clock_loads $net] >= $limit} {
+      continue
+    }
+    lassign [[leaf_driver $net] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # clock tree that a net of the tree builder belongs to
 proc tree_root {net} {
   return [regsub {^clknet_([0-9]+_)*(_leaf_|leaf_[0-9]+_)?} [$net getName] ""]
@@ -52,19 +70,13 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne $iterm} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set best ""
+    set same_tree {}
     foreach leaf $leaves {
-      if {[tree_root $leaf] ne [tree_root $net] || [clock_loads $leaf] >= $fanout_limit} {
-        continue
-      }
-      lassign [[leaf_driver $leaf] getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      if {[tree_root $leaf] eq [tree_root $net]} {
+        lappend same_tree $leaf
       }
     }
+    set best [nearest_with_room $same_tree $inst $fanout_limit]
     if {$best eq ""} {
       utl::warn FLW 949 "no leaf of [tree_root $net] with room for [$inst getName], which stays on [$net getName]"
       incr kept
@@ -149,19 +161,13 @@ foreach memory [$block getInsts] {
       if {$excess <= 0} {
         break
       }
-      lassign [[$iterm getInst] getLocation] x y
-      set best ""
+      set other_leaves {}
       foreach net $leaves {
-        if {[clock_loads $net] >= $fanout_limit || [leaf_driver $net] in [list [leaf_driver $leaf]]} {
-          continue
-        }
-        lassign [[leaf_driver $net] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
+        if {[leaf_driver $net] ne [leaf_driver $leaf]} {
+          lappend other_leaves $net
         }
       }
+      set best [nearest_with_room $other_leaves [$iterm getInst] $fanout_limit]
       if {$best eq ""} {
         utl::error FLW 942 "no leaf with room for a sink of [$leaf getName]"
       }
