@@ -31,7 +31,8 @@ build: the core's layout of 488b76c judged at 43ee261 (run
 `top-signoff-2`). Bench figures are from the RTL at 43ee261, frozen at
 1baefe5 without change. The own checks ran on the same final netlists.
 Flow changes committed after these layouts (ddd4e26, the clock fanout
-split) have not been run to GDS yet.
+split, and edc0ac9, a shared leaf search in the same hook) have been run
+through the top's tree stage only, not yet to GDS.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
