@@ -52,10 +52,10 @@ odb = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb"
 gds = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_core0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the cores' chains after global placement, so each core's scan_in is fed by the top's segment and no longer by the port"
+reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the cores' chains after global placement, so u_core0's scan_in pins are fed by the top's segments and no longer by the ports; with scan_en at 0 the core reads them nowhere, so both sides hold them at 0, and the scan flush of the final netlist checks the chains"
 
 [[allow]]
 what = "latch"
