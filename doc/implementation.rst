@@ -608,8 +608,17 @@ need to put a diode on a trunk net. The empty rows are filled with
 Global routing has no overflow, with Metal2 at 18% of its reduced capacity
 and the layers above at 12% or less. Detailed routing converges to no
 violation in about 17 iterations, and the antenna repair after it adds a
-handful of diodes (6 in the last run) before routing again. The GDS holds the
-core's own GDS as the cell ``ldpc_core``.
+handful of diodes before routing again. The kit's ``sg13g2_antennanp`` has
+no diffusion area in its LEF, so ``check_antennas`` credits no diode, and
+jumpers go in only at global route, where the guides read about half the
+routed length. One ring_clk leaf came out of routing at a ratio of 206
+against 200: a Metal2 run of 240 um joined three registers at the south edge
+to a fourth and hung on one clock pin until Metal3. After detailed routing,
+``flow/ldpc_top/antenna_eco.tcl`` splits any clock leaf still over the rule
+at the widest gap between its loads: the far group gets a copy of the leaf
+buffer on the same input net, each buffer moves to its group's centre, and
+the three nets are routed again (FLW 970, 972; FLW 973 names a net left
+over). The GDS holds the core's own GDS as the cell ``ldpc_core``.
 
 Top port budgets
 ================

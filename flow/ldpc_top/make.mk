@@ -27,7 +27,7 @@ top-stale: dates
 	$(call restart_from,$(TOP_RESULTS)/3_4_place_resized.odb,$(TOP_RESIZE_HOOKS))
 	$(call restart_from,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS))
 	$(call restart_from,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_HOOKS))
-	$(call restart_from,$(TOP_RESULTS)/5_2_route.odb,flow/ldpc_top/detail_route.tcl)
+	$(call restart_from,$(TOP_RESULTS)/5_2_route.odb,flow/ldpc_top/detail_route.tcl flow/ldpc_top/antenna_eco.tcl)
 
 # each timing view in a session of its own
 $(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl sdc/ldpc_core.sdc
