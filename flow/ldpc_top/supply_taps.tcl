@@ -1,9 +1,10 @@
-# three taps a rail on each of the north and south ring sides, over the spine
+# three taps a rail on each of the north and south ring sides, over the spine,
+# each 60 um wide, the size of a bump
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set spine_centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set tap_width [expr {30 * $dbu}]
+set tap_width [expr {60 * $dbu}]
 set tap_step [expr {300 * $dbu}]
 set rail_offset {VDD -50 VSS 50}
 foreach net_name {VDD VSS} {
