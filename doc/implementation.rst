@@ -395,16 +395,18 @@ nets of the same name (``flow/ldpc_top/pdn.tcl``).
    * - TopMetal1
      - straps from south to north in the spine and margins, which carry the
        current from the taps
-     - 10 um, a VDD and VSS pair every 50 um
+     - 18 um, a VDD and VSS pair every 50 um
    * - TopMetal2
      - straps from west to east across the whole die, crossing the cores'
        TopMetal1 supply pins
-     - 10 um, a pair every 50 um
+     - 15 um, a pair every 50 um (60% of the die; the kit allows 70%)
    * - TopMetal1
      - straps over each top memory, on its Metal4 supply stripes
      - 7.2 um, a pair every 17.68 um
 
-The rails reach TopMetal1 by via stacks at every crossing. Over the cores the
+The rails reach TopMetal1 by via stacks at every crossing, held to 10 via
+columns, since the spine's cells draw little and a stack as wide as the strap
+would block Metal2 to Metal5 under it. Over the cores the
 top lays no TopMetal1, since the core's abstract blocks that layer. A
 TopMetal1 strap whose track crosses the cores is left only as short pieces in
 the margins and channels. A grid of its own (``core_array``) adds the TopMetal2 to
@@ -419,17 +421,19 @@ the mean position of the two halves, so every strap overlaps the stripes of
 its own net in both halves by about 4.3 um and never reaches the other net's.
 The offset and pitch are read from the macro's ``VDD!`` pins. Via stacks join
 the straps to the stripes and to the TopMetal2 straps above. pdngen reports
-about 200 crossings where a strap overlaps a pin by less than a via (at the
-ends of the cores' pins and in the memories' control columns) and leaves them
-without a via. ``check_power_grid`` finds every shape of both nets connected.
+four crossings in the memories' control columns where a strap overlaps a
+pin by less than a via, and leaves them without one. ``check_power_grid`` finds every shape of both nets connected.
 
 The taps are six per rail, on TopMetal2, three on the north edge and three on
 the south edge, all over the spine (``flow/ldpc_top/supply_taps.tcl``). Each
-is a 30 um wide pin on that net's ring side, at 300 um steps from the spine's
-centre line, VDD 50 um west and VSS 50 um east of each step. The current
-enters there, runs north and south on the spine's TopMetal1 straps, and
-reaches the cores over the TopMetal2 straps. The drop has not been computed
-yet, since the power figures do not exist.
+is a 60 um wide pin, the size of a bump, on that net's ring side, at 300 um
+steps from the spine's centre line, VDD 50 um west and VSS 50 um east of each
+step. The current enters there, runs north and south on the spine's
+TopMetal1 straps, and reaches the cores over the TopMetal2 straps. Sign-off
+counts each core's own 67.05 mW at its pins. With 10 um straps and 30 um
+taps the drop was 1.17% (VSS) at ``u_core1``, 11.6 mV of its 14 mV already
+at the spine's centre line; with the straps and taps above it is 0.76%
+(VSS) and 0.69% (VDD), against the top's share of 1.0%.
 
 Top clock
 =========
@@ -505,8 +509,9 @@ keep about 3 ns of slack. ring_clk is matched to clk's sinks at the fast
 corner, because the two are in phase in ``shift``. The SRAMs' ``CLK`` and
 ``BIST_CLK`` pins are taken off the tree before synthesis and hung afterwards
 on the leaf net that clocks most of their read-data registers. Other
-registers on that leaf move to the nearest leaf with room, to keep the
-fanout limit of 8. Before that, any register that the tree builder hung on
+registers on that leaf move to the nearest leaf of the same tree with room,
+to keep the fanout limit of 8; an upper branch is no leaf (one register moved
+there was clocked 0.66 ns early, and the flat clock skew read 0.901 ns). Before that, any register that the tree builder hung on
 an upper branch beside the next level's buffers moves to the nearest leaf
 of its tree with room, since it would be clocked a level or two early; where
 every leaf is full it stays and is named in a warning. A clock buffer left

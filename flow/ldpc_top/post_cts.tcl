@@ -114,8 +114,9 @@ proc capture_registers {memory} {
 
 # Memory clock pins on the leaf net that clocks most of their capture
 # registers, so that the launch and capture of the read share the last buffer.
-# Sinks move to the nearest other leaf with room, other registers first, to
-# keep the leaf within the fanout limit.
+# Sinks move to the nearest other leaf of the same tree with room, other
+# registers first, to keep the leaf within the fanout limit. An upper branch
+# is no leaf: a register moved there was clocked 0.66 ns early.
 foreach memory [$block getInsts] {
   set master [$memory getMaster]
   if {![$master isBlock] || [$master getName] eq "ldpc_core"} {
@@ -140,9 +141,8 @@ foreach memory [$block getInsts] {
   if {$excess > 0} {
     set leaves {}
     foreach net [$block getNets] {
-      if {[$net getSigType] eq "CLOCK" && $net ne $leaf && [$net getFirstOutput] ne "NULL"
-          && [string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]
-          && [clock_loads $net] < $fanout_limit} {
+      if {[string match clknet_*leaf_* [$net getName]] && ![drives_buffers $net]
+          && [tree_root $net] eq [tree_root $leaf] && $net ne $leaf} {
         lappend leaves $net
       }
     }
