@@ -4,12 +4,6 @@ design = "designs/ldpc_top.json"
 # the kit's DRC deck takes over an hour on the whole die
 patience = 3
 
-# the kit's extra rules, single-threaded, took 87 minutes on one core's GDS
-# and would take most of a day on the top's; the top runs the main rules, as
-# a release run does, and the core's own run passes the extra ones
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
