@@ -201,13 +201,12 @@ netlist in ``FLAT_TOP_NETLIST`` is linked alone, as the design named by
 Results
 =======
 
-The checks ran on the top's routed database of 4da8bbf and the repaired
+The checks ran on the top's routed database of 371b523 and the repaired
 core of 488b76c that it was built on, each with sign-off's parasitics of
-that database (runs ``core-signoff-2`` and ``top-signoff-2``). All 16
+that database (runs ``core-signoff-2`` and ``top-signoff-3``). All 16
 sessions read their inputs without a warning, and every driver with loads
-is annotated (1,842 drivers without loads are left without parasitics). The
-flat design holds 1,089 sequential cells at the top and 5,208 in each core.
-Both checks pass.
+is annotated (1,817 drivers). The flat design holds 1,089 sequential cells
+at the top and 5,208 in each core. Both checks pass.
 
 .. list-table:: Flat timing, worst slack (ns)
    :header-rows: 1
@@ -220,49 +219,51 @@ Both checks pass.
      - ``all``
    * - slow, ``func``, ``capture``, ``bist``
      - setup
-     - 2.710 to 3.020
-     - 1.669
-     - 0.994
-     - 0.234
+     - 3.442 to 3.629
+     - 1.977
+     - 0.836
+     - 0.236
    * - slow, ``shift``
      - setup
-     - 16.237
-     - 17.764
-     - 16.647
-     - 13.186
+     - 16.384
+     - 17.868
+     - 16.488
+     - 13.215
    * - slow, every mode
      - hold
-     - 0.834
-     - 0.700
-     - 5.518 (21.170 in ``shift``)
-     - 0.140
+     - 0.819
+     - 0.685
+     - 5.504 (21.157 in ``shift``)
+     - 0.088
    * - fast, every mode but ``shift``
      - setup
-     - 6.392 to 6.428
-     - 3.259
-     - 2.867
-     - 2.733
+     - 6.588 to 6.643
+     - 3.271
+     - 2.798
+     - 2.757
    * - fast, ``shift``
      - setup
-     - 18.501
-     - 18.912
-     - 18.519
-     - 14.099
+     - 18.521
+     - 18.923
+     - 18.451
+     - 14.171
    * - fast, every mode
      - hold
-     - 0.231
-     - 0.280
-     - 4.763 (20.416 in ``shift``)
-     - 0.003
+     - 0.205
+     - 0.285
+     - 4.751 (20.404 in ``shift``)
+     - 0.008
 
-The worst setup path of the slow corner lies inside ``u_core3``, from the
+The worst setup path of the slow corner lies inside ``u_core2``, from the
 phase flip-flop of an inverse transform stage to its butterfly. The worst
-hold path of the fast corner runs from ``u_axis_in.read_slot`` to
-``B_ADDR[8]`` of ``u_in_buf``, 3 ps, where sign-off reads +0.017 ns with the
-platform's Liberty. Across the boundary the tightest hold paths are
-``u_llr_expander.load_valid[3]`` to ``u_core3/load_valid_pin`` (+0.231 ns)
-and ``u_core2/u_ctrl/unload_data[5]`` to ``u_unload_arbiter.hold_data[37]``
-(+0.280 ns).
+hold path of the fast corner lies inside ``u_core2`` too, from
+``u_update/post_write_data[92]`` to ``A_DIN[28]`` of ``u_post_hi``, 8 ps,
+where the core's own sign-off reads +0.023 ns with the platform's Liberty.
+Across the boundary the tightest setup path runs from the lockup latch at
+the end of ``u_core1``'s chain 8 to a scan input in ``u_core2`` (+0.836 ns),
+and the tightest hold paths are ``u_llr_expander.load_data[93]`` to
+``u_core2/load_data_pin[93]`` (+0.205 ns) and ``u_core2/u_ctrl/unload_valid``
+to ``u_unload_arbiter.hold_data[32]`` (+0.285 ns).
 
 .. list-table:: Flat clock (ns), equal in every mode
    :header-rows: 1
@@ -275,26 +276,32 @@ and ``u_core2/u_ctrl/unload_data[5]`` to ``u_unload_arbiter.hold_data[37]``
      - ``tck`` insertion
      - ``tck`` skew
    * - slow
-     - 3.003 to 3.423
-     - 0.420
-     - 3.644 to 3.681
-     - 0.037
-     - 0.552 to 0.607
-     - 0.054
+     - 2.936 to 3.406
+     - 0.470
+     - 3.573 to 3.605
+     - 0.033
+     - 0.565 to 0.620
+     - 0.055
    * - fast
-     - 1.394 to 1.615
-     - 0.221
-     - 1.572 to 1.592
-     - 0.020
-     - 0.235 to 0.266
-     - 0.031
+     - 1.368 to 1.560
+     - 0.192
+     - 1.536 to 1.565
+     - 0.029
+     - 0.238 to 0.268
+     - 0.029
 
 ``clk`` has 21,710 sinks (21,670 register clock pins and 40 SRAM clock
-pins). Both extremes of the slow corner lie in the cores:
-``u_core0/u_delay.difference_stage[738]`` at 3.003 ns and a butterfly
-register of ``u_core2/u_forward`` at 3.423 ns. Hold buffers are 249 cells
-and 4,066 of 147,017 um2 (2.77%) at the top, and 758 cells and 12,378 of
-672,879 um2 (1.84%) in each core.
+pins). The earliest sink of the slow corner is
+``u_core0/u_delay.difference_stage[738]`` at 2.936 ns, the latest the
+top's ``u_dispatcher.core_sequence[2]`` at 3.406 ns. Hold buffers are 238
+cells and 3,886 of 145,329 um2 (2.67%) at the top, and 758 cells and 12,378
+of 672,879 um2 (1.84%) in each core.
+
+The build before 371b523 read 2.553 to 3.454 ns and 0.901 ns of skew, over
+the 0.8 ns target: the tree hook had moved ``u_reorder_buffer.slot_status[27]``
+from a memory's leaf onto an upper branch, ``clknet_1_0_0_clock_top_regs``.
+Sign-off's clocks check passed on that build, since it judges the port
+registers only.
 
 On the core alone, with the same database and parasitics, this script gives
 the figures of ``scripts/clock_insertion.tcl`` at the slow corner: 2.016 to

@@ -539,19 +539,19 @@ and routes the new buffers (``flow/ldpc_top/post_global_route.tcl``).
      - 1.86 to 2.25 ns
      - 0.85 to 1.02 ns
    * - insertion, flat, sign-off's extraction
-     - 3.00 to 3.42 ns
-     - 1.39 to 1.62 ns
+     - 2.94 to 3.41 ns
+     - 1.37 to 1.56 ns
    * - skew, flat, sign-off's extraction
-     - 0.42 ns
-     - 0.22 ns
+     - 0.47 ns
+     - 0.19 ns
    * - hold buffers, routed
-     - 249 cells, 2.8% of the cell area
+     - 238 cells, 2.7% of the cell area
      -
 
 The flat figures come from ``flat-clock`` (:doc:`flat_checks`), which times
 the top's netlist with four copies of the core's, each with sign-off's
 parasitics, from the corner pin to all 21,710 register and SRAM clock pins
-(run ``top-signoff-2``). The limits are 5.1 ns and 0.8 ns.
+(run ``top-signoff-3``). The limits are 5.1 ns and 0.8 ns.
 
 Top scan
 ========

@@ -46,7 +46,7 @@ the deframer, the ring neighbours and the tester must therefore clock their
 registers at that same latency, at each corner, as :doc:`implementation`
 ("Top port budgets") states. The mean arrivals at the port registers of
 the routed top, as sign-off's clocks check reads them (run
-``top-signoff-2``, sign-off's extraction), are:
+``top-signoff-3``, sign-off's extraction), are:
 
 .. list-table::
    :header-rows: 1
@@ -55,21 +55,21 @@ the routed top, as sign-off's clocks check reads them (run
      - slow corner
      - fast corner
    * - ``clk``
-     - 3.24 ns
-     - 1.46 ns
+     - 3.26 ns
+     - 1.42 ns
    * - ``ring_clk``
-     - 3.65 ns
-     - 1.57 ns
+     - 3.58 ns
+     - 1.54 ns
    * - ``tck``
-     - 0.55 ns
+     - 0.56 ns
      - 0.24 ns
 
 A neighbour clocked earlier than these figures takes hold margin from the
 block's inputs and setup margin from the block's outputs; one clocked later
 takes setup margin from the inputs and hold margin from the outputs. The
 mismatch allowed at each port is that port's slack in the sign-off run. In
-the run of that layout the worst input setup slack is +0.346 ns
-(``s_axis_tvalid``) and the worst output hold slack +0.218 ns
+the run of that layout the worst input setup slack is +0.302 ns
+(``s_axis_tlast``) and the worst output hold slack +0.225 ns
 (``ring_out_data``).
 
 Scan

@@ -160,9 +160,11 @@ of :doc:`verification`.
 Results
 =======
 
-The figures below come from the core's ``eco/6_final.odb`` and the top's
-``base/6_final.odb`` of the build at 488b76c, and from the RTL of that
-commit.
+The figures below come from the core's ``eco/6_final.odb`` of the build at
+488b76c and the top's ``base/6_final.odb`` of the build at 371b523; between
+the two the RTL changed only in two assertions of ``core_ctrl``, which gained
+``disable iff``. The top's figures are those of its last
+run, on the layout of 371b523, whose results equal the earlier ones.
 
 .. list-table::
    :header-rows: 1

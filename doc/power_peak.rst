@@ -119,7 +119,7 @@ Results
 
 The figures below come from the repaired core's database
 (``ldpc_core/eco/6_final``, layout of 488b76c) and the top's database
-(``ldpc_top/base/6_final``, layout of 4da8bbf) with their extracted SPEF files. They are estimates, since the memories'
+(``ldpc_top/base/6_final``, layout of 371b523) with their extracted SPEF files. They are estimates, since the memories'
 power rests on the kit's typical Liberty views alone and every combinational
 output is propagated. Each group holds its leakage, which is 0.04 mW for the
 whole chip in both activities.
@@ -134,15 +134,15 @@ whole chip in both activities.
      - registers
      - combinational logic
    * - workload
-     - 397.5
+     - 396.4
      - 73.0
-     - 82.3
+     - 81.1
      - 84.8
      - 157.5
    * - BIST
-     - 363.6
+     - 362.5
      - 89.0
-     - 80.7
+     - 79.6
      - 53.1
      - 140.8
 
@@ -160,19 +160,19 @@ whole chip in both activities.
      - 97.2
      - 96.3
      - 96.3
-     - 11.1
+     - 10.0
    * - BIST
      - 87.4
      - 87.4
      - 87.4
      - 87.4
-     - 14.1
+     - 12.9
 
-The workload is the peak, 9.3% above BIST. Sign-off's IR-drop check, which
+The workload is the peak, 9.4% above BIST. Sign-off's IR-drop check, which
 runs at the workload's power, is therefore made at the peak, and the drop is
 judged there against the limits of the specification. The simulation
 annotates 22,520 of the 22,767 register outputs (98.9%) and all 4,860 memory
-pins, and the SPEF files give parasitics to 161,048 of the 162,900 driver
+pins, and the SPEF files give parasitics to 161,053 of the 162,879 driver
 pins (98.9%). Most of the rest are the outputs of the clock tree's dummy
 loads, which drive no wire.
 

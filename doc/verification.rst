@@ -570,23 +570,25 @@ the check rejects it. A missing database, log or tool fails the check.
      - ``flat-timing``
      - both final netlists, sign-off's parasitics of each corner
      - pass in all four modes at both corners; worst boundary setup
-       +0.994 ns (core to core, slow), worst boundary hold +0.231 ns (top
+       +0.836 ns (core to core, slow), worst boundary hold +0.205 ns (top
        to core, fast) (:doc:`flat_checks`)
    * - flat clock
      - ``flat-clock``
      - the same
-     - pass in all four modes; ``clk`` 3.003 to 3.423 ns and 0.420 ns of
-       skew at the slow corner over 21,710 sinks; hold buffers 2.77% of
+     - pass in all four modes; ``clk`` 2.936 to 3.406 ns and 0.470 ns of
+       skew at the slow corner over 21,710 sinks; hold buffers 2.67% of
        the top's cell area, 1.84% of the core's (:doc:`flat_checks`)
    * - power peak
      - ``power``
      - both final netlists and their SPEF, RTL activity
-     - workload 397.52 mW against 363.61 mW with all 18 memories under
+     - workload 396.40 mW against 362.48 mW with all 18 memories under
        BIST, so the workload is the peak (:doc:`power_peak`)
 
 The figures come from the core's layout of 488b76c and the top's of
-4da8bbf, the layouts of runs ``core-signoff-2`` and ``top-signoff-2`` in
-``runs/``.
+371b523, the layouts of runs ``core-signoff-2`` and ``top-signoff-3`` in
+``runs/``. The top's checks ran again on that layout: four-state, scan
+flush (2,174 flip-flops in each chain), BIST (5,129 cycles), flat timing,
+flat clock and power peak.
 
 RTL assertions
 --------------

@@ -270,3 +270,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router), deck not finished
      - 146,144 (standard cells only)
      - layout of 4da8bbf, sign-off at 4da8bbf
+   * - :doc:`top-signoff-3`
+     - ``ldpc_top``
+     - rebuilt three times (antenna split, grid, tree hook), GDS, full sign-off
+     - +0.302
+     - 0.00
+     - +0.032 (fast corner)
+     - 0
+     - 0 (router), deck not finished
+     - 144,472 (standard cells only)
+     - layout of 371b523, sign-off at 2999064

@@ -12,53 +12,52 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Status: the core is signed off, the top is not.** Both levels are routed
-to GDS at 115 MHz on their designed floorplans, both rebuilt from an empty
-build folder. The core's full sign-off run ends with SIGNOFF PASS.
-The top's full sign-off run passes timing, clocks, power, IR drop, routing,
-crossings, coverage, mutants, levels and LVS, and fails on one antenna net and two clock
-buffers over the fanout limit; its rtl and equiv checks stay open on the
-cores' rewired `scan_in` pins, and its DRC deck had not finished when these
-figures were written (the core's alone took 113 min). `signoff/pending`
+**Status: the core is signed off; the top passes every check but DRC, whose
+deck was still running when these figures were written.** Both levels are
+routed to GDS at 115 MHz on their designed floorplans. The core's full
+sign-off run ends with SIGNOFF PASS. The top's full sign-off run on the
+layout of 371b523 passes lock, design, size, structure, bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, timing in all four modes at all
+three corners, clocks, electrical, antenna, power, IR drop, placement, grid,
+macros, routing, parasitics and LVS; its DRC deck (the kit's main and extra
+rules) had not finished. `signoff/pending`
 lists each open item with its figure. The RTL is frozen (see the
 specification, section RTL freeze).
 
 ## Targets
 
-Sign-off figures are from `signoff run` on the routed layouts of this
-build: the core's layout of 488b76c judged at 43ee261 (run
-`core-signoff-2`), the top's layout of 4da8bbf judged at 4da8bbf (run
-`top-signoff-2`). Bench figures are from the RTL at 43ee261, frozen at
-1baefe5 without change. The own checks ran on the same final netlists.
-Flow changes committed after these layouts (ddd4e26, the clock fanout
-split, and edc0ac9, a shared leaf search in the same hook) have been run
-through the top's tree stage only, not yet to GDS.
+Sign-off figures are from `signoff run` on the routed layouts: the core's
+layout of 488b76c judged at 43ee261 (run `core-signoff-2`), the top's layout
+of 371b523 judged at 2999064 (run `top-signoff-3`). Bench figures are from
+the RTL at 43ee261, frozen at 1baefe5; since then only two assertions of
+`core_ctrl` gained `disable iff`. The own checks ran on the same final
+netlists.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.554 ns | +0.346 ns |
-| hold slack, every mode, both corners | at least 0 | +0.023 ns | +0.017 ns |
-| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | setup +0.994 ns, hold +0.231 ns (all paths: +0.234 ns, +0.003 ns) | |
-| insertion and skew of `clk`, flat from the corner pin to 21,710 sinks, slow corner | 5.1 ns, 0.8 ns | 3.003 to 3.423 ns, 0.420 ns | |
-| port registers from the mean clock arrival, slow | 0.5 ns | 0.167 ns | 0.142 ns |
-| clock slew, typical corner | 150 ps | 119.65 ps | 50.20 ps |
-| hold buffers | under 10% of cell area | 1.84% | 2.77% |
-| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.084% |
-| power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 10.43 mW (own logic) |
-| power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 397.5 mW, BIST 363.6 mW: the workload is the peak |
+| setup slack, every mode, slow corner | at least 0 | +0.554 ns | +0.302 ns |
+| hold slack, every mode, both corners | at least 0 | +0.023 ns | +0.032 ns |
+| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | setup +0.836 ns, hold +0.205 ns (all paths: +0.236 ns, +0.008 ns) | |
+| insertion and skew of `clk`, flat from the corner pin to 21,710 sinks, slow corner | 5.1 ns, 0.8 ns | 2.936 to 3.406 ns, 0.470 ns | |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.167 ns | 0.096 ns |
+| clock slew, typical corner | 150 ps | 119.65 ps | 36.91 ps |
+| hold buffers | under 10% of cell area | 1.84% | 2.67% |
+| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.764% (VSS), 0.693% (VDD), the cores' power included |
+| power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 277.5 mW (four cores at 67.05 mW and the top's own logic) |
+| power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 396.4 mW, BIST 362.5 mW: the workload is the peak |
 | DRC and LVS | clean | clean (862 rules) | LVS clean; DRC not finished |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
 | BIST of all memories, bench and final netlists | under 12,000 cycles | 5,128 (bench), 5,129 (netlist) | 5,129 (bench and netlists) |
 | line and branch coverage | 90% each | 98.5%, 98.0% | 98.7%, 98.2% |
-| synthesized cells | planned 17,000 and 11,000 | 29,348 (27,579 without buffers and ties) | 5,517 |
-| placed cells, final | | 38,522 (scan, tree, repair and ties included) | 8,642 |
+| synthesized cells | planned 17,000 and 11,000 | 29,348 (27,579 without buffers and ties) | 5,517 (5,118 final, buffers and ties aside) |
+| placed cells, final | | 38,522 (scan, tree, repair and ties included) | 8,629 (144,472 um2, antenna diodes included) |
 | outline | 3:2 at 52%, 2:1 | 1,667.52 x 1,111.32 um | 4,735.68 x 2,370.06 um |
 | channels between cores | at most 25 um | | 25 um |
 | scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each |
 | four-state reset, final netlists | no control output unknown | | pass, 600 cycles |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | open: antenna (1 net, ratio 206 against 200), electrical (2 clock buffers driving 16 against 8), rtl and equiv (`u_core0/scan_in`), DRC not finished |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | every check passes but DRC, not finished |
 
 The own checks are described in `doc/verification.rst` (scan shift, clock
 insertion, assertions, four-state), `doc/netlist_sims.rst` (four-state and
@@ -72,9 +71,10 @@ Known gaps besides the pending items:
 
 | gap | effect |
 |---|---|
-| the flow times with the kit's Liberty (`libs.ref`), sign-off with the platform's copies in `$FLOW_HOME` | hold differs by up to 30 ps; flat timing reads +0.003 ns where sign-off reads +0.017 ns on the same top path |
+| the flow times with the kit's Liberty (`libs.ref`), sign-off with the platform's copies in `$FLOW_HOME` | hold differs by up to 30 ps; flat timing reads +0.008 ns inside `u_core2` where the core's sign-off reads +0.023 ns |
 | the top's `6_final.spef` is written before its net renaming step | nine renamed clock nets have no parasitics in the flow's SPEF; flat timing reads sign-off's extraction instead |
-| 28 registers of `u_llr_expander.gated_clk` sit on upper tree branches, all leaves being full | they pass timing; the flat skew of 0.420 ns includes them |
+| the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the flow's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
+| the core's abstract LEF has no antenna gate area | sign-off's antenna check does not judge the nets into the cores' inputs (its note says so); the flow puts a diode beside each core input, and the kit's stricter antenna deck has not been run on the top's GDS |
 | the top bench turns every assertion off until the second reset fall | an assertion added to the bench later is also off for the first 290 ns |
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 
