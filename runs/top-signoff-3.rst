@@ -77,8 +77,21 @@ Global routing: no overflow, Metal2 at 16.6% of its reduced capacity.
 Detailed routing: no violation after 7 minutes, no antenna net, so the
 post-route antenna step had nothing to do.
 
-``signoff run signoff/ldpc_top.toml -j 8 --record`` at 2999064, the layout
-of 371b523:
+``signoff run signoff/ldpc_top.toml -j 8 --record`` was started in full at
+2999064 on the layout of 371b523. Every check but ``drc`` had passed within
+40 minutes (setup +0.302 ns, hold +0.032 ns, IR 0.764%, LVS 12 of 12). The DRC deck gives the kit's extra rules to the top, since it
+has under 10,000 cells of its own (``decks.extra_rules = false`` holds only
+above that, so 469569c was undone in 2999064), and runs their six parts flat
+on one thread each. On the same grid (build 2, ``--out
+build/signoff/ldpc_top.run3``) the main rules (front, back, wells) and the
+extra parts 1, 2 and 5 found nothing; part 1 took 80 minutes against 12 on
+the core, and parts 0 and 4, 87 and 93 minutes on the core, had not ended
+after 90 minutes. At that ratio they need about ten hours, past the deck's
+own time-out of 180 minutes times ``patience = 3`` and past a working
+session, so the full run was stopped and ``drc`` stands in
+``signoff/pending`` as a ``tool:`` row. Every other check then ran once more
+in one run with ``--record`` (``--only`` with all of them, SIGNOFF PARTIAL),
+and ``drc`` in a run of its own (``--out build/signoff/ldpc_top.drc``):
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +122,15 @@ of 371b523:
    * - lvs
      - pass, 12 of 12: 832,027 instances, 8,257 nets and 98 ports compared;
        the core a black box, passed in its own run
-   * - drc, levels, record
-     - not finished when this record was written: the DRC deck started
-       20 minutes into the run and runs the kit's extra rules, which the top
-       gets because it has under 10,000 cells of its own
+   * - levels, goals
+     - pass: the core's run says PASS
+   * - record
+     - 15 figures written to ``runs/signoff.csv``; the run read the
+       pending row of the record that this commit removes, and failed on it
+       alone; ``--only size,design,placement,record`` then passed, 5 of 5
+   * - drc
+     - open, ``tool:`` row in ``signoff/pending``; the run of its own was
+       still in its extra parts when this record was written
 
 Own checks on this layout
 =========================

@@ -12,23 +12,26 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Status: the core is signed off; the top passes every check but DRC, whose
-deck was still running when these figures were written.** Both levels are
-routed to GDS at 115 MHz on their designed floorplans. The core's full
-sign-off run ends with SIGNOFF PASS. The top's full sign-off run on the
-layout of 371b523 passes lock, design, size, structure, bench, coverage,
-mutants, gatesim, equiv, rtl, crossings, timing in all four modes at all
-three corners, clocks, electrical, antenna, power, IR drop, placement, grid,
-macros, routing, parasitics and LVS; its DRC deck (the kit's main and extra
-rules) had not finished. `signoff/pending`
-lists each open item with its figure. The RTL is frozen (see the
-specification, section RTL freeze).
+**Status: the core is signed off; the top passes every check but DRC, which
+sign-off cannot finish on it.** Both levels are routed to GDS at 115 MHz on
+their designed floorplans. The core's full sign-off run ends with SIGNOFF
+PASS. On the top's layout of 371b523 every check but `drc` passes: lock,
+design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl,
+crossings, timing in all four modes at all three corners, clocks,
+electrical, antenna, power, IR drop, placement, grid, macros, routing,
+parasitics, LVS and levels. The kit's extra DRC rules run flat on one thread
+each, and on the top's die two of their parts need about ten hours, past the
+deck's own time-out and past a working session; on the same grid the main
+rules and the other extra parts found nothing. `signoff/pending` holds that
+item as a `tool:` row; no own check of the remaining rules has finished
+yet. The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets
 
 Sign-off figures are from `signoff run` on the routed layouts: the core's
 layout of 488b76c judged at 43ee261 (run `core-signoff-2`), the top's layout
-of 371b523 judged at 2999064 (run `top-signoff-3`). Bench figures are from
+of 371b523 judged at 2999064 (run `top-signoff-3`; every check but `drc` in
+one run, `drc` in runs of its own). Bench figures are from
 the RTL at 43ee261, frozen at 1baefe5; since then only two assertions of
 `core_ctrl` gained `disable iff`. The own checks ran on the same final
 netlists.
@@ -45,7 +48,7 @@ netlists.
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.764% (VSS), 0.693% (VDD), the cores' power included |
 | power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 277.5 mW (four cores at 67.05 mW and the top's own logic) |
 | power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 396.4 mW, BIST 362.5 mW: the workload is the peak |
-| DRC and LVS | clean | clean (862 rules) | LVS clean; DRC not finished |
+| DRC and LVS | clean | clean (862 rules) | LVS clean; DRC: main rules and extra parts 1, 2, 5 clean on the same grid (layout of 7269bc3), extra parts 0, 3, 4 not finished (see `signoff/pending`) |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
@@ -57,7 +60,7 @@ netlists.
 | channels between cores | at most 25 um | | 25 um |
 | scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each |
 | four-state reset, final netlists | no control output unknown | | pass, 600 cycles |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | every check passes but DRC, not finished |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | every check but `drc` passes (run of all other checks, SIGNOFF PARTIAL); `drc` open as a `tool:` row |
 
 The own checks are described in `doc/verification.rst` (scan shift, clock
 insertion, assertions, four-state), `doc/netlist_sims.rst` (four-state and
