@@ -129,8 +129,11 @@ and ``drc`` in a run of its own (``--out build/signoff/ldpc_top.drc``):
        pending row of the record that this commit removes, and failed on it
        alone; ``--only size,design,placement,record`` then passed, 5 of 5
    * - drc
-     - open, ``tool:`` row in ``signoff/pending``; the run of its own was
-       still in its extra parts when this record was written
+     - open, ``tool:`` row in ``signoff/pending``. In the run of its own
+       (started 21:00, 4 lanes): main rules front, back and wells no marker
+       (wells 1,645 s, back 569 s), extra parts 2, 3 and 5 no marker within
+       50 minutes, part 1 no marker after 75 minutes; parts 0 and 4 still
+       running after 100 minutes
 
 Own checks on this layout
 =========================

@@ -21,8 +21,8 @@ crossings, timing in all four modes at all three corners, clocks,
 electrical, antenna, power, IR drop, placement, grid, macros, routing,
 parasitics, LVS and levels. The kit's extra DRC rules run flat on one thread
 each, and on the top's die two of their parts need about ten hours, past the
-deck's own time-out and past a working session; on the same grid the main
-rules and the other extra parts found nothing. `signoff/pending` holds that
+deck's own time-out and past a working session; in a `drc` run of its own on
+the same layout the main rules and the other four extra parts found nothing. `signoff/pending` holds that
 item as a `tool:` row; no own check of the remaining rules has finished
 yet. The RTL is frozen (see the specification, section RTL freeze).
 
@@ -48,7 +48,7 @@ netlists.
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.046% | 0.764% (VSS), 0.693% (VDD), the cores' power included |
 | power, low-SNR workload at the iteration limit, typical | | 67.05 mW | 277.5 mW (four cores at 67.05 mW and the top's own logic) |
 | power of the whole chip, workload against BIST of all 18 SRAMs, typical | peak named | | workload 396.4 mW, BIST 362.5 mW: the workload is the peak |
-| DRC and LVS | clean | clean (862 rules) | LVS clean; DRC: main rules and extra parts 1, 2, 5 clean on the same grid (layout of 7269bc3), extra parts 0, 3, 4 not finished (see `signoff/pending`) |
+| DRC and LVS | clean | clean (862 rules) | LVS clean; DRC: main rules and extra parts 1, 2, 3, 5 clean, extra parts 0 and 4 not finished (see `signoff/pending`) |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
