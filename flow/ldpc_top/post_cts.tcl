@@ -48,17 +48,22 @@ proc drives_buffers {net} {
   return 0
 }
 
+# the leaf nets of one tree: named as leaves, and driving no buffer
+proc tree_leaves {root} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clknet_*leaf_* [$net getName]] && ![drives_buffers $net] && [tree_root $net] eq $root} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # The tree builder hangs a few registers on an upper branch beside the next
 # level's buffers, where they are clocked one or two levels early (0.66 ns at
 # the slow corner on four u_axis_out and u_reorder_buffer registers, over the
 # port registers' 0.5 ns window). They move to the nearest leaf of the same
 # tree with room.
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet_*leaf_* [$net getName]] && ![drives_buffers $net]} {
-    lappend leaves $net
-  }
-}
 set moved 0
 set kept 0
 foreach net [$block getNets] {
@@ -70,13 +75,7 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne $iterm} {
       continue
     }
-    set same_tree {}
-    foreach leaf $leaves {
-      if {[tree_root $leaf] eq [tree_root $net]} {
-        lappend same_tree $leaf
-      }
-    }
-    set best [nearest_with_room $same_tree $inst $fanout_limit]
+    set best [nearest_with_room [tree_leaves [tree_root $net]] $inst $fanout_limit]
     if {$best eq ""} {
       utl::warn FLW 949 "no leaf of [tree_root $net] with room for [$inst getName], which stays on [$net getName]"
       incr kept
@@ -139,13 +138,7 @@ foreach memory [$block getInsts] {
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
   set excess [expr {[clock_loads $leaf] + [llength $clock_pins] - $fanout_limit}]
   if {$excess > 0} {
-    set leaves {}
-    foreach net [$block getNets] {
-      if {[string match clknet_*leaf_* [$net getName]] && ![drives_buffers $net]
-          && [tree_root $net] eq [tree_root $leaf] && $net ne $leaf} {
-        lappend leaves $net
-      }
-    }
+    set leaves [lsearch -all -inline -not -exact [tree_leaves [tree_root $leaf]] $leaf]
     set others {}
     set shared {}
     foreach iterm [$leaf getITerms] {
