@@ -270,13 +270,33 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router), deck not finished
      - 146,144 (standard cells only)
      - layout of 4da8bbf, sign-off at 4da8bbf
-   * - :doc:`top-signoff-3`
+   * - :doc:`top-signoff-3` (build 1)
      - ``ldpc_top``
-     - rebuilt three times (antenna split, grid, tree hook), GDS, full sign-off
+     - rebuilt from the clock tree, GDS, sign-off stopped in DRC (ir failed)
+     - +0.279
+     - 0.00
+     - +0.037 (fast corner)
+     - 0
+     - 0 (router), deck not finished
+     - not recorded
+     - layout of f921da4, antenna split and fanout split
+   * - :doc:`top-signoff-3` (build 2)
+     - ``ldpc_top``
+     - rebuilt from the floorplan, GDS, sign-off but DRC (flat clock skew failed)
+     - +0.177
+     - 0.00
+     - +0.030 (fast corner)
+     - 0
+     - 0 (router); main rules and extra parts 1, 2, 5 clean
+     - not recorded
+     - layout of 7269bc3, wider straps and taps
+   * - :doc:`top-signoff-3` (build 3)
+     - ``ldpc_top``
+     - rebuilt from the clock tree, GDS, every check; drc in a run of its own, extra parts 0 and 4 not finished
      - +0.302
      - 0.00
      - +0.032 (fast corner)
      - 0
-     - 0 (router), deck not finished
+     - 0 (router); main rules and extra parts 1, 2, 3, 5 clean
      - 144,472 (standard cells only)
      - layout of 371b523, sign-off at 2999064

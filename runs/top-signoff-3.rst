@@ -33,7 +33,7 @@ sign-off now counts each core's own 67.05 mW at its pins::
            fail drop/VSS: 1.1676 % (at most 1), 14 mV at u_core1 (907.48, 1751.98)
            fail drop/VDD: 1.0667 % (at most 1), 12.8 mV at u_core2 (3836.2, 1751.98)
 
-The voltage map put 11.6 mV of the 14 mV at the spine's centre line, that
+Setup read +0.279 ns (slow) and hold +0.037 ns (fast). The voltage map put 11.6 mV of the 14 mV at the spine's centre line, that
 is on the spine's north-south TopMetal1, and 2.4 mV more on the way west.
 The run was stopped during its DRC deck.
 
@@ -51,6 +51,8 @@ was still running at the end of this record::
    PASS  ir           2 of 2 items passed, 1523 s
            pass drop/VSS: 0.76442 % (at most 1), 9.17 mV at u_core1 (907.48, 1751.98)
            pass drop/VDD: 0.69283 % (at most 1), 8.31 mV at u_core2 (3836.2, 1751.98)
+
+Setup read +0.177 ns (slow) and hold +0.030 ns (fast).
 
 The project's flat clock check failed on this build::
 

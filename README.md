@@ -34,7 +34,10 @@ of 371b523 judged at 2999064 (run `top-signoff-3`; every check but `drc` in
 one run, `drc` in runs of its own). Bench figures are from
 the RTL at 43ee261, frozen at 1baefe5; since then only two assertions of
 `core_ctrl` gained `disable iff`. The own checks ran on the same final
-netlists.
+netlists. The top's tree hook was tidied after that layout (4c71f20: one proc lists a
+tree's leaves for both of its register moves); run again through the tree
+stage only, it gives the same moves and delay figures, and no layout has
+been built from it.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
