@@ -43,3 +43,8 @@ max = 1100
 [[goal]]
 figure = "bench_bist_cycles"
 max = 11999
+
+# outline at RTL freeze: 3:2 at 52% starting utilization (1,667.52 x 1,111.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1853200

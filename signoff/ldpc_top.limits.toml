@@ -107,3 +107,8 @@ min = 54.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 11999
+
+# outline at RTL freeze: 2:1, two cores high with a 25 um channel (4,735.68 x 2,370.06 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11224000
