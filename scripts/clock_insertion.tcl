@@ -9,7 +9,7 @@ set hold_share_limit 0.10
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../flow/scripts/kit_liberty.tcl
 
 # views of one corner
 array set stdcell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
@@ -17,7 +17,7 @@ array set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![info exists stdcell_views($corner)]} {
   error "CORNER must be slow or fast, not $corner"
 }
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_views($corner).lib
+read_liberty [kit_liberty $stdcell_views($corner)]
 set memory_masters {}
 set block_masters {}
 foreach inst [$block getInsts] {
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [lsort -unique $memory_masters] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_$sram_views($corner).lib
+  read_liberty [kit_liberty ${name}_$sram_views($corner)]
 }
 
 # A hardened block is timed from its own abstract, and its internal latency is

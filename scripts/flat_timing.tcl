@@ -41,7 +41,7 @@ foreach file [concat $netlists $inputs] {
 }
 
 # views of one corner, the memories as the netlists use them
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../flow/scripts/kit_liberty.tcl
 array set stdcell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 array set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![info exists stdcell_views($corner)]} {
@@ -54,9 +54,9 @@ foreach netlist $netlists {
   close $stream
 }
 quiet liberty {
-  read_liberty $kit/sg13g2_stdcell/lib/$stdcell_views($corner).lib
+  read_liberty [kit_liberty $stdcell_views($corner)]
   foreach name [lsort -unique $memories] {
-    read_liberty $kit/sg13g2_sram/lib/${name}_$sram_views($corner).lib
+    read_liberty [kit_liberty ${name}_$sram_views($corner)]
   }
 }
 

@@ -5,11 +5,11 @@
 set corner $::env(ABSTRACT_CORNER)
 set database $::env(ABSTRACT_SOURCE)
 set output $::env(ABSTRACT_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty [kit_liberty sg13g2_stdcell_$cell_corner]
 read_db $database
 set block [ord::get_db_block]
 set memories {}
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [lsort -unique $memories] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+  read_liberty [kit_liberty ${name}_$sram_corner]
 }
 
 # stage from the ORFS result name: 2 floorplan, 3 placement, 4 clock tree,

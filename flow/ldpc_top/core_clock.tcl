@@ -3,11 +3,11 @@
 # its own sinks to the middle of this range.
 set corner $::env(ABSTRACT_CORNER)
 set database $::env(ABSTRACT_SOURCE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty [kit_liberty sg13g2_stdcell_$cell_corner]
 read_db $database
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach name [lsort -unique $memories] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+  read_liberty [kit_liberty ${name}_$sram_corner]
 }
 set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC)

@@ -4,7 +4,7 @@
 # figures add the top's arrival at each core clk pin to the core's own range.
 # With SPEF_FILE set, parasitics are read from it, and otherwise estimated
 # from placement.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set report [open $::env(REPORT_FILE) w]
@@ -38,9 +38,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set corner $::env(TIMING_CORNER)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty [kit_liberty sg13g2_stdcell_[dict get $cell_corners $corner]]
 foreach name [lsort -unique $memories] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_[dict get $sram_corners $corner].lib
+  read_liberty [kit_liberty ${name}_[dict get $sram_corners $corner]]
 }
 read_liberty $::env(ABSTRACT_DIR)/ldpc_core_$corner.lib
 set ::clock_tree_built 1

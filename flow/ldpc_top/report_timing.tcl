@@ -4,7 +4,7 @@
 # With CLOCK_TREE_BUILT set to 1 the clocks are propagated, and with SPEF_FILE
 # set the parasitics are read from it.
 read_db $::env(ODB_FILE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -14,11 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow [kit_liberty sg13g2_stdcell_slow_1p08V_125C]
+read_liberty -corner fast [kit_liberty sg13g2_stdcell_fast_1p32V_m40C]
 foreach name [lsort -unique $memories] {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib
+  read_liberty -corner slow [kit_liberty ${name}_slow_1p08V_125C]
+  read_liberty -corner fast [kit_liberty ${name}_fast_1p32V_m55C]
 }
 read_liberty -corner slow $::env(ABSTRACT_DIR)/ldpc_core_slow.lib
 read_liberty -corner fast $::env(ABSTRACT_DIR)/ldpc_core_fast.lib

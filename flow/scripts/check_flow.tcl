@@ -7,8 +7,8 @@ proc fail {message} {
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source [file dirname [info script]]/kit_liberty.tcl
+read_liberty [kit_liberty sg13g2_stdcell_slow_1p08V_125C]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+  read_liberty [kit_liberty ${name}_slow_1p08V_125C]
 }
 
 # A query that matches nothing stops the read of the constraints.

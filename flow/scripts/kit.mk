@@ -1,4 +1,4 @@
-# kit views, read from the PDK so that the flow times what sign-off times
+# kit views
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL := $(KIT_REF)/sg13g2_stdcell
 SRAM := $(KIT_REF)/sg13g2_sram
@@ -11,13 +11,18 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
 export GDS_FILES = $(STDCELL)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
+# Liberty as sign-off reads it: the platform's copy where there is one, else
+# the kit's. The two differ, by up to 30 ps of hold.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+liberty = $(firstword $(wildcard $(PLATFORM_LIB)/$(1).lib $(STDCELL)/lib/$(1).lib $(SRAM)/lib/$(1).lib) $(1).lib)
+
 # the SRAM views name their fast corner -55 C, the cells -40 C
-export SLOW_LIB_FILES = $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES = $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export SLOW_LIB_FILES = $(call liberty,sg13g2_stdcell_slow_1p08V_125C) \
+  $(foreach macro,$(MACROS),$(call liberty,$(macro)_slow_1p08V_125C))
+export FAST_LIB_FILES = $(call liberty,sg13g2_stdcell_fast_1p32V_m40C) \
+  $(foreach macro,$(MACROS),$(call liberty,$(macro)_fast_1p32V_m55C))
+export TYP_LIB_FILES = $(call liberty,sg13g2_stdcell_typ_1p20V_25C) \
+  $(foreach macro,$(MACROS),$(call liberty,$(macro)_typ_1p20V_25C))
 export CORNERS = slow fast
 
 # synthesis maps against the slow corner, where setup binds

@@ -1,6 +1,6 @@
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file dirname [info script]]/kit_liberty.tcl
 set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -9,11 +9,11 @@ foreach inst [$block getInsts] {
 }
 
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow [kit_liberty sg13g2_stdcell_slow_1p08V_125C]
+read_liberty -corner fast [kit_liberty sg13g2_stdcell_fast_1p32V_m40C]
 foreach name [lsort -unique $macro_names] {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib
+  read_liberty -corner slow [kit_liberty ${name}_slow_1p08V_125C]
+  read_liberty -corner fast [kit_liberty ${name}_fast_1p32V_m55C]
 }
 
 # propagated clocks and port reference pins once the tree exists
