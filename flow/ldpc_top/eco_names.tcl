@@ -1,9 +1,7 @@
-# Renames every net that carries the name of an instance, since a Verilog
-# netlist cannot hold both; the wires stay as they are. Databases built after
-# the trunk script gave its nets names of their own need no change.
-read_db $::env(ECO_INPUT)
+# Every net that carries the name of an instance gets a name of its own, since
+# a Verilog netlist cannot hold both. It runs ahead of the final report, so
+# that the netlist, DEF and SPEF all carry the new names.
 set block [ord::get_db_block]
-
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -13,5 +11,3 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 960 "renamed $renamed nets that had the name of an instance"
-
-write_db $::env(ECO_OUTPUT)

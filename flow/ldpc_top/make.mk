@@ -28,6 +28,7 @@ top-stale: dates
 	$(call restart_from,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS))
 	$(call restart_from,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_HOOKS))
 	$(call restart_from,$(TOP_RESULTS)/5_2_route.odb,flow/ldpc_top/detail_route.tcl flow/ldpc_top/antenna_eco.tcl)
+	$(call restart_from,$(TOP_RESULTS)/6_1_fill.odb,flow/ldpc_top/eco_names.tcl)
 
 # each timing view in a session of its own
 $(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl sdc/ldpc_core.sdc
@@ -99,8 +100,6 @@ top-route: top-grt
 
 top-gds: top-route
 	$(call orfs,ldpc_top) finish
-	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_RESULTS)/6_final.odb \
-	  $(OPENROAD) -exit -no_init flow/ldpc_top/eco_names.tcl
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/ldpc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ldpc_top.early
