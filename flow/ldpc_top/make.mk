@@ -31,7 +31,7 @@ top-stale: dates
 	$(call restart_from,$(TOP_RESULTS)/6_1_fill.odb,flow/ldpc_top/eco_names.tcl)
 
 # each timing view in a session of its own
-$(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl sdc/ldpc_core.sdc
+$(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl flow/scripts/antenna_pins.py sdc/ldpc_core.sdc
 	@test -n "$(CORE_ABSTRACT_SOURCE)" || { echo "no ldpc_core database under $(CORE_RESULTS)"; false; }
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow fast typ; do \
@@ -40,6 +40,8 @@ $(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl sdc/ldpc_core
 	  CORE_SDC=$(CURDIR)/sdc/ldpc_core.sdc $(OPENROAD) -exit -no_init -threads 4 flow/ldpc_top/abstract.tcl \
 	  > $(TOP_ABSTRACT)/$$corner.log 2>&1 || { tail $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
+	ANTENNA_DB=$(CORE_ABSTRACT_SOURCE) ANTENNA_LEF=$(TOP_ABSTRACT)/ldpc_core.lef \
+	  $(OPENROAD) -python -exit flow/scripts/antenna_pins.py
 	echo "$(CORE_ABSTRACT_SOURCE)" > $(TOP_ABSTRACT)/source.txt
 
 # A sub-make looks for the core's database, since a run that builds the core
