@@ -124,8 +124,46 @@ ci-flow: core-check core-bad-input core-early
 
 ci: ci-signoff ci-flow top-early assertions fourstate
 
-# The flat checks read both levels' sign-off parasitics, so they come last.
-signoff: core-eco
-	$(SIGNOFF) run signoff/ldpc_core.toml --out build/signoff/ldpc_core
-	$(MAKE) top-signoff
-	$(MAKE) handoff verify power flat
+# The whole run: the core to its repaired GDS, then the core's sign-off beside
+# the top's flow, the top's sign-off from its GDS, the views and own checks
+# beside it, and flat timing last, since it reads both levels' parasitics.
+FLOW_THREADS := 8
+CORE_SIGNOFF_THREADS := 6
+TOP_SIGNOFF_THREADS := 6
+STAGE_LOG := build/signoff-stages.txt
+stage = echo "$$(date -u '+%F %T') $(1)" >> $(STAGE_LOG)
+
+SCAN_TOP_VARS := SCAN_TOP=ldpc_top SCAN_ODB=$(TOP_RESULTS)/6_final.odb \
+  SCAN_STITCH_LOG=build/ldpc_top/logs/$(PLATFORM_DIR)/ldpc_top/base/3_3_place_gp.log \
+  SCAN_SUBNETLISTS=build/verify/scanshift/ldpc_core.v \
+  SCAN_BLOCKS=ldpc_core=build/verify/scanshift/ldpc_core/lengths.json \
+  SCAN_CLOCKS="clk ring_clk" SCAN_HIGH="rst_n ring_rst_n trst_n scan_mode scan_en"
+
+.PHONY: signoff-core signoff-top signoff-top-run signoff-checks
+
+signoff:
+	mkdir -p build; $(call stage,start)
+	$(MAKE) core-eco NUM_CORES=$(FLOW_THREADS)
+	$(call stage,core repaired)
+	status=0; $(MAKE) -k -j2 signoff-core signoff-top || status=1; \
+	  $(MAKE) flat || status=1; $(call stage,flat checks ended); \
+	  $(PYTHON) scripts/verdicts.py build/signoff/ldpc_core build/signoff/ldpc_top || status=1; exit $$status
+
+signoff-core:
+	$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --out build/signoff/ldpc_core; \
+	  status=$$?; $(call stage,core sign-off ended with $$status); exit $$status
+
+signoff-top:
+	$(MAKE) top-gds NUM_CORES=$(FLOW_THREADS)
+	$(call stage,top GDS)
+	$(MAKE) -k -j2 signoff-top-run signoff-checks
+
+signoff-top-run:
+	$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --out build/signoff/ldpc_top; \
+	  status=$$?; $(call stage,top sign-off ended with $$status); exit $$status
+
+signoff-checks:
+	status=0; \
+	  $(MAKE) handoff || status=1; $(call stage,hand-off views ended); \
+	  $(MAKE) verify || status=1; $(MAKE) scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
+	  $(MAKE) power || status=1; $(call stage,power ended); exit $$status
