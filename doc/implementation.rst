@@ -424,16 +424,38 @@ the straps to the stripes and to the TopMetal2 straps above. pdngen reports
 four crossings in the memories' control columns where a strap overlaps a
 pin by less than a via, and leaves them without one. ``check_power_grid`` finds every shape of both nets connected.
 
-The taps are six per rail, on TopMetal2, three on the north edge and three on
-the south edge, all over the spine (``flow/ldpc_top/supply_taps.tcl``). Each
-is a 60 um wide pin, the size of a bump, on that net's ring side, at 300 um
-steps from the spine's centre line, VDD 50 um west and VSS 50 um east of each
-step. The current enters there, runs north and south on the spine's
-TopMetal1 straps, and reaches the cores over the TopMetal2 straps. Sign-off
-counts each core's own 67.05 mW at its pins. With 10 um straps and 30 um
-taps the drop was 1.17% (VSS) at ``u_core1``, 11.6 mV of its 14 mV already
-at the spine's centre line; with the straps and taps above it is 0.76%
-(VSS) and 0.69% (VDD), against the top's share of 1.0%.
+The taps are twelve per rail, on TopMetal2, three on each side of the die
+(``flow/ldpc_top/supply_taps.tcl``). Each is a pin 60 um long, the size of a
+bump. On the north and south edges they stand on that net's ring side over
+the spine, at 300 um steps from the spine's centre line, VDD 50 um west and
+VSS 50 um east of each step, and the current runs north and south on the
+spine's TopMetal1 straps. On the west and east edges they end the TopMetal2
+straps nearest the centre lines of the two core rows and of the channel, so
+that the current reaches the outer cores from both ends of their straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - power of a core
+     - static drop, VSS
+   * - north and south, 10 um straps, 30 um taps
+     - 67.05 mW (sign-off's)
+     - 1.17% at ``u_core1``, 11.6 mV of its 14 mV at the spine's centre line
+   * - north and south, the straps above
+     - 67.05 mW (sign-off's)
+     - 0.76% (VDD 0.69%)
+   * - north and south, the straps above
+     - 96.6 mW (``make power``)
+     - 1.07%, cores only
+   * - all four sides, the straps above
+     - 96.6 mW (``make power``)
+     - 0.28%, cores only
+
+The last two rows are estimates from ``analyze_power_grid`` on the layout of
+371b523 with the layer resistances of the kit and each core's power placed
+at its instance, the top's own cells left out. The top's share of the limit
+is 1.0%.
 
 Top clock
 =========
