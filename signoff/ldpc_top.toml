@@ -1,8 +1,10 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "designs/ldpc_top.json"
 
-# the kit's DRC deck takes over an hour on the whole die
-patience = 3
+# Time-outs as given: on the rows trimmed to the spine's cells and filled
+# widest first, drc took 28.5 min, 19 of them reading the GDS, and no deck run
+# over 10 of its 180 min; the longest other check, lvs, took 27 of 90.
+patience = 1
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

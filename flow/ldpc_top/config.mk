@@ -77,6 +77,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/antenna_eco.tcl
+export PRE_FILLCELL_TCL = $(TOP_FLOW)/trim_rows.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/eco_names.tcl
 
