@@ -29,6 +29,10 @@ set parasitics [file rootname $database].spef
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
+# no driving cells: the model's tables cover the input slew, and the one on clk
+# would add its delay to every arc, so that the top reads hold from the core
+# as better than flat timing does
+proc set_driving_cell {args} {}
 read_sdc $::env(CORE_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$stage >= 6 && [file exists $parasitics]} {
@@ -40,9 +44,6 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-# The model must not count the clock port's driving cell into every arc, or
-# the top reads hold from the core as better than flat timing does.
-set_drive 0 [get_ports clk]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ldpc_core_$corner -cell_name ldpc_core $output/ldpc_core_$corner.lib
 
