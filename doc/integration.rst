@@ -2,110 +2,497 @@
 Integration notes
 =================
 
-``ldpc_top`` is delivered as a hard block for the modem's top level. This
-page lists what the integrator receives and the conditions that the block
-places on its neighbours. The behaviour at the ports is in :doc:`interface`,
-and the floorplan, pins and supply in :doc:`implementation`.
+``ldpc_top`` is delivered to the modem's top level as a hard block, with its
+layout, netlists, timing models, constraints and parasitics. This page
+describes those views and the conditions that the block places on its
+neighbours. The behaviour at the ports and
+the TAP registers is defined in :doc:`interface`, and the floorplan, pin
+rules and supply grid in :doc:`implementation`. The figures below are those
+of the layout of commit 371b523, which is not signed off (see `Open items
+and estimates`_).
 
 Views
 =====
 
-``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``
-from the level's final database.
+``make handoff`` writes every view afresh to ``build/handoff/LEVEL/`` from
+the final databases of both levels, the repaired core
+(``build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb``) and the
+top (``build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb``), and
+then reads each view back. MODE is ``func``, ``shift``, ``capture`` or
+``bist``, and CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or
+``fast`` (1.32 V, -40 C, memories at -55 C).
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
-   * - ``LEVEL.gds``
-     - layout, with fill
-   * - ``LEVEL.lef``
-     - abstract: outline, pins, blockages of the used layers
-   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
-     - timing model of each corner, each written with that corner alone
-       loaded
-   * - ``LEVEL.v``
-     - netlist, with scan and clock tree
-   * - ``LEVEL.spef``
-     - parasitics of the flow's extraction
-   * - ``LEVEL.sdc``
-     - constraints of the ``func`` mode as read by the timer
+   * - ``ldpc_top/ldpc_top.gds``
+     - layout, top cell ``ldpc_top``
+   * - ``ldpc_top/ldpc_top.lef``
+     - abstract: outline, pins with antenna gate and diffusion areas,
+       blockages of the used layers
+   * - ``ldpc_top/ldpc_top.v``, ``ldpc_core/ldpc_core.v``
+     - netlists with scan chains and clock trees
+   * - ``LEVEL/LEVEL_MODE_CORNER.lib``
+     - timing model of one mode and corner (``func``, ``shift`` and
+       ``capture`` of the top, ``func`` and ``shift`` of the core)
+   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - constraints of one mode as the timer reads them at that corner
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics of the flow's extraction of the final layout
 
-The timing models leave the driving cell of the clock port out of every
-arc, so that the integrator's own clock driver is counted once.
+Layout
+------
 
-Clock and port timing
-=====================
+The GDS is the flow's final stream of the top, with the four cores merged
+from the core's own GDS as the cell ``ldpc_core``, placed four times. The
+six memory macros are the kit's cells, merged from the kit's GDS under their
+own names (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and so on), so the stream
+holds their full layout. Every empty row holds
+filler cells. The layout has no metal density fill, because the flow does
+not run the fill step (``USE_FILL`` is not set).
 
-``clk`` enters at the southwest corner. The port budgets (3.5 ns on
-``s_axis_*``, 3.9 ns on ``m_axis_*``, 25 ns on the ring, 50 ns on the TAP, a
-quarter of the period on the scan ports) count from the mean clock arrival
-at the block's own port registers, not from the ``clk`` pin. The demapper,
-the deframer, the ring neighbours and the tester must therefore clock their
-registers at that same latency, at each corner, as :doc:`implementation`
-("Top port budgets") states. The mean arrivals at the port registers of
-the routed top, as sign-off's clocks check reads them (run
-``top-signoff-3``, sign-off's extraction), are:
+Netlists
+--------
+
+``ldpc_top.v`` holds the module ``ldpc_top``, in which ``u_core0`` to
+``u_core3`` are instances of ``ldpc_core``. ``ldpc_core.v`` holds that
+module. Both are read and ``ldpc_top`` is linked. No module name is defined
+in both files, and the read-back checks it. Fill and decap cells, which have
+no signal pin, are left out of both netlists.
+
+Timing models and constraints
+-----------------------------
+
+Each model is written with one corner loaded, because with several the fast
+model would take the slow corner's clock-to-output. The models are written
+from the resolved constraints with every ``set_driving_cell`` removed,
+because the driving cell of the clock port would add its delay to every
+arc. The integrator's own clock driver is therefore counted once. Clocks are
+propagated, so every arc includes the block's clock tree.
+
+Models are written for ``func``, ``shift`` and ``capture``, since the
+modem's top level times functional operation, scan shift from the tester
+and at-speed capture. ``bist`` has no model of its own: its constraints are
+the same as those of ``func`` (same clocks, ``scan_mode`` and ``scan_en``
+low), and ``make handoff`` fails if the two resolved SDC files differ. The
+top's models take the core's models of the same corner, the ``shift`` model
+in ``shift`` and the ``func`` model otherwise, because the core is
+constrained alike in ``func``, ``capture`` and ``bist``.
+
+The SDC files are written by OpenSTA's ``write_sdc`` after the project's
+constraints are read for one mode, and source nothing. Port delays in the
+project's constraints count from the mean clock arrival at the port
+registers, which the timer resolves to a reference pin at each corner, so
+each corner has its own file. The driving cells (``sg13g2_buf_4``) stay in
+these files.
+
+Parasitics
+----------
+
+Each level has one SPEF, from the flow's extraction of the final database at
+nominal RC. The top's SPEF covers the top's own nets, with each core as an
+instance, and the core's SPEF is read once for each core
+(``read_spef -path u_core0 ldpc_core.spef`` and so on). The top's SPEF must
+be written after the net renaming of ``flow/ldpc_top/eco_names.tcl``. A SPEF
+whose names do not match the netlist fails the read-back.
+
+Read-back
+---------
+
+``make handoff`` fails on a view that is missing, empty or unreadable, and on
+any error or warning in a session other than OpenSTA's note that two clocks
+have no common period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tool
+     - reads
+     - fails when
+   * - KLayout (``flow/handoff/check_views.py``)
+     - the GDS
+     - the top cell is not ``ldpc_top`` alone, ``ldpc_core`` is not placed
+       four times or is empty, a memory cell is missing
+   * - Python (``flow/handoff/check_views.py``)
+     - both netlists, the abstract
+     - a module is defined twice or in both files, ``ldpc_core`` is not
+       instantiated four times, a signal pin lacks ``ANTENNAGATEAREA`` or
+       ``ANTENNADIFFAREA``
+   * - OpenROAD (``flow/handoff/check_layout.tcl``)
+     - the kit's LEF, the abstract, both netlists
+     - the abstract has no block ``ldpc_top`` or a signal pin without an
+       antenna gate area, linking fails, the four cores differ, the
+       netlist's ports differ from the abstract's signal pins
+   * - OpenSTA (``flow/handoff/check_timing.tcl``)
+     - each level's netlist, SPEF, every SDC file and every model
+     - a name in a SPEF or SDC is not found, a model lacks the cell, its
+       pins differ from the ports, or it has no arcs
+   * - ``diff``
+     - the pin table below against the final database
+     - ``doc/pin_table.inc`` is out of date (``make pin-table`` rewrites it)
+
+``make handoff-bad-input`` runs the checks on copies of the views with one
+file spoiled each, and fails unless every copy fails for its own reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spoiled file
+     - reported
+   * - the abstract before antenna annotation
+     - ``pin clk of ... has no antenna gate area``
+   * - ``ldpc_top_func_slow.lib`` cut after 20,000 bytes
+     - ``ldpc_top_func_slow.lib line 643, unterminated string constant``
+   * - ``ldpc_top.spef`` removed
+     - ``ldpc_top.spef is missing or empty``
+   * - the core's GDS in place of the top's
+     - ``has top cells ['ldpc_core'], not ldpc_top alone``
+   * - a core netlist that also defines ``ldpc_top``
+     - ``module names in both netlists: ldpc_top``
+   * - the pin table with ``clk`` renamed
+     - ``doc/pin_table.inc differs from ...``
+
+Pin order
+=========
+
+Every pin of the final layout is listed below, edge by edge (south, east,
+north, west), and along each edge from west to east or from south to north.
+Coordinates are in um from the die's southwest corner. The rules that place
+them are under "Top pins" in :doc:`implementation`. The table is written
+from the final database by ``scripts/pin_table.tcl`` (``make pin-table``).
+
+.. include:: pin_table.inc
+
+Clocks and port timing
+======================
+
+``clk`` enters at the southwest corner, ``ring_clk`` and ``tck`` on the
+south edge. The port budgets (given under "Port timing" in :doc:`interface`)
+count from the mean clock arrival at the block's own port registers. The
+neighbours (the demapper, the deframer, the ring neighbours and the tester)
+must therefore clock their registers at that latency, measured from their
+own clock root as the block's is from its clock pin. The mean arrivals of
+sign-off's timing of the final layout, the same in every mode, are:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow corner
-     - fast corner
+     - slow
+     - typical
+     - fast
    * - ``clk``
      - 3.26 ns
+     - 2.08 ns
      - 1.42 ns
    * - ``ring_clk``
      - 3.58 ns
+     - 2.26 ns
      - 1.54 ns
    * - ``tck``
      - 0.56 ns
+     - 0.36 ns
      - 0.24 ns
 
-A neighbour clocked earlier than these figures takes hold margin from the
-block's inputs and setup margin from the block's outputs; one clocked later
-takes setup margin from the inputs and hold margin from the outputs. The
-mismatch allowed at each port is that port's slack in the sign-off run. In
-the run of that layout the worst input setup slack is +0.302 ns
-(``s_axis_tlast``) and the worst output hold slack +0.225 ns
-(``ring_out_data``).
-
-Scan
-====
-
-Each of the ten chains runs from ``scan_in[i]`` through the top's own
-segment, then chain ``i`` of ``u_core0`` to ``u_core3``, and ends on a top
-flip-flop that drives ``scan_out[i]``. A lockup latch ends every segment that
-leaves a clock tree. Shift at 25 MHz with ``scan_mode`` and ``scan_en`` high;
-``clk`` and ``ring_clk`` must be driven in phase in shift. The TAP is not
-scanned.
+A neighbour clocked later than these figures takes setup margin from the
+block's inputs and hold margin from its outputs. One clocked earlier takes
+hold margin from the inputs and setup margin from the outputs. The allowed
+mismatch of each port group is its worst slack in the direction concerned,
+at any corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - chains
-     - flip-flops a chain
-   * - ``ldpc_core``
-     - 10
-     - 519 or 520
-   * - ``ldpc_top`` (placed, with the cores)
-     - 10
+   * - ports
+     - clock
+     - later by at most
+     - earlier by at most
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - ``clk``
+     - 0.302 ns (``s_axis_tlast``, setup)
+     - 0.251 ns (``s_axis_tvalid``, hold)
+   * - ``s_axis_tready``
+     - ``clk``
+     - 0.406 ns (hold)
+     - 3.383 ns (setup)
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - ``clk``
+     - 0.315 ns (``m_axis_tuser``, hold)
+     - 3.433 ns (``m_axis_tdata``, setup)
+   * - ``m_axis_tready``
+     - ``clk``
+     - 0.469 ns (setup)
+     - 0.479 ns (hold)
+   * - ``ring_in_data``, ``ring_in_mark``
+     - ``ring_clk``
+     - 13.250 ns (``ring_in_data``, setup in ``shift``)
+     - 0.032 ns (``ring_in_mark``, hold)
+   * - ``ring_out_data``, ``ring_out_mark``
+     - ``ring_clk``
+     - 0.225 ns (``ring_out_data``, hold)
+     - 13.792 ns (``ring_out_data``, setup in ``shift``)
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 48.205 ns (``tms``, setup)
+     - 0.122 ns (``tms``, hold)
+   * - ``tdo``, ``tdo_en``
+     - ``tck``, falling
+     - 0.323 ns (``tdo``, hold)
+     - 48.474 ns (``tdo_en``, setup)
+   * - ``scan_in``
+     - ``clk``
+     - 4.232 ns (setup)
+     - 0.114 ns (hold)
+   * - ``scan_out``
+     - ``clk``
+     - 0.269 ns (hold)
+     - 4.661 ns (setup)
+
+Setup binds at the slow corner and hold at the fast corner, and hold is the
+same in every mode. The figures are the worst over all four modes and three
+corners, from the ``.margins`` files that ``make handoff`` writes with
+each SDC file (in ``build/handoff/ldpc_top/work/``), in a run that read
+sign-off's extraction of each corner (``HANDOFF_TOP_TIMING_SPEF``). The
+worst input setup slack, 0.302 ns at ``s_axis_tlast``, is the figure that
+sign-off reports. ``scan_mode`` and ``scan_en`` are constant in every mode and
+have no timed path. The resets have no budget: each is bounded to one period
+of its own clock from its port, as "Top port budgets" in
+:doc:`implementation` states.
+
+The ring inputs allow only 32 ps of early clock at the fast corner, so a
+ring neighbour must clock its output register no earlier than the block's
+``ring_clk`` latency, or add delay on the ring data.
+
+Scan
+====
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, for ``i`` from 0 to
+9. It passes the top's own segment, then chain ``i`` of ``u_core0``,
+``u_core1``, ``u_core2`` and ``u_core3`` in that order, and ends on a top
+flip-flop next to the south pins. Every chain is 2,174 flip-flops long, as
+the scan flush of the final netlists measures it (``make scanshift`` with the
+top's settings, see "Scan shift" in :doc:`verification`). The same flush
+(``scripts/scan_shift.py``) run on the hand-off netlists ``ldpc_top.v`` and
+``ldpc_core.v`` shifts every chain through in 2,174 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - top flip-flops
+     - flip-flops in each core
+     - lockup latches
+     - length
+   * - 0, 2, 5, 7
+     - 94
+     - 520
+     - 2 at the top, 1 in each core
+     - 2,174
+   * - 1, 3, 4, 6, 8, 9
+     - 98
+     - 519
+     - 2 at the top, 1 in each core
      - 2,174
 
-Test access port and BIST
-=========================
+A lockup latch (``sg13g2_dllrq_1``) ends every segment that leaves a clock
+tree: the top's segment where it changes from ``clk`` to ``ring_clk`` and
+again before it enters ``u_core0``, and each core's chain before its
+``scan_out``. The TAP's flip-flops are not scanned.
 
-The TAP instructions and codes, the ``BIST_SELECT`` and ``BIST_STATUS``
-registers and the BIST procedure are in :doc:`interface`. All 18 memories
-finish March C- in 5,129 cycles of ``clk`` at 115 MHz.
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - shift
+     - capture
+   * - ``scan_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk`` and ``ring_clk``
+     - one 25 MHz clock on both pins, in phase
+     - ``clk`` at 115 MHz, ``ring_clk`` at 20 MHz
+   * - ``rst_n``, ``ring_rst_n``
+     - held high
+     - held steady by the tester (they reach the flip-flops directly)
+   * - ``trst_n``
+     - held high, the TAP idle
+     - held high, the TAP idle
+
+In shift, ``scan_in`` is changed a quarter period before the rising edge and
+``scan_out`` is read in the low phase of the clock, as in the flush run. A
+full load takes 2,174 shift cycles, 87 us at 25 MHz.
+
+Memory self-test
+================
+
+The TAP's instructions, the ``IDCODE`` value and the ``BIST_SELECT`` and
+``BIST_STATUS`` registers are defined under "Test access port" in
+:doc:`interface`, and the block's behaviour during a run under "BIST
+procedure" there. The sequence below runs March C- on a set of memories and
+reads the result. ``tck`` runs at 10 MHz, ``tms`` and ``tdi`` change on its
+falling edge, and ``tdo`` is read on its rising edge. Bits are listed in
+time order, one for each ``tck`` cycle.
+
+Two scans from Run-Test/Idle back to Run-Test/Idle are used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan
+     - ``tms``
+     - ``tck`` cycles
+     - states
+   * - instruction, 4 bits
+     - 1 1 0 0, then 0 0 0 1, then 1 0
+     - 10
+     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR (4 bits, the last
+       leaving to Exit1-IR), Update-IR, Run-Test/Idle
+   * - data, L bits
+     - 1 0 0, then L - 1 zeros and a 1, then 1 0
+     - L + 5
+     - Select-DR-Scan, Capture-DR, Shift-DR (L bits, the last leaving to
+       Exit1-DR), Update-DR, Run-Test/Idle
+
+``tdi`` is 0 outside the shifted bits. During shift, bit ``k`` goes out on
+``tdi`` in the cycle whose rising edge shifts it in, and ``tdo`` read at
+that edge is bit ``k`` of the captured register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - ``tdi`` during shift, bit 0 first
+     - ``tdo`` expected, bit 0 first
+   * - 1
+     - ``rst_n``, ``ring_rst_n`` and ``trst_n`` low for 20 ``tck`` cycles
+       with ``tms`` high and every clock running, then released in that
+       order; 4 more cycles with ``tms`` high, then one with ``tms`` low to
+       Run-Test/Idle
+     -
+     -
+   * - 2
+     - data scan of 32 bits (``IDCODE``, selected by Test-Logic-Reset)
+     - 32 zeros
+     - 0x1005_11D3
+   * - 3
+     - instruction scan, ``BIST_SELECT``
+     - 0 0 1 0
+     - 1 0 1 0
+   * - 4
+     - data scan of 19 bits; Update-DR requests the run
+     - mask bits 0 to 17, then 1
+     -
+   * - 5
+     - instruction scan, ``BIST_STATUS``
+     - 1 0 1 0
+     - 1 0 1 0
+   * - 6
+     - data scans of 53 bits, repeated until bit 36 reads 0
+     - 53 zeros
+     - bit 36 is 1 and all others 0 while the request is pending or the run
+       goes on
+   * - 7
+     - the last scan of step 6
+     -
+     - bits 17:0 done, 35:18 fail, 36 zero, 52:37 ``BIST_CYCLES``
+
+A memory has passed when its done bit is 1 and its fail bit 0. A memory not
+in the mask reads 0 in both. With the mask 0x3FFFF (``tdi`` 1 in all 19
+bits) all 18 memories run together, the run takes 5,129 ``clk`` cycles
+(``BIST_CYCLES``, 44.6 us at 115 MHz, under the specification's limit of
+12,000). In the testbench run the poll that first read bit 36 clear ended
+6,118 ``clk`` cycles after the request. Each poll takes 58 ``tck`` cycles
+(5.8 us).
+
+The run is granted only once the block is quiet, so the input stream must be
+able to finish a frame and the deframer must take the output, as
+:doc:`interface` states. With the input idle and ``m_axis_tready`` high it
+starts at once.
+
+This exact sequence, with the mask 0x3FFFF, is ``bist_top_tb`` in
+``scripts/bist_netlist_tb.v`` built without ``BIST_FAULTS``, which adds
+memory faults and a second run. ``make bist-netlist`` runs it on the final
+netlists of both levels and ``make bist-rtl`` on the RTL, and both printed
+``BIST_CYCLES 5129`` and ``BIST PASS`` on the layout above. The top-level
+testbench's ``bist`` test uses the same scans, but loads ``BIST_STATUS``
+again before every read and interleaves register ring accesses, so it is not
+a replay of this sequence.
 
 Supply
 ======
 
-``VDD`` and ``VSS`` each have six taps on TopMetal2, three on the north edge
-and three on the south edge, over the spine. The static drop is limited to
-2% per rail at 1.25 times the peak power, shared as 0.6% in the core and
-1.0% at the top.
+``VDD`` and ``VSS`` each have six taps on TopMetal2, 60 by 7 um, three on
+the north edge and three on the south edge over the spine; their positions
+are in the pin table. The static drop is limited to 2% per rail at 1.25
+times the peak power, shared as 0.6% in the core and 1.0% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - peak power, whole block
+     - PLACEHOLDER, not yet settled
+     - ``make power``, see :doc:`power_peak`
+   * - power of one core, workload
+     - 67.05 mW
+     - sign-off of ``ldpc_core``, gate-level activity
+   * - worst static drop, top, at the workload's power
+     - 0.76% (9.2 mV)
+     - sign-off of ``ldpc_top``
+   * - worst static drop, core, at the workload's power
+     - 0.05% (0.55 mV)
+     - sign-off of ``ldpc_core``
+
+Open items and estimates
+========================
+
+The core passed sign-off on this layout (``SIGNOFF PASS``). The top did
+not, and the following stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - top sign-off
+     - ``SIGNOFF FAIL`` on this layout. The kit's DRC did not complete: the
+       main rules and the extra parts 1, 2, 3 and 5 found nothing, but parts 0
+       and 4 run flat for about ten hours on the top's die and are listed in
+       ``signoff/pending``. The run's record check also failed, on a pending
+       row under which nothing failed. Every other check passed or had nothing
+       to judge.
+   * - top SPEF
+     - The flow's ``6_final.spef`` of this layout was extracted before the net
+       renaming, so nine clock delay nets do not match the netlist, and
+       ``make handoff`` fails on it. The views quoted here were written with
+       ``HANDOFF_TOP_TIMING_SPEF`` set to sign-off's extraction, and the
+       read-back passes with that SPEF in place of the flow's.
+   * - metal fill
+     - Not in the GDS. The integrator's fill must keep the top's routing
+       and pins clear.
+   * - peak power
+     - Open, see `Supply`_.
+
+These figures are estimates:
+
+* The timing models and the SDC reference pins come from one SPEF at
+  nominal RC for all three corners, while sign-off extracts at maximum RC
+  for the slow corner and minimum RC for the fast one (about 11% apart).
+* The top's sign-off timing, clock latencies, power and IR drop read each
+  core as its abstract (the core's Liberty model, with its own power of
+  67.05 mW at its pins). The flat timing of both netlists together
+  (``make flat``, see :doc:`flat_checks`) passed on this layout in all eight
+  mode and corner runs, for timing and for the clock.
+* The top's timing models take the core's models, not its netlist.
+
+No figure rests on a typical-only memory model: the kit has slow, typical
+and fast Liberty views of all six macros.

@@ -265,10 +265,11 @@ cycle in which it counts returns either value.
 Test access port
 ================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+The TAP follows IEEE 1149.1. Its instruction register is 4 bits long and
 captures 0101. Test-Logic-Reset, entered by ``trst_n`` or by five ``tms``
-highs, selects ``IDCODE``. Data is shifted least significant bit first.
-``tdo`` changes on the falling edge of ``tck``.
+highs, selects ``IDCODE``. Instructions and data are shifted least
+significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, and ``tdo`` changes on the falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -276,26 +277,85 @@ highs, selects ``IDCODE``. Data is shifted least significant bit first.
    * - code
      - instruction
      - data register
+     - length
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x1005_11D3
+     - device identification, captures 0x1005_11D3
+     - 32
    * - 0100
      - ``BIST_SELECT``
-     - 19 bits: 17:0 memory mask, 18 start
+     - memory mask and start
+     - 19
    * - 0101
      - ``BIST_STATUS``
-     - 53 bits, captured: 17:0 done, 35:18 fail, 36 requested or running,
-       52:37 ``BIST_CYCLES``
-   * - 1111 and all others
+     - results of the last run
+     - 53
+   * - 1111 and every other code
      - ``BYPASS``
-     - 1 bit, captures 0
+     - captures 0
+     - 1
+
+``IDCODE`` holds version 0x1 in bits 31:28, part number 0x0051 in bits
+27:12, manufacturer code 0x0E9 in bits 11:1 and 1 in bit 0.
+
+.. list-table:: ``BIST_SELECT``
+   :header-rows: 1
+
+   * - bits
+     - shifted in
+     - captured
+   * - 17:0
+     - memory mask, bit ``i`` selects memory ``i``
+     - mask of the last accepted request
+   * - 18
+     - start
+     - 0
 
 An Update-DR of ``BIST_SELECT`` with bit 18 set and a nonzero mask requests
-BIST of the masked memories; it is ignored while a request is pending or a
-run is going on. Capture-DR of ``BIST_SELECT`` loads the mask of the last
-accepted request into bits 17:0 and 0 into bit 18. That mask is cleared by
-``trst_n`` only, not by a Test-Logic-Reset entered through ``tms``. The memory index is given in :doc:`specification`
-(core ``k`` memory ``m`` at ``4k + m``, ``u_in_buf`` 16, ``u_reorder`` 17).
+BIST of the masked memories. It is ignored while a request is pending or a
+run is going on, and so is an update with bit 18 clear or an empty mask.
+The captured mask is cleared by ``trst_n`` only, not by a Test-Logic-Reset
+entered through ``tms``.
+
+.. list-table:: ``BIST_STATUS``, captured
+   :header-rows: 1
+
+   * - bits
+     - no request pending or running
+     - request pending or running
+   * - 17:0
+     - done bit of memory ``i``
+     - 0
+   * - 35:18
+     - fail bit of memory ``i - 18``
+     - 0
+   * - 36
+     - 0
+     - 1
+   * - 52:37
+     - ``BIST_CYCLES``
+     - 0
+
+The memory index follows the rule of :doc:`specification`
+("Memory self-test"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - memory
+   * - ``4k``
+     - ``u_core<k>/u_post_lo``
+   * - ``4k + 1``
+     - ``u_core<k>/u_post_hi``
+   * - ``4k + 2``
+     - ``u_core<k>/u_chk_lo``
+   * - ``4k + 3``
+     - ``u_core<k>/u_chk_hi``
+   * - 16
+     - ``u_in_buf``
+   * - 17
+     - ``u_reorder``
 
 BIST procedure
 ==============

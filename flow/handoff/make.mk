@@ -1,27 +1,201 @@
-.PHONY: handoff handoff-core handoff-top
+PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
 
-HANDOFF := build/handoff
+.PHONY: handoff handoff-views handoff-check handoff-bad-input pin-table
 
-# $(call views,LEVEL,RESULTS,SDC,BLOCK LIBERTY): GDS, SPEF, LEF, netlist, SDC and a Liberty view of each corner
-define views
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	for corner in slow fast typ; do \
-	  VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(HANDOFF)/$(1) VIEW_DB=$(CURDIR)/$(2)/6_final.odb \
-	  VIEW_SDC=$(CURDIR)/$(3) VIEW_SPEF=$(CURDIR)/$(2)/6_final.spef VIEW_BLOCK_LIBS="$(4)" \
-	  VIEW_ALL=$$([ $$corner = typ ] && echo 1) \
-	  $(OPENROAD) -exit -no_init flow/handoff/views.tcl > $(HANDOFF)/$(1)/$$corner.log 2>&1 \
-	  || { tail $(HANDOFF)/$(1)/$$corner.log; exit 1; }; \
+HANDOFF_DIR ?= build/handoff
+HANDOFF_JOBS ?= 2
+HANDOFF_CORE_DB ?= build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb
+HANDOFF_TOP_DB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb
+HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_DB))6_final.gds
+
+# The delivered SPEF, and the parasitics that the timer sessions read, in
+# which @CORNER@ stands for a corner's full name. Both default to the flow's
+# extraction of the final database.
+HANDOFF_CORE_SPEF ?= $(dir $(HANDOFF_CORE_DB))6_final.spef
+HANDOFF_TOP_SPEF ?= $(dir $(HANDOFF_TOP_DB))6_final.spef
+HANDOFF_CORE_TIMING_SPEF ?= $(HANDOFF_CORE_SPEF)
+HANDOFF_TOP_TIMING_SPEF ?= $(HANDOFF_TOP_SPEF)
+
+HANDOFF_CORE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+HANDOFF_TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+HANDOFF_MODES := func shift capture bist
+HANDOFF_CORNERS := slow typ fast
+
+# The core's constraints are the same in func, capture and bist, and the
+# top's in func and bist, so those modes share one timing model.
+HANDOFF_CORE_MODEL_MODES := func shift
+HANDOFF_TOP_MODEL_MODES := func shift capture
+handoff_core_model_mode = $(if $(filter shift,$(1)),shift,func)
+HANDOFF_SAME_CONSTRAINTS := ldpc_core:func:capture ldpc_core:func:bist ldpc_top:func:bist
+
+# the only warning a session may print: clocks without a common period
+HANDOFF_KNOWN_WARNINGS := 1010
+
+handoff_names = $(foreach mode,$(2),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).$(3)))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/ldpc_top/ldpc_top.gds $(HANDOFF_DIR)/ldpc_top/ldpc_top.lef \
+  $(foreach level,ldpc_core ldpc_top,$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef \
+    $(call handoff_names,$(level),$(HANDOFF_MODES),sdc)) \
+  $(call handoff_names,ldpc_core,$(HANDOFF_CORE_MODEL_MODES),lib) \
+  $(call handoff_names,ldpc_top,$(HANDOFF_TOP_MODEL_MODES),lib) \
+  $(HANDOFF_DIR)/ldpc_top/pin_table.inc
+
+# A session fails on an error or on a warning not listed above.
+handoff_log = grep -E '^(\[(ERROR|WARNING)|Error|Warning)' $(1) | grep -v -E '(STA-|Warning )($(subst $() ,|,$(HANDOFF_KNOWN_WARNINGS)))\b' \
+  && { echo "$(1) has errors or warnings"; exit 1; } || true
+
+# $(call handoff_session,LEVEL,STEP,MODE,CORNER,OUTPUT,DATABASE,SPEF,SDC,BLOCK LIBERTY)
+handoff_session = mkdir -p $(dir $(5))work; \
+  VIEW_LEVEL=$(1) VIEW_STEP=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_OUTPUT=$(5) VIEW_DB=$(6) \
+  VIEW_SPEF=$(7) VIEW_SDC=$(8) VIEW_BLOCK_LIB=$(9) VIEW_LEF=$(if $(filter ldpc_top,$(1)),$(dir $(5))work/$(1).raw.lef) \
+  VIEW_MODEL_SDC=$(dir $(5))work/$(1)_$(3)_$(4).model.sdc VIEW_MARGINS=$(dir $(5))work/$(1)_$(3)_$(4).margins \
+  $(OPENROAD) -exit -no_init -threads 1 flow/handoff/views.tcl > $(dir $(5))work/$(notdir $(5)).log 2>&1 \
+  || { tail -n 5 $(dir $(5))work/$(notdir $(5)).log; exit 1; }; \
+  $(call handoff_log,$(dir $(5))work/$(notdir $(5)).log); \
+  test -s $(5) || { echo "$(5) was not written"; exit 1; }
+
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_core_model = $(HANDOFF_DIR)/ldpc_core/ldpc_core_$(call handoff_core_model_mode,$(call handoff_mode,$(1)))_$(call handoff_corner,$(1)).lib
+
+# Every view is written afresh from the final databases.
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+	@for triple in $(HANDOFF_SAME_CONSTRAINTS); do \
+	  level=$${triple%%:*}; modes=$${triple#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cmp -s $(HANDOFF_DIR)/$$level/$${level}_$${modes%%:*}_$$corner.sdc $(HANDOFF_DIR)/$$level/$${level}_$${modes##*:}_$$corner.sdc \
+	    || { echo "$$level: $${modes##*:} is constrained unlike $${modes%%:*} at $$corner, and has no timing model"; exit 1; }; \
+	  done; \
 	done
-	ls -l $(HANDOFF)/$(1)
-endef
+	@echo "views written to $(HANDOFF_DIR)"
 
-handoff: handoff-core handoff-top
+# constraints of one mode and corner, as the timer reads them
+$(HANDOFF_DIR)/ldpc_core/ldpc_core_%.sdc:
+	@$(call handoff_session,ldpc_core,constraints,$(call handoff_mode,$*),$(call handoff_corner,$*),$@,$(HANDOFF_CORE_DB),$(HANDOFF_CORE_TIMING_SPEF),sdc/ldpc_core.sdc,)
 
-handoff-core: $(CORE_ECO_RESULTS)/6_final.odb
-	$(call views,ldpc_core,$(CORE_ECO_RESULTS),sdc/ldpc_core.sdc,)
+$(HANDOFF_DIR)/ldpc_top/ldpc_top_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldpc_core/ldpc_core_func_$(corner).lib $(HANDOFF_DIR)/ldpc_core/ldpc_core_shift_$(corner).lib)
+	@$(call handoff_session,ldpc_top,constraints,$(call handoff_mode,$*),$(call handoff_corner,$*),$@,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_TIMING_SPEF),sdc/ldpc_top.sdc,$(call handoff_core_model,$*))
 
-handoff-top: handoff-core $(TOP_RESULTS)/6_final.odb
-	$(call views,ldpc_top,$(TOP_RESULTS),sdc/ldpc_top.sdc,$(CURDIR)/$(HANDOFF)/ldpc_core/ldpc_core_@CORNER@.lib)
+# timing models, from the constraints without driving cells
+$(HANDOFF_DIR)/ldpc_core/ldpc_core_%.lib: $(HANDOFF_DIR)/ldpc_core/ldpc_core_%.sdc
+	@$(call handoff_session,ldpc_core,model,$(call handoff_mode,$*),$(call handoff_corner,$*),$@,$(HANDOFF_CORE_DB),$(HANDOFF_CORE_TIMING_SPEF),$(HANDOFF_DIR)/ldpc_core/work/ldpc_core_$*.model.sdc,)
+
+$(HANDOFF_DIR)/ldpc_top/ldpc_top_%.lib: $(HANDOFF_DIR)/ldpc_top/ldpc_top_%.sdc
+	@$(call handoff_session,ldpc_top,model,$(call handoff_mode,$*),$(call handoff_corner,$*),$@,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_TIMING_SPEF),$(HANDOFF_DIR)/ldpc_top/work/ldpc_top_$*.model.sdc,$(call handoff_core_model,$*))
+
+# netlists, and the top's abstract
+$(HANDOFF_DIR)/ldpc_core/ldpc_core.v:
+	@$(call handoff_session,ldpc_core,netlist,,typ,$@,$(HANDOFF_CORE_DB),,,)
+
+$(HANDOFF_DIR)/ldpc_top/ldpc_top.v:
+	@$(call handoff_session,ldpc_top,netlist,,typ,$@,$(HANDOFF_TOP_DB),,,)
+
+# The flow's annotator adds each pin's antenna gate and diffusion areas from
+# the database. Without it the abstract has none, and the read-back fails.
+HANDOFF_ANTENNA := flow/scripts/antenna_pins.py
+
+$(HANDOFF_DIR)/ldpc_top/ldpc_top.lef: $(HANDOFF_DIR)/ldpc_top/ldpc_top.v
+	cp $(HANDOFF_DIR)/ldpc_top/work/ldpc_top.raw.lef $@
+	@test -e $(HANDOFF_ANTENNA) || { echo "$(HANDOFF_ANTENNA) is missing: $@ has no antenna areas"; exit 1; }
+	ANTENNA_DB=$(HANDOFF_TOP_DB) ANTENNA_LEF=$@ $(OPENROAD) -python -exit -no_init $(HANDOFF_ANTENNA) \
+	  > $(HANDOFF_DIR)/ldpc_top/work/antenna.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/ldpc_top/work/antenna.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HANDOFF_DIR)/ldpc_top/work/antenna.log
+
+$(HANDOFF_DIR)/ldpc_core/ldpc_core.spef:
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_CORE_SPEF) $@
+
+$(HANDOFF_DIR)/ldpc_top/ldpc_top.spef:
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_TOP_SPEF) $@
+
+# the top's layout, with the cores' and the memories' merged by the flow
+$(HANDOFF_DIR)/ldpc_top/ldpc_top.gds:
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_TOP_GDS) $@
+
+# the pin table of the integration notes, from the final database
+$(HANDOFF_DIR)/ldpc_top/pin_table.inc:
+	mkdir -p $(dir $@)work
+	ODB_FILE=$(HANDOFF_TOP_DB) TABLE_FILE=$@ $(OPENROAD) -exit -no_init scripts/pin_table.tcl \
+	  > $(dir $@)work/pin_table.log 2>&1 || { tail -n 3 $(dir $@)work/pin_table.log; exit 1; }
+
+pin-table:
+	mkdir -p $(HANDOFF_DIR)/work
+	ODB_FILE=$(HANDOFF_TOP_DB) TABLE_FILE=doc/pin_table.inc $(OPENROAD) -exit -no_init scripts/pin_table.tcl \
+	  > $(HANDOFF_DIR)/work/pin_table.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/work/pin_table.log; exit 1; }
+	@tail -n 1 $(HANDOFF_DIR)/work/pin_table.log
+
+# Each view read back once: the GDS and netlists by KLayout and Python, the
+# abstract and the linked netlists by OpenROAD, the models, constraints and
+# parasitics by OpenSTA.
+handoff_check_views = $(PYTHON) flow/handoff/check_views.py --gds $(1)/ldpc_top/ldpc_top.gds --lef $(1)/ldpc_top/ldpc_top.lef \
+  --core-netlist $(1)/ldpc_core/ldpc_core.v --top-netlist $(1)/ldpc_top/ldpc_top.v \
+  $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),--macro $(macro)) > $(1)/check_views.log 2>&1; \
+  status=$$?; cat $(1)/check_views.log; test $$status -eq 0
+
+handoff_check_layout = CHECK_DIR=$(1) CHECK_MACROS="$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS)" \
+  $(OPENROAD) -exit -no_init flow/handoff/check_layout.tcl > $(1)/check_layout.log 2>&1; \
+  grep -E '^(abstract|netlist):|Error' $(1)/check_layout.log; $(call handoff_log,$(1)/check_layout.log); \
+  grep -qx "HANDOFF LAYOUT VIEWS READ" $(1)/check_layout.log
+
+handoff_check_timing = CHECK_DIR=$(1) CHECK_LEVEL=$(2) CHECK_MODES="$(HANDOFF_MODES)" CHECK_CORNERS="$(HANDOFF_CORNERS)" \
+  CHECK_MODEL_MODES="$(if $(filter ldpc_top,$(2)),$(HANDOFF_TOP_MODEL_MODES),$(HANDOFF_CORE_MODEL_MODES))" \
+  CHECK_MACROS="$(HANDOFF_CORE_MACROS) $(if $(filter ldpc_top,$(2)),$(HANDOFF_TOP_MACROS))" \
+  $(STA) -no_init -exit flow/handoff/check_timing.tcl > $(1)/check_timing_$(2).log 2>&1; \
+  grep -E '^(constraints|model):|Error' $(1)/check_timing_$(2).log; $(call handoff_log,$(1)/check_timing_$(2).log); \
+  grep -qx "HANDOFF TIMING VIEWS READ" $(1)/check_timing_$(2).log
+
+handoff_check_pins = diff -q $(1)/ldpc_top/pin_table.inc doc/pin_table.inc > /dev/null \
+  || { echo "doc/pin_table.inc differs from $(1)/ldpc_top/pin_table.inc: run make pin-table"; exit 1; }
+
+handoff-check:
+	@$(call handoff_check_views,$(HANDOFF_DIR))
+	@$(call handoff_check_layout,$(HANDOFF_DIR))
+	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_core)
+	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_top)
+	@$(call handoff_check_pins,$(HANDOFF_DIR))
+	@echo "HANDOFF VIEWS READ BACK"
+
+# Each case is a copy of the views with one file spoiled, and must fail for
+# that file's reason.
+HANDOFF_BAD := build/handoff-test/bad
+
+handoff_bad_case = rm -rf $(HANDOFF_BAD)/$(1); mkdir -p $(HANDOFF_BAD)/$(1)/ldpc_core $(HANDOFF_BAD)/$(1)/ldpc_top; \
+  for view in $(HANDOFF_DIR)/ldpc_core/* $(HANDOFF_DIR)/ldpc_top/*; do \
+    ln -s $(CURDIR)/$$view $(HANDOFF_BAD)/$(1)/$$(basename $$(dirname $$view))/$$(basename $$view); \
+  done
+
+handoff_must_fail = if ( $(1) ) > $(2).out 2>&1; then echo "$(3) passed"; exit 1; \
+  elif grep -q -e "$(4)" $(2).out; then echo "$(3) fails, as it must: $$(grep -m1 -e "$(4)" $(2).out)"; \
+  else echo "$(3) failed, but not with \"$(4)\""; tail -n 5 $(2).out; exit 1; fi
+
+handoff-bad-input:
+	@$(call handoff_bad_case,lef)
+	@cp --remove-destination $(HANDOFF_DIR)/ldpc_top/work/ldpc_top.raw.lef $(HANDOFF_BAD)/lef/ldpc_top/ldpc_top.lef
+	@$(call handoff_must_fail,$(call handoff_check_layout,$(HANDOFF_BAD)/lef),$(HANDOFF_BAD)/lef,the abstract without antenna areas,has no antenna gate area)
+	@$(call handoff_bad_case,liberty)
+	@head -c 20000 $(HANDOFF_DIR)/ldpc_top/ldpc_top_func_slow.lib > $(HANDOFF_BAD)/liberty/ldpc_top/ldpc_top_func_slow.lib.cut
+	@mv -f $(HANDOFF_BAD)/liberty/ldpc_top/ldpc_top_func_slow.lib.cut $(HANDOFF_BAD)/liberty/ldpc_top/ldpc_top_func_slow.lib
+	@$(call handoff_must_fail,$(call handoff_check_timing,$(HANDOFF_BAD)/liberty,ldpc_top),$(HANDOFF_BAD)/liberty,a cut timing model,ldpc_top_func_slow.lib)
+	@$(call handoff_bad_case,spef)
+	@rm $(HANDOFF_BAD)/spef/ldpc_top/ldpc_top.spef
+	@$(call handoff_must_fail,$(call handoff_check_timing,$(HANDOFF_BAD)/spef,ldpc_top),$(HANDOFF_BAD)/spef,a missing SPEF,ldpc_top.spef is missing)
+	@$(call handoff_bad_case,gds)
+	@ln -sf $(CURDIR)/$(dir $(HANDOFF_CORE_DB))6_final.gds $(HANDOFF_BAD)/gds/ldpc_top/ldpc_top.gds
+	@$(call handoff_must_fail,$(call handoff_check_views,$(HANDOFF_BAD)/gds),$(HANDOFF_BAD)/gds,a GDS without ldpc_top,not ldpc_top alone)
+	@$(call handoff_bad_case,netlist)
+	@{ cat $(HANDOFF_DIR)/ldpc_core/ldpc_core.v; printf 'module ldpc_top;\nendmodule\n'; } > $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra
+	@mv -f $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v
+	@$(call handoff_must_fail,$(call handoff_check_views,$(HANDOFF_BAD)/netlist),$(HANDOFF_BAD)/netlist,a core netlist that also defines ldpc_top,module names in both netlists)
+	@$(call handoff_bad_case,pins)
+	@sed 's/``clk``/``clock``/' $(HANDOFF_DIR)/ldpc_top/pin_table.inc > $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc.renamed
+	@mv -f $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc.renamed $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc
+	@$(call handoff_must_fail,$(call handoff_check_pins,$(HANDOFF_BAD)/pins),$(HANDOFF_BAD)/pins,a pin table that names clk clock,differs from)

@@ -1,50 +1,115 @@
-# Hand-off views of one level from its final database: a timing model of one
-# corner per session, and with VIEW_ALL set to 1 the abstract LEF, the netlist
-# and the constraints. With several corners loaded, the fast model would take
-# the slow corner's clock-to-output.
+source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set level $::env(VIEW_LEVEL)
+set step $::env(VIEW_STEP)
 set corner $::env(VIEW_CORNER)
-set output $::env(VIEW_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach library [split [string trim $::env(VIEW_BLOCK_LIBS)] " "] {
-  if {$library ne ""} {
-    read_liberty [string map [list @CORNER@ $corner] $library]
-  }
+# One corner per session: with several loaded, the fast model would take the
+# slow corner's clock-to-output.
+read_liberty [kit_liberty sg13g2_stdcell_$cell_corner]
+if {$::env(VIEW_BLOCK_LIB) ne ""} {
+  read_liberty $::env(VIEW_BLOCK_LIB)
 }
 read_db $::env(VIEW_DB)
-set block [ord::get_db_block]
 
 # memories by master
 set memories {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* $master]} {
-    lappend memories $master
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]]} {
+      lappend memories [$master getName]
+    }
   }
 }
 foreach name [lsort -unique $memories] {
-  read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+  read_liberty [kit_liberty ${name}_$sram_corner]
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
-set_propagated_clock [all_clocks]
-
-# the clock port's driving cell stays out of every arc
-foreach clock [get_clocks *] {
-  foreach source [get_property $clock sources] {
-    set_drive 0 [get_ports [get_full_name $source]]
+# Cells without a signal pin, the fill and decap cells, stay out of the netlist.
+if {$step eq "netlist"} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals [lmap mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set mterm
+      }]
+      if {[llength $signals] == 0} {
+        lappend physical [$master getName]
+      }
+    }
   }
+  write_verilog -remove_cells $physical $::env(VIEW_OUTPUT)
+  if {$::env(VIEW_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  }
+  exit
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $output/${level}_$corner.lib
 
-if {[info exists ::env(VIEW_ALL)] && $::env(VIEW_ALL) eq "1"} {
-  write_abstract_lef -bloat_occupied_layers $output/$level.lef
-  write_verilog $output/$level.v
-  write_sdc -no_timestamp $output/$level.sdc
+# The SPEF path may hold @CORNER@ for the corner's full name.
+read_spef [string map [list @CORNER@ $cell_corner] $::env(VIEW_SPEF)]
+
+# constraints of one mode, resolved
+if {$step eq "constraints"} {
+  set ::SIGNOFF_MODE $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $::env(VIEW_OUTPUT)
+
+  # The timing model is written from a copy without driving cells, since the
+  # clock port's driver would add its delay to every arc.
+  set file [open $::env(VIEW_OUTPUT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set file [open $::env(VIEW_MODEL_SDC) w]
+  foreach line $lines {
+    if {![string match "set_driving_cell *" $line]} {
+      puts $file $line
+    }
+  }
+  close $file
+
+  # worst slack of each port and bus, against the budgets as read
+  set file [open $::env(VIEW_MARGINS) w]
+  puts $file "port direction setup_ns hold_ns"
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set groups {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    dict lappend groups "[regsub {\[[0-9]+\]$} $name {}] $direction" $port
+  }
+  foreach key [lsort [dict keys $groups]] {
+    lassign $key name direction
+    set ports [dict get $groups $key]
+    set worst {}
+    foreach delay {max min} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $ports -path_delay $delay -sort_by_slack]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $delay -sort_by_slack]
+      }
+      if {[llength $paths] == 0} {
+        lappend worst none
+      } else {
+        lappend worst [format %.3f [get_property [lindex $paths 0] slack]]
+      }
+    }
+    puts $file "$name $direction [join $worst { }]"
+  }
+  close $file
+  exit
 }
+
+# timing model of one mode
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_OUTPUT)]] -cell_name $level $::env(VIEW_OUTPUT)
