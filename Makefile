@@ -125,8 +125,11 @@ ci-flow: core-check core-bad-input core-early
 ci: ci-signoff ci-flow top-early assertions fourstate
 
 # The whole run: the core to its repaired GDS, then the core's sign-off beside
-# the top's flow, the top's sign-off from its GDS, the views and own checks
-# beside it, and flat timing last, since it reads both levels' parasitics.
+# the top's flow. The top's sign-off waits for the core's, since its DRC and
+# LVS take the core as a black box only once the core's own run has passed
+# both on the same GDS. The views and own checks run beside the top's
+# sign-off, and flat timing comes last, since it reads both levels'
+# parasitics. Each sign-off's verdict is read at the end.
 FLOW_THREADS := 8
 CORE_SIGNOFF_THREADS := 6
 TOP_SIGNOFF_THREADS := 6
@@ -139,30 +142,30 @@ SCAN_TOP_VARS := SCAN_TOP=ldpc_top SCAN_ODB=$(TOP_RESULTS)/6_final.odb \
   SCAN_BLOCKS=ldpc_core=build/verify/scanshift/ldpc_core/lengths.json \
   SCAN_CLOCKS="clk ring_clk" SCAN_HIGH="rst_n ring_rst_n trst_n scan_mode scan_en"
 
-.PHONY: signoff-core signoff-top signoff-top-run signoff-checks
+.PHONY: signoff-core signoff-top-flow signoff-top signoff-checks
 
 signoff:
 	mkdir -p build; $(call stage,start)
 	$(MAKE) core-eco NUM_CORES=$(FLOW_THREADS)
 	$(call stage,core repaired)
-	status=0; $(MAKE) -k -j2 signoff-core signoff-top || status=1; \
+	status=0; $(MAKE) -k -j3 signoff-top signoff-checks || status=1; \
 	  $(MAKE) flat || status=1; $(call stage,flat checks ended); \
 	  $(PYTHON) scripts/verdicts.py build/signoff/ldpc_core build/signoff/ldpc_top || status=1; exit $$status
 
+# a verdict other than PASS is read at the end, so the other runs go on
 signoff-core:
-	$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --out build/signoff/ldpc_core; \
-	  status=$$?; $(call stage,core sign-off ended with $$status); exit $$status
+	-$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --out build/signoff/ldpc_core
+	$(call stage,core sign-off ended)
 
-signoff-top:
+signoff-top-flow:
 	$(MAKE) top-gds NUM_CORES=$(FLOW_THREADS)
 	$(call stage,top GDS)
-	$(MAKE) -k -j2 signoff-top-run signoff-checks
 
-signoff-top-run:
-	$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --out build/signoff/ldpc_top; \
-	  status=$$?; $(call stage,top sign-off ended with $$status); exit $$status
+signoff-top: signoff-core signoff-top-flow
+	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --out build/signoff/ldpc_top
+	$(call stage,top sign-off ended)
 
-signoff-checks:
+signoff-checks: signoff-top-flow
 	status=0; \
 	  $(MAKE) handoff || status=1; $(call stage,hand-off views ended); \
 	  $(MAKE) verify || status=1; $(MAKE) scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
