@@ -11,18 +11,20 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
 export GDS_FILES = $(STDCELL)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
-# Liberty as sign-off reads it: the platform's copy where there is one, else
-# the kit's. The two differ, by up to 30 ps of hold.
+# Cells' Liberty as sign-off reads it, the platform's copy. Its copies of the
+# 256x64 and 512x64 memories differ from the kit's only in a max_capacitance
+# written in farads (6.4e-14), which stops repair_design (RSZ-0169), so the
+# memories' views are the kit's, with the same tables.
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-liberty = $(firstword $(wildcard $(PLATFORM_LIB)/$(1).lib $(STDCELL)/lib/$(1).lib $(SRAM)/lib/$(1).lib) $(1).lib)
+cell_liberty = $(firstword $(wildcard $(PLATFORM_LIB)/sg13g2_stdcell_$(1).lib) $(STDCELL)/lib/sg13g2_stdcell_$(1).lib)
 
 # the SRAM views name their fast corner -55 C, the cells -40 C
-export SLOW_LIB_FILES = $(call liberty,sg13g2_stdcell_slow_1p08V_125C) \
-  $(foreach macro,$(MACROS),$(call liberty,$(macro)_slow_1p08V_125C))
-export FAST_LIB_FILES = $(call liberty,sg13g2_stdcell_fast_1p32V_m40C) \
-  $(foreach macro,$(MACROS),$(call liberty,$(macro)_fast_1p32V_m55C))
-export TYP_LIB_FILES = $(call liberty,sg13g2_stdcell_typ_1p20V_25C) \
-  $(foreach macro,$(MACROS),$(call liberty,$(macro)_typ_1p20V_25C))
+export SLOW_LIB_FILES = $(call cell_liberty,slow_1p08V_125C) \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(call cell_liberty,fast_1p32V_m40C) \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(call cell_liberty,typ_1p20V_25C) \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
 # synthesis maps against the slow corner, where setup binds
