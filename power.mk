@@ -54,7 +54,7 @@ power_sdc_clockspef := $(power_sdc_core)
 power_mode_workload := func
 power_mode_bist := bist
 
-.PHONY: power power-core power-vcd power-bad-input
+.PHONY: power power-core power-vcd power-compare power-bad-input
 .PRECIOUS: $(POWER_DIR)/chip/%.vcd $(POWER_DIR)/core/%.vcd
 
 power: $(POWER_DIR)/chip/workload.json $(POWER_DIR)/chip/bist.json
@@ -115,8 +115,26 @@ endef
 $(eval $(call power_level,core))
 $(eval $(call power_level,chip))
 
-# A bench that dumps only the core's ports leaves the registers to
-# propagation, and a missing SPEF or one of another netlist stops the run.
+# the core with the activity of sign-off's gate-level run of its workload:
+# $(call power_rates,RATES,KEPT PINS,OUTPUT)
+POWER_RATES ?= build/signoff/ldpc_core/activity/activity.tcl
+
+power_rates = POWER_DESIGN=$(power_design_core) POWER_NETLISTS="$(power_netlists_core)" \
+  POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SPEF=$(power_spef_core) POWER_SDC=$(power_sdc_core) \
+  POWER_MODE=$(power_mode_workload) POWER_RATES=$(1) POWER_KEEP=$(2) \
+  POWER_OUT=$(3) $(STA) -no_init -exit scripts/power_rates.tcl > $(3).log 2>&1; \
+  status=$$?; tail -n 14 $(3).log; exit $$status
+
+# every pin at its gate-level rate, and only the pins that the RTL simulation annotates
+power-compare: $(POWER_DIR)/core/workload.json $(POWER_RATES) scripts/power_rates.tcl
+	mkdir -p $(POWER_DIR)/compare
+	@$(call power_rates,$(POWER_RATES),,$(POWER_DIR)/compare/gate)
+	@$(call power_rates,$(POWER_RATES),$(POWER_DIR)/core/workload.annotation,$(POWER_DIR)/compare/rtl_pins)
+	$(PYTHON) scripts/power_peak.py table rtl=$(POWER_DIR)/core/workload.json gate=$(POWER_DIR)/compare/gate.json \
+	  rtl_pins=$(POWER_DIR)/compare/rtl_pins.json | tee $(POWER_DIR)/compare/table.txt
+
+# bad inputs: a VCD of the core's ports alone, a missing SPEF, a SPEF of the
+# clock net alone, a rate for a pin that the netlist lacks and an unreadable rate
 power-bad-input: $(POWER_DIR)/core/names.tsv $(POWER_DIR)/core/workload.vcd
 	mkdir -p $(POWER_DIR)/bad
 	$(PYTHON) scripts/power_peak.py convert --vcd tests/cases/power_ports_only.vcd \
@@ -130,3 +148,12 @@ power-bad-input: $(POWER_DIR)/core/names.tsv $(POWER_DIR)/core/workload.vcd
 	@if ($(call power_sta,power,clockspef,workload,$(POWER_DIR)/core/workload.vcd,$(POWER_DIR)/bad/clock_spef)); then \
 	  echo "a SPEF of the clock net alone passed"; false; \
 	else echo "the SPEF of the clock net alone fails, as it must"; fi
+	printf '%s\n' 'set "::so::activity(clk)" {2.3e+08 0.5}' 'set "::so::activity(no_such_cell.Y)" {1e+06 0.5}' \
+	  > $(POWER_DIR)/bad/foreign_rates.tcl
+	@if ($(call power_rates,$(POWER_DIR)/bad/foreign_rates.tcl,,$(POWER_DIR)/bad/foreign_rates)); then \
+	  echo "a rate of another netlist's pin passed"; false; \
+	else echo "the rate of another netlist's pin fails, as it must"; fi
+	printf '%s\n' 'set "::so::activity(clk)" {fast}' > $(POWER_DIR)/bad/unparsed_rates.tcl
+	@if ($(call power_rates,$(POWER_DIR)/bad/unparsed_rates.tcl,,$(POWER_DIR)/bad/unparsed_rates)); then \
+	  echo "an unparsed rate passed"; false; \
+	else echo "the unparsed rate fails, as it must"; fi

@@ -7,9 +7,11 @@ cores decoding low-SNR frames at the iteration limit, and the March C- BIST of
 all 18 memories at once. The static IR-drop limit of the specification
 applies at 1.25 times that peak. ``make power`` estimates the power of the
 whole chip, the top level and the four ``ldpc_core`` partitions together, for
-both activities, and names the larger one as the peak. Sign-off's own power
-and IR-drop checks run the workload alone, on a gate-level simulation of the
-final netlist.
+both activities, and names the larger one as the peak. The power and IR-drop
+checks of sign-off run the workload alone, on a gate-level simulation of the
+final netlist. The IR drop is judged at sign-off's power, which is lower
+because it takes the activity of every pin from that simulation, as
+`Comparison with sign-off`_ shows.
 
 Activities
 ==========
@@ -112,17 +114,18 @@ Propagation treats the inputs of each gate as independent. Where the inputs
 are equal most of the time, it overstates the output's activity. An example
 is a multiplexer between two quiet registers whose select toggles, as in the
 transform stages while the datapath idles during BIST. An RTL simulation has
-no delays, so glitches are not counted, as in sign-off's own check.
+no delays, so glitches are not counted, as in sign-off's check.
 
 Results
 =======
 
 The figures below come from the repaired core's database
 (``ldpc_core/eco/6_final``, layout of 488b76c) and the top's database
-(``ldpc_top/base/6_final``, layout of 371b523) with their extracted SPEF files. They are estimates, since the memories'
-power rests on the kit's typical Liberty views alone and every combinational
-output is propagated. Each group holds its leakage, which is 0.04 mW for the
-whole chip in both activities.
+(``ldpc_top/base/6_final``, layout of 371b523) with their extracted SPEF
+files. They are estimates, since the memories' power rests on the kit's
+typical Liberty views alone and every combinational output is propagated. Each
+group holds its leakage, which is 0.04 mW for the whole chip in both
+activities.
 
 .. list-table:: Whole chip, mW at the typical corner
    :header-rows: 1
@@ -168,19 +171,132 @@ whole chip in both activities.
      - 87.4
      - 12.9
 
-The workload is the peak, 9.4% above BIST. Sign-off's IR-drop check, which
-runs at the workload's power, is therefore made at the peak, and the drop is
-judged there against the limits of the specification. The simulation
-annotates 22,520 of the 22,767 register outputs (98.9%) and all 4,860 memory
-pins, and the SPEF files give parasitics to 161,053 of the 162,879 driver
-pins (98.9%). Most of the rest are the outputs of the clock tree's dummy
-loads, which drive no wire.
+The workload is the peak, 9.4% above BIST. These totals overstate the
+combinational logic about fourfold and are not the figures at which the IR
+drop is judged. The simulation annotates 22,520 of the 22,767 register
+outputs (98.9%) and all 4,860 memory pins, and the SPEF files give
+parasitics to 161,053 of the 162,879 driver pins (98.9%). Most of the rest
+are the outputs of the clock tree's dummy loads, which drive no wire.
 
 BIST draws 22% more than the workload in the memories (89.0 against
 73.0 mW). Its total is lower because the cores' datapaths, still clocked,
-carry quiet data. The drop near the memories' supply pins can therefore be
-larger under BIST than the totals suggest, and sign-off's check at the
-workload's power does not cover that distribution.
+carry quiet data. Sign-off's IR-drop check run with BIST as its workload
+finds a smaller drop than with the workload, at the same place.
+
+Comparison with sign-off
+========================
+
+Sign-off's power check simulates the core's final netlist on the core
+bench's ``+test=workload`` run, the 16 ``low_snr`` frames back to back at
+iteration limit 7, and counts the whole run of 121,604 cycles. Every pin
+takes its activity from that simulation. The result, 67.05 mW for each core,
+is what the top's IR-drop check counts for each ``ldpc_core``.
+
+``make power-compare`` repeats the project's ``sta`` session of
+``make power-core`` with the activity of sign-off's simulation, once on every
+pin and once on only the 7,806 pins that the RTL simulation annotates. The
+remaining pins are then propagated as in ``make power-core``.
+
+.. list-table:: One core on the workload, mW at the typical corner
+   :header-rows: 1
+
+   * - group
+     - sign-off
+     - ``make power-core``
+     - gate-level activity on every pin
+     - gate-level activity on the RTL's pins
+   * - memories
+     - 18.25
+     - 18.21
+     - 18.22
+     - 18.22
+   * - clock network
+     - 18.74
+     - 19.01
+     - 19.01
+     - 19.01
+   * - registers
+     - 20.42
+     - 20.23
+     - 20.36
+     - 20.23
+   * - combinational logic
+     - 9.64
+     - 39.17
+     - 10.06
+     - 39.19
+   * - internal power
+     - 53.61
+     - 63.59
+     - 53.50
+     - 63.61
+   * - switching power
+     - 13.43
+     - 33.02
+     - 14.13
+     - 33.03
+   * - total
+     - 67.05
+     - 96.62
+     - 67.65
+     - 96.65
+
+Leakage is 0.01 mW in every column. With the same simulation, propagating
+the 112,492 pins that the RTL does not annotate raises the total from 67.65
+to 96.65 mW. That is the figure of ``make power-core`` within 0.03 mW, so the
+choice of bench and window changes nothing measurable, and the whole
+difference lies in the propagation. Nearly all of it is in the
+combinational logic, whose propagated activity assumes independent gate
+inputs, and two thirds of it is switching power.
+
+The remaining 0.6 mW lies between the two sessions. With clocks defined,
+``sta`` gives every pin of a clock network the SDC's clock rate whatever was
+annotated, so the project counts gated clocks as always running, and its
+clock network stays at 19.01 mW in all three columns. Sign-off defines no
+clock in its power session, so its clock pins keep their simulated rates,
+and it reads its extraction instead of the flow's SPEF. How the 0.6 mW
+divides between the two was not measured. Both use the typical corner and a
+period of 8.695 ns, and neither counts glitches.
+
+Sign-off can take BIST as its workload in a variant of each level's
+configuration that names the bench run, the ``bist`` mode and a window from
+the request to the first memory done (``power.workload``, ``power.mode``,
+``power.from_ns`` and ``power.to_ns``). The top's variant counts each core at
+the core's BIST figure (``power.macro_mw``).
+
+.. list-table:: Sign-off's figures, typical corner
+   :header-rows: 1
+
+   * - activity
+     - each core, mW
+     - top level, mW
+     - chip, mW
+     - core drop on VDD
+     - top drop on VSS
+     - top drop on VDD
+   * - workload
+     - 67.05
+     - 9.33
+     - 277.53
+     - 0.046%
+     - 0.764%
+     - 0.693%
+   * - BIST
+     - 54.65
+     - 12.65
+     - 231.25
+     - 0.040%
+     - 0.635%
+     - 0.573%
+
+The peak at which the IR drop is judged is therefore the workload at
+sign-off's figures, 67.05 mW a core and 277.5 mW for the chip. The core's
+drop on VSS is smaller than on VDD under both. The top's worst drop lies on
+``u_core1`` for VSS and on ``u_core2`` for VDD, at the same points under both
+activities. With each core at the 96.6 mW of ``make power-core``, the top's
+drop would be 1.093% on VSS and 0.990% on VDD. The VSS drop reaches the
+top's 1.0% at about 88 mW a core, 32% above the workload's figure, which is
+the margin left for glitches.
 
 Running
 =======
@@ -197,11 +313,18 @@ Running
      - the same for one core, with the activity of ``u_core0``
    * - ``make power-vcd``
      - the two RTL simulations alone
+   * - ``make power-compare``
+     - the core with the activity of sign-off's gate-level simulation, on
+       every pin and on the RTL's pins alone, beside ``make power-core``
+       (``build/verify/power/compare/table.txt``)
    * - ``make power-bad-input``
      - the core's run must fail with a VCD of its ports alone
        (``tests/cases/power_ports_only.vcd``), with a missing SPEF, and with
-       a SPEF of its clock net alone (``tests/cases/power_clock_only.spef``)
+       a SPEF of its clock net alone (``tests/cases/power_clock_only.spef``),
+       and the comparison must fail with an activity for a pin that the
+       netlist does not have and with a line that it cannot read
 
 The databases are ``POWER_CORE_ODB`` and ``POWER_TOP_ODB``, and their SPEF
-files ``POWER_CORE_SPEF`` and ``POWER_TOP_SPEF``. Each can be set on the
-command line.
+files ``POWER_CORE_SPEF`` and ``POWER_TOP_SPEF``. The comparison reads the
+activity that the last ``signoff run signoff/ldpc_core.toml`` wrote
+(``POWER_RATES``). Each can be set on the command line.

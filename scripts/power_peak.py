@@ -166,8 +166,8 @@ def bit_names(name, bits, width):
         if found and width == 1:
             names.append(name)
 
-        # Synthesis flattens an unpacked array into one vector with element 0
-        # in the low bits, named base[0][bit] or base[bit].
+        # synthesis flattens an unpacked array into one vector with element 0
+        # in the low bits, named base[0][bit] or base[bit]
         if element and low == 0 and step == 1:
             base, number = element.group(1), int(element.group(2))
             flat = number * width + offset
@@ -230,8 +230,8 @@ def convert(arguments):
                 continue
             path = ".".join(scopes[len(prefix):] + [name])
 
-            # A vector with more bits in the netlist than in the RTL was
-            # re-encoded by synthesis (a state machine), so its bits are left out.
+            # a vector with more bits in the netlist than in the RTL was
+            # re-encoded by synthesis (a state machine) and is left out
             if width > 1 and not re.fullmatch(r".*\[\d+\]", name) and highest.get(normal(path), -1) >= width:
                 continue
             for offset, candidates in bit_names(path, bits, width):
@@ -335,16 +335,24 @@ GROUPS = [("memories", "Macro"), ("clock", "Clock"), ("registers", "Sequential")
           ("logic", "Combinational")]
 
 
+def group_power(path):
+    report = read_report(path)
+    row = {}
+    for label, group in GROUPS + [("pads", "Pad"), ("total", "Total")]:
+        if group not in report or "total" not in report[group]:
+            fail(f"{path} has no {group} power")
+        row[label] = 1e3 * report[group]["total"]
+    for part in ("internal", "switching", "leakage"):
+        if part not in report["Total"]:
+            fail(f"{path} has no total {part} power")
+        row[part] = 1e3 * report["Total"][part]
+    return row
+
+
 def compare(arguments):
     figures = {}
     for activity, path in (("workload", arguments.workload), ("bist", arguments.bist)):
-        report = read_report(path)
-        row = {}
-        for label, group in GROUPS + [("pads", "Pad"), ("total", "Total")]:
-            if group not in report or "total" not in report[group]:
-                fail(f"{path} has no {group} power")
-            row[label] = 1e3 * report[group]["total"]
-        row["leakage"] = 1e3 * report["Total"]["leakage"]
+        row = group_power(path)
         blocks_path = path[:-len(".json")] + ".blocks.json"
         if os.path.isfile(blocks_path):
             blocks = {entry["name"]: 1e3 * entry["total"] for entry in read_report(blocks_path)}
@@ -369,6 +377,18 @@ def compare(arguments):
     if arguments.out:
         with open(arguments.out, "w") as stream:
             json.dump({"peak": peak, "ratio": ratio, "power_mw": figures}, stream, indent=1)
+
+
+def table(arguments):
+    columns = ["total"] + [label for label, _ in GROUPS] + ["internal", "switching", "leakage"]
+    print("power in mW at the typical corner")
+    print(f"{'activity':12}" + "".join(f"{column:>11}" for column in columns))
+    for entry in arguments.reports:
+        label, _, path = entry.partition("=")
+        if not path:
+            fail(f"{entry} is not LABEL=REPORT")
+        row = group_power(path)
+        print(f"{label:12}" + "".join(f"{row[column]:11.2f}" for column in columns))
 
 
 def main():
@@ -397,8 +417,11 @@ def main():
     command.add_argument("--bist", required=True, help="report_power JSON of BIST")
     command.add_argument("--out")
 
+    command = commands.add_parser("table", help="several reports side by side")
+    command.add_argument("reports", nargs="+", help="LABEL=report_power JSON")
+
     arguments = parser.parse_args()
-    {"simulate": simulate, "convert": convert, "compare": compare}[arguments.command](arguments)
+    {"simulate": simulate, "convert": convert, "compare": compare, "table": table}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
