@@ -4,12 +4,12 @@ Flat timing and clock
 
 Sign-off times the top with the core's Liberty view, so a path that crosses
 the boundary of an ``ldpc_core`` partition is timed only up to the core's
-pins, and the clock figures of the two levels are composed from each level's
-own. The flat checks time the top and its four cores as one design: the
-top's netlist with ``u_core0`` to ``u_core3`` linked to the core's netlist,
-each level with its own extracted parasitics, in one OpenSTA (``sta``)
-session for each corner and mode. ``flat.mk`` holds the targets, which write
-under ``build/verify/flat``.
+pins, and the clock figures of the two levels are composed from those of each
+level. The flat checks time the top and its four cores as one design, the
+top's netlist with ``u_core0`` to ``u_core3`` linked to the core's netlist and
+each level with its extracted parasitics, in one OpenSTA (``sta``) session for
+each corner and mode. ``flat.mk`` holds the targets, which write under
+``build/verify/flat``.
 
 Inputs
 ======
@@ -50,17 +50,18 @@ read. Note that sign-off times the cells with the copies of these views in
 ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which differ from the kit's in some
 pin capacitances. On the repaired core alone (fast corner, ``func``, sign-off's
 parasitics) the worst hold slack is -0.011 ns with the kit's views and
-0.023 ns with the platform's copies, which is sign-off's own figure.
+0.023 ns with the platform's copies, which is the figure that sign-off
+reports.
 
-The parasitics are sign-off's own extraction of each level and corner,
-which sign-off writes when it runs on the final database. The files of the
+The parasitics are those that sign-off extracts for each level and corner
+when it runs on the final database. The files of the
 two corners differ only in their capacitance unit, 1.12 pF at the slow
 corner and 0.88 pF at the fast. ``@CORNER@`` stands for the corner's name
 (``slow_1p08V_125C`` or ``fast_1p32V_m40C``). The flow's ``6_final.spef`` is
 not used by default for two reasons. It is extracted once, with nominal RC,
 for both corners. And the top's is written before the renaming stage
 (``flow/ldpc_top/eco_names.tcl``) gives new names to the nets that carry an
-instance's name, so it does not match the final netlist: read with it, the
+instance's name, so it does not match the final netlist. With it, the
 session stops on ``Warning 1652`` for the nodes of the renamed
 ``clock_delay_*`` nets. Either file can still be named in the variables.
 
@@ -168,7 +169,7 @@ Bad inputs
    * - ``tests/cases/flat_core0_clock_late.sdc``: the top's SDC, with
        derates of 2.0 on the clock buffers (``clkbuf_*``) and clock nets
        (``clknet_*``) of ``u_core0``, so that its registers are clocked late
-       by about the core's own latency
+       by about the core's internal latency
      - negative hold slack in ``top_to_core``
    * - a core SPEF that does not exist
      - ``missing input``
@@ -258,7 +259,8 @@ The worst setup path of the slow corner lies inside ``u_core2``, from the
 phase flip-flop of an inverse transform stage to its butterfly. The worst
 hold path of the fast corner lies inside ``u_core2`` too, from
 ``u_update/post_write_data[92]`` to ``A_DIN[28]`` of ``u_post_hi``, 8 ps,
-where the core's own sign-off reads +0.023 ns with the platform's Liberty.
+where sign-off of the core alone reads +0.023 ns with the platform's
+Liberty.
 Across the boundary the tightest setup path runs from the lockup latch at
 the end of ``u_core1``'s chain 8 to a scan input in ``u_core2`` (+0.836 ns),
 and the tightest hold paths are ``u_llr_expander.load_data[93]`` to
@@ -298,8 +300,9 @@ cells and 3,886 of 145,329 um2 (2.67%) at the top, and 758 cells and 12,378
 of 672,879 um2 (1.84%) in each core.
 
 The build before 371b523 read 2.553 to 3.454 ns and 0.901 ns of skew, over
-the 0.8 ns target: the tree hook had moved ``u_reorder_buffer.slot_status[27]``
-from a memory's leaf onto an upper branch, ``clknet_1_0_0_clock_top_regs``.
+the 0.8 ns target, because the tree hook had moved
+``u_reorder_buffer.slot_status[27]`` from a memory's leaf onto an upper
+branch, ``clknet_1_0_0_clock_top_regs``.
 Sign-off's clocks check passed on that build, since it judges the port
 registers only.
 

@@ -2,9 +2,9 @@
 Quinoa-LDPC interface
 =====================
 
-This document gives everything that is seen at the ports and registers of
-``ldpc_top``, fully enough to verify the block from. The decoding itself is
-defined in :doc:`specification`.
+``ldpc_top`` is seen by the modem through the ports and registers below,
+which are described fully enough to verify the block from them. The decoding
+itself is defined in :doc:`specification`.
 
 Ports
 =====
@@ -36,7 +36,7 @@ Ports
      - in
      - 1, 1
      - north
-     - AXI4-Stream slave; TLAST with beat 256 of a frame
+     - AXI4-Stream slave, TLAST with beat 256 of a frame
    * - ``s_axis_tready``
      - out
      - 1
@@ -57,7 +57,7 @@ Ports
      - out
      - 1, 1
      - east
-     - AXI4-Stream master; TLAST with beat 63
+     - AXI4-Stream master, TLAST with beat 63
    * - ``m_axis_tready``
      - in
      - 1
@@ -87,8 +87,8 @@ Ports
      - out
      - 1, 1
      - south
-     - test data out, changed on the falling edge of ``tck``; ``tdo_en`` is high
-       only in Shift-IR and Shift-DR
+     - test data out, changed on the falling edge of ``tck``, and its
+       enable, high only in Shift-IR and Shift-DR
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
@@ -116,8 +116,8 @@ core.
 Framing rule:
 
 * A frame is complete at a beat 256 that carries TLAST.
-* A TLAST on an earlier beat discards the partial frame; the next beat starts
-  a new frame at symbol 0.
+* A TLAST on an earlier beat discards the partial frame, and the next beat
+  starts a new frame at symbol 0.
 * A beat 256 without TLAST discards the frame, and every later beat up to and
   including the next TLAST is also discarded. The beat after that starts a
   new frame.
@@ -129,10 +129,10 @@ with an early TLAST, and only the interrupted frame is lost.
 Output stream
 =============
 
-Frames leave in the order in which their inputs completed, whatever the
-order in which the cores finish. A frame is 64 beats; beat ``b`` holds symbols
-``2b`` and ``2b+1``; TLAST is on beat 63. TVALID stays high until the beat is
-taken, and TDATA, TUSER and TLAST do not change while TVALID is high and
+Frames leave in the order in which their inputs completed, whatever the order
+in which the cores finish. A frame is 64 beats, beat ``b`` holds symbols
+``2b`` and ``2b+1``, and TLAST is on beat 63. TVALID stays high until the beat
+is taken, and TDATA, TUSER and TLAST do not change while TVALID is high and
 TREADY is low.
 
 .. list-table:: ``m_axis_tuser``
@@ -159,8 +159,8 @@ Register ring
 =============
 
 The block is one node of the modem's daisy-chained register ring. Bytes move
-on ``ring_clk``; ``ring_in_mark`` is high on the first byte of a frame. A frame
-has four bytes:
+on ``ring_clk``, and ``ring_in_mark`` is high on the first byte of a frame. A
+frame has four bytes:
 
 .. list-table::
    :header-rows: 1
@@ -170,21 +170,23 @@ has four bytes:
    * - 0 (marked)
      - hop count
    * - 1
-     - bit 7: 1 write, 0 read; bits 6:0: register address
+     - bit 7 set for a write and clear for a read, bits 6:0 the register
+       address
    * - 2
      - write data, or read data on the way back
    * - 3
-     - status: bit 0 done, bit 1 not ready, bits 7:2 passed unchanged
+     - status, with bit 0 done, bit 1 not ready and bits 7:2 passed unchanged
 
 The node passes every byte from ``ring_in`` to ``ring_out`` exactly six
 ``ring_clk`` cycles later, marker included. It forwards byte 0 as the hop
 count minus one (modulo 256). A frame whose hop count is 0 on arrival is
 addressed to this node:
 
-* read: byte 2 leaves with the register's value and byte 3 with bit 0 set;
-* write: the register is written with byte 2, and byte 3 leaves with bit 0
-  set; byte 2 leaves unchanged;
-* while the ``clk`` domain is in reset: no access is made, bytes 1 and 2
+* On a read, byte 2 leaves with the register's value and byte 3 with bit 0
+  set.
+* On a write, the register is written with byte 2, byte 2 leaves unchanged,
+  and byte 3 leaves with bit 0 set.
+* While the ``clk`` domain is in reset, no access is made, bytes 1 and 2
   leave unchanged, and byte 3 leaves with bit 1 set and bit 0 clear.
 
 Bytes between a marked byte and the next one that are not bytes 1 to 3 of a
@@ -220,12 +222,12 @@ read 0 and ignore writes.
      - ``CONTROL``
      - RW
      - 0x01
-     - bit 0 ``input_enable``; bits 7:1 read 0
+     - bit 0 ``input_enable``, bits 7:1 read 0
    * - 0x03
      - ``MAX_ITER``
      - RW
      - 0x07
-     - bits 2:0 iteration limit (a write of 0 stores 1); bits 7:3 read 0
+     - bits 2:0 iteration limit (a write of 0 stores 1), bits 7:3 read 0
    * - 0x04
      - ``STATUS``
      - RO
@@ -373,11 +375,11 @@ BIST procedure
 #. Read ``BIST_STATUS`` until bit 36 is clear. Done and fail bits hold until
    the next start.
 #. Input is enabled again when the run ends. The memories hold no data that
-   is needed afterwards: a core clears nothing at load, and the buffers start
-   empty.
+   is needed afterwards, because a core clears nothing at load and the buffers
+   start empty.
 
 A Test-Logic-Reset (``trst_n`` or ``tms``) during a pending request or a run
-cancels it: running engines stop through the ``BIST_EN`` sequence, done bits
+cancels it. Running engines stop through the ``BIST_EN`` sequence, done bits
 of unfinished memories stay 0, and input is enabled again.
 
 Resets
@@ -391,19 +393,19 @@ Resets
      - what it leaves
    * - ``rst_n``
      - clears every ``clk`` register: input slots, cores, reorder slots,
-       counters, registers to their reset values, BIST status; a BIST run
+       counters, registers to their reset values and BIST status. A BIST run
        stops at once and the memories' contents are undefined.
        ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion until
        the second rising edge of ``clk`` after the release. The ring node
        answers accesses with not ready and drops a pending one.
-     - the ring keeps moving; the TAP state and instruction
+     - the ring, which keeps moving, and the TAP state and instruction
    * - ``ring_rst_n``
-     - clears the ring node; a frame passing through is lost. An access that
-       had reached the ``clk`` domain is completed there.
+     - clears the ring node, and a frame passing through is lost. An access
+       that had reached the ``clk`` domain is completed there.
      - registers, decoding, the TAP
    * - ``trst_n``
-     - Test-Logic-Reset; ``IDCODE`` selected; ``tdo_en`` low; a pending or
-       running BIST is cancelled as above
+     - enters Test-Logic-Reset, selects ``IDCODE`` and sets ``tdo_en`` low.
+       A pending or running BIST is cancelled as above.
      - decoding, registers, the ring
 
 The first beat offered after ``rst_n`` is released is taken as symbol 0 of a
@@ -424,25 +426,27 @@ Where requests meet
    * - case
      - outcome
    * - two or more cores send an unload word in the same cycle
-     - each word waits in its core's holding register; the arbiter writes one
-       a cycle, round robin; no word is lost, and the order of writes is free
+     - each word waits in its core's holding register, and the arbiter writes
+       one a cycle, round robin. No word is lost, and the order of writes is
+       free.
    * - two input frames complete while every core is busy
-     - both wait in ``u_in_buf``; the older is dispatched first
+     - both wait in ``u_in_buf``, and the older is dispatched first
    * - several cores idle when a frame is ready
      - the next idle core in round-robin order after the last one used
    * - register write of ``MAX_ITER`` during a frame
-     - frames already dispatched keep their limit; later frames take the new one
+     - frames already dispatched keep their limit, and later frames take the
+       new one
    * - register read of a counter as it counts
      - either value
    * - BIST requested during traffic
-     - granted only when the block is quiet, as in `BIST procedure`_; no
+     - granted only when the block is quiet, as in `BIST procedure`_, and no
        accepted frame is lost
    * - ring access while ``rst_n`` is asserted
-     - not ready, no access; the ring keeps moving
+     - not ready and no access, while the ring keeps moving
    * - ring access while BIST runs
      - performed normally
    * - ``m_axis_tready`` low for more than eight frame times
-     - input stops by back-pressure; no frame is lost or reordered
+     - input stops by back-pressure, and no frame is lost or reordered
 
 Port timing
 ===========
@@ -452,5 +456,5 @@ The port budgets are the specification's: 3.5 ns in and out on
 25 ns on the ring, 50 ns on the TAP, and a quarter of the period on the scan
 ports. The budgets count from the mean clock arrival at the block's port
 registers, at each corner. The neighbours' registers must therefore be
-clocked at the same latency as the block's port registers; the latencies of
+clocked at the same latency as the block's port registers. The latencies of
 the final layout and the allowed mismatch are given in the integration notes.

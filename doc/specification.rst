@@ -8,7 +8,7 @@ instances ``u_core0`` to ``u_core3``) share one top level (``ldpc_top``) that
 receives bit log-likelihood ratios on AXI4-Stream, expands them to symbol
 likelihoods, hands each frame to the next free core and returns decoded
 frames in arrival order. The block runs at 115 MHz (8.695 ns) in IHP SG13G2.
-Registers are reached over the modem's register ring on its own 20 MHz
+Registers are reached over the modem's register ring on a separate 20 MHz
 clock, and memory self-test is run from a 10 MHz IEEE 1149.1 test access port.
 
 The decoding schedule is the layered schedule with a pipelined
@@ -27,10 +27,11 @@ Code
    * - quantity
      - value
    * - field
-     - GF(16), primitive polynomial x^4 + x + 1; an element is a 4-bit
+     - GF(16), primitive polynomial x^4 + x + 1, with each element a 4-bit
        integer whose bit i is the coefficient of x^i
    * - symbols per frame N
-     - 256 (1,024 bits); symbols 0 to 127 carry information, 128 to 255 parity
+     - 256 (1,024 bits), symbols 0 to 127 carrying information and 128 to 255
+       parity
    * - checks M
      - 128 (rate 1/2)
    * - base matrix
@@ -38,12 +39,12 @@ Code
    * - column weight, row weight
      - 2 and 4
    * - edges
-     - 512, 64 per layer; a layer touches each of its variables once
+     - 512, 64 per layer, and a layer touches each of its variables once
 
 Check ``c`` (0 to 15) of layer ``L`` is connected, for each of the four
 nonzero blocks ``(L, b)`` of its block row, to variable
 ``v = 16 b + ((c + s(L, b)) mod 16)``, where ``s(L, b)`` is the block's
-shift. Every edge has its own nonzero coefficient ``h``; the check equation
+shift. Each edge has a nonzero coefficient ``h``, and the check equation
 is the GF(16) sum of ``h x_v`` over the check's four edges.
 The edge index is ``64 L + 4 c + e``, where ``e`` (0 to 3) orders the
 check's edges by block column. The shifts and coefficients are listed in
@@ -53,11 +54,11 @@ Message format and arithmetic
 =============================
 
 Every message is a vector of 16 costs, one for each value ``a`` of the
-symbol. A cost is a negative log-likelihood in units of 1/4 nat, so a
+symbol. A cost is a negative log-likelihood in units of 1/4 nat, and a
 smaller cost means a more likely value. Stored messages (posteriors ``P`` and
 check messages ``R``) are unsigned 6-bit costs (0 to 63), normalized so that
 the smallest entry is 0. Entry ``a`` occupies bits ``6a+5:6a`` of the 96-bit
-memory word; bits 63:0 are held in the ``_lo`` memory and bits 95:64 in the
+memory word. Bits 63:0 are held in the ``_lo`` memory and bits 95:64 in the
 ``_hi`` memory.
 
 All arithmetic below is exact integer arithmetic, and the reference model
@@ -87,7 +88,7 @@ Transform
 
 The 16-point Walsh-Hadamard transform works on sign-magnitude log values
 ``(s, c)``, which stand for ``(-1)^s exp(-c/4)``. ``c`` is an 8-bit two's
-complement cost (-128 to 127); every result is saturated into that range.
+complement cost (-128 to 127), and every result is saturated into that range.
 ``(0, 127)`` is the value zero. The transform has four stages, taken in the
 order t = 0, 1, 2, 3. Stage t pairs entry ``i`` (bit t of i clear) with
 ``j = i + 2^t`` and writes ``y_i = x_i + x_j`` and ``y_j = x_i - x_j``.
@@ -178,7 +179,7 @@ Hard decision, syndrome and early stop
 --------------------------------------
 
 The hard decision ``hd(P)`` of a message is the smallest ``a`` with
-``P(a) = min P``; for a normalized message it is the smallest ``a`` with
+``P(a) = min P``, which for a normalized message is the smallest ``a`` with
 ``P(a) = 0``. The syndrome of a check is the GF(16) sum of ``h hd(P)`` over
 its four edges, with ``P`` the posterior as read (after the bypass). A
 posterior write is a change when ``hd(P') /= hd(P)``.
@@ -202,7 +203,7 @@ Each core has one posterior memory (``u_post_lo``, ``u_post_hi``, 256 words)
 and one check-message memory (``u_chk_lo``, ``u_chk_hi``, 512 words,
 address = edge index), all single-port. One edge enters the pipeline every
 two cycles. Reads of both memories are issued on even cycles and writes on
-odd cycles, so each memory does one read and one write per edge.
+odd cycles, which gives each memory one read and one write per edge.
 
 The cycle of each step, counted from the read of edge 0 of a check (edge
 ``e`` is read at cycle ``2e``):
@@ -270,8 +271,8 @@ above. The stall before a check is
 ``max(0, max over its edges of (w_e - 1 - r_e))``, where ``r_e`` is the cycle
 at which edge ``e`` would read without the stall. The core's scoreboard
 compares each planned read against the writes still in the pipeline. At the
-start of a frame no writes are pending, so the first layer of the first
-iteration never stalls and never uses the bypass. The matrix and check
+start of a frame no writes are pending, and the first layer of the first
+iteration therefore neither stalls nor uses the bypass. The matrix and check
 order are chosen so that no layer boundary, 7 to 0 included, needs more than
 8 stall cycles (`Code tables`_ lists the stall and bypass counts per
 boundary), so an iteration takes at most 1,024 + 8 x 8 = 1,088 cycles.
@@ -284,8 +285,8 @@ Each write's change flag counts for the iteration of the check that made it,
 because every edge carries the parity of its iteration through the
 pipeline. The stop decision is registered by cycle 34 of the iteration's
 last check. The next iteration's first posterior write falls at cycle 35 or
-later, so a stop blocks every posterior and check-message write of the next
-iteration.
+later, and a stop therefore blocks all posterior and check-message writes of
+the next iteration.
 
 Frame timing
 ------------
@@ -294,8 +295,8 @@ Frame timing
    :header-rows: 1
 
    * - phase
-     - bound of the plan
-     - code of this design
+     - budget
+     - this design
    * - load: 256 expanded symbols written to the posterior memory
      - 256 + 4
      - 256 + 4
@@ -313,7 +314,7 @@ Frame timing
      - 7,616
 
 The first iteration has no stall, since nothing is pending at the start of
-a frame; each later one stalls 2 cycles at the boundary from layer 7 to
+a frame. Each later one stalls 2 cycles at the boundary from layer 7 to
 layer 0 (`Code tables`_). The core bench measures 7,598 cycles from the first
 load beat at the core's pins to the last unload word, and 1,026 cycles an
 iteration.
@@ -322,7 +323,7 @@ The check messages are not cleared at load. In the first iteration the
 check-message read data is replaced by zero, and the write stores the new
 message as usual.
 
-Four cores at the plan's bound of 8,052 cycles give 4 x 1,024 / (8,052 x
+Four cores at the budget of 8,052 cycles give 4 x 1,024 / (8,052 x
 8.695 ns) = 58.5 Mb/s coded, against the 46 Mb/s QPSK peak (23 Msym/s, one
 GF(16) symbol every 10 cycles at the input). The top bench measures 61.9 Mb/s
 with every frame at the iteration limit.
@@ -336,9 +337,9 @@ Top level
    * - unit
      - function
    * - ``axis_in``
-     - AXI4-Stream slave; writes each beat (24 of 32 bits) into ``u_in_buf``,
-       two frame slots of 256 words; applies the framing rule of
-       :doc:`interface`
+     - AXI4-Stream slave that writes each beat (24 of 32 bits) into
+       ``u_in_buf``, two frame slots of 256 words, and applies the framing
+       rule of :doc:`interface`
    * - ``llr_expander``
      - reads a complete frame from ``u_in_buf`` port B, one symbol a cycle,
        and expands each to 16 costs (96 bits)
@@ -350,16 +351,16 @@ Top level
      - one holding register for each core, served round robin, writes
        ``u_reorder`` port A
    * - ``reorder_buffer``
-     - ``u_reorder``, 8 slots of 32 words; a slot becomes readable after its
-       last word is written; slots are read in sequence order
+     - ``u_reorder``, 8 slots of 32 words, read in sequence order, each
+       readable after its last word is written
    * - ``axis_out``
-     - AXI4-Stream master, 8 bits, 64 beats a frame, status in TUSER; its
-       register slice sits at the east edge
+     - AXI4-Stream master, 8 bits, 64 beats a frame, status in TUSER, with
+       its register slice at the east edge
    * - ``ring_node``, ``regfile``
-     - ring protocol on ``ring_clk``; registers on ``clk``; a four-phase
-       request and acknowledge handshake between them
+     - ring protocol on ``ring_clk`` and registers on ``clk``, with a
+       four-phase request and acknowledge handshake between them
    * - ``tap``, ``bist_ctrl``
-     - IEEE 1149.1 TAP on ``tck``; BIST request, quiet-block start, BIST
+     - IEEE 1149.1 TAP on ``tck``, and BIST request, quiet-block start, BIST
        engines of the two top memories and result collection on ``clk``
    * - ``clock_reset``
      - reset synchronizers of each domain, scan-mode reset bypass
@@ -419,7 +420,7 @@ that core always takes.
    * - ``unload_valid``
      - out
      - 1
-     - an unload word is on ``unload_data``; one cycle a word
+     - an unload word is on ``unload_data``, one cycle a word
    * - ``unload_data``
      - out
      - 16
@@ -435,7 +436,7 @@ that core always takes.
    * - ``cfg_max_iter``
      - in
      - 3
-     - iteration limit, sampled at the first load beat; 0 acts as 1
+     - iteration limit, sampled at the first load beat (0 acts as 1)
    * - ``stat_idle``
      - out
      - 1
@@ -447,7 +448,7 @@ that core always takes.
    * - ``bist_run``
      - in
      - 1
-     - a rise starts the selected engines; a fall stops them
+     - a rise starts the selected engines and a fall stops them
    * - ``bist_select``
      - in
      - 4
@@ -489,32 +490,35 @@ Memories
    * - ``u_in_buf``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - top
-     - input, two frames; port A writes, port B reads
+     - input, two frames, written on port A and read on port B
    * - ``u_reorder``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
      - top
-     - reorder, eight frames of 32 words; port A writes, port B reads
+     - reorder, eight frames of 32 words, written on port A and read on
+       port B
 
 Each macro sits behind a wrapper (``sram_1p_256x64`` and so on). Its output
-drives exactly one register at its pins. ``CLK`` and ``BIST_CLK`` are one net,
+drives a single register at its pins. ``CLK`` and ``BIST_CLK`` are one net,
 and ``A_DLY`` and ``B_DLY`` are tied to 1. The functional enables are held low
 while the memory's BIST engine owns it.
 
 Memory self-test
 ================
 
-Each memory has its own March C- engine (10 operations a word:
+Each memory has a March C- engine (10 operations a word:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)) working
 through the macro's BIST port at 115 MHz with all-zero and all-one words. An
-engine runs exactly over its own memory's depth and stops at its last word.
+engine runs over the depth of its memory and stops at its last word.
 Two-port memories write on port A and read on port B. The engine raises
 ``BIST_EN`` from a ``clk`` register, with ``MEN`` and ``BIST_MEN`` low in the
 cycle before and the cycle after each change of ``BIST_EN``, as the memory
-datasheet requires; a stop ends a run through the same sequence. A read
-mismatch sets the memory's fail bit; done is set when the engine finishes.
+datasheet requires. A stop ends a run through the same sequence. A read
+mismatch sets the memory's fail bit, and done is set when the engine
+finishes.
 
-Global memory index (``BIST_SELECT`` mask and ``BIST_STATUS`` bits): core
-``k`` memory ``m`` is ``4k + m``; ``u_in_buf`` is 16 and ``u_reorder`` 17.
+In the global memory index (``BIST_SELECT`` mask and ``BIST_STATUS`` bits),
+core ``k`` memory ``m`` is ``4k + m``, ``u_in_buf`` is 16 and ``u_reorder``
+is 17.
 All 18 at once finish in about 10 x 512 + 16 = 5,136 cycles, under the
 12,000-cycle limit.
 
@@ -536,11 +540,11 @@ Clocks, resets and modes
      - domain
    * - ``clk``
      - ``clk``, southwest corner
-     - 8.695 ns (115 MHz); 40 ns in ``shift``
+     - 8.695 ns (115 MHz), 40 ns in ``shift``
      - top and all cores
    * - ``ring_clk``
      - ``ring_clk``, south
-     - 50 ns (20 MHz); 40 ns in ``shift``
+     - 50 ns (20 MHz), 40 ns in ``shift``
      - ring node
    * - ``tck``
      - ``tck``, south
@@ -548,14 +552,14 @@ Clocks, resets and modes
      - TAP, not scanned
 
 The three clocks are asynchronous to each other, except in ``shift``, where
-the tester drives ``clk`` and ``ring_clk`` in phase. Each domain has its own
-reset (``rst_n``, ``ring_rst_n``, ``trst_n``), asserted asynchronously.
-``rst_n`` and ``ring_rst_n`` are released through a two-stage synchronizer of
-their own domain. ``trst_n`` acts on the TAP directly, release included, as
-IEEE 1149.1 requires of the test logic reset. The cores take the synchronized
-``rst_n``. In ``scan_mode`` the synchronizers are bypassed
-and the reset ports drive the flip-flops directly. What each reset alone
-does is stated in :doc:`interface`.
+the tester drives ``clk`` and ``ring_clk`` in phase. Each domain has a
+separate reset (``rst_n``, ``ring_rst_n``, ``trst_n``), asserted
+asynchronously. ``rst_n`` and ``ring_rst_n`` are released through a two-stage
+synchronizer in their domain. ``trst_n`` acts on the TAP directly, release
+included, as IEEE 1149.1 requires of the test logic reset. The cores take the
+synchronized ``rst_n``. In ``scan_mode`` the synchronizers are bypassed and
+the reset ports drive the flip-flops directly. What each reset alone does is
+stated in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1

@@ -188,7 +188,7 @@ def trace(costs, max_iter=MAX_ITERATIONS, code=None):
                 yield record
 
 
-# trace field widths in bits per entry; signed values in two's complement, (sign, cost) pairs as {sign, cost}
+# trace field widths in bits per entry, signed values in two's complement and (sign, cost) pairs as {sign, cost}
 TRACE_FIELDS = [("p", 6), ("r", 6), ("q", 7), ("forward", 9), ("extrinsic", 8), ("inverse", 9), ("u", 8),
                 ("w", 8), ("p_new", 6), ("r_new", 6)]
 

@@ -34,7 +34,7 @@ foreach name [lsort -unique $memory_masters] {
   read_liberty [kit_liberty ${name}_$sram_views($corner)]
 }
 
-# A hardened block is timed from its own abstract, and its internal latency is
+# A hardened block is timed from its abstract, and its internal latency is
 # added at its clock pin from the report that this script wrote on the block
 # at the same corner.
 if {[info exists ::env(BLOCK_LIBERTY)]} {
@@ -126,8 +126,8 @@ if {$missing > 0 || $low eq ""} {
   error "$missing clock sinks have no arrival"
 }
 
-# Hold buffers are the repair's "hold" instances, also inside the
-# hierarchy that synthesis kept (u_chk_lo/hold123).
+# hold buffers, the repair's "hold" instances, also inside the hierarchy that
+# synthesis kept (u_chk_lo/hold123)
 set hold_area 0
 set hold_count 0
 set cell_area 0

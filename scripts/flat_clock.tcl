@@ -90,8 +90,8 @@ foreach clock {clk ring_clk tck} {
   }
 }
 
-# Hold buffers are the repair's "hold" instances, as in the clock check of
-# each level, counted against the standard cells of their own level.
+# hold buffers against the standard cells of their level, as in the clock
+# check of each level
 set hold_area [dict create $design 0.0]
 set cell_area [dict create $design 0.0]
 set hold_count [dict create $design 0]

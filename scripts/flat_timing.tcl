@@ -9,9 +9,8 @@ if {$mode ni {func shift capture bist}} {
 }
 set lines [list "design $design" "corner $corner" "mode $mode"]
 
-# Messages of the readers are collected and any warning stops the run, since
-# OpenSTA only warns about an unknown cell, an unmatched SPEF net or a
-# constraint that matches nothing.
+# Any warning of the readers stops the run, because OpenSTA only warns about
+# an unknown cell, an unmatched SPEF net or a constraint that matches nothing.
 proc quiet {step script} {
   sta::redirect_string_begin
   set code [catch {uplevel 1 $script} result]
@@ -76,8 +75,8 @@ if {[info exists ::env(FLAT_CORE_NETLIST)] && ![llength $cores]} {
   error "$design holds no instance of ldpc_core"
 }
 
-# The top's SPEF must be read before the cores': read after them, it cuts the
-# cores' part off every net that crosses the boundary.
+# The top's SPEF must be read before the cores', because read after them it
+# cuts the cores' part off every net that crosses the boundary.
 proc read_parasitics {cores} {
   quiet parasitics {
     read_spef $::env(FLAT_TOP_SPEF)
@@ -92,9 +91,8 @@ foreach core $cores {
   lappend lines "spef [get_full_name $core] $::env(FLAT_CORE_SPEF)"
 }
 
-# The constraints read the mode from ::SIGNOFF_MODE. The parasitics are read
-# again after them, because a port load set after the parasitics is timed
-# wrongly until the SPEF is read once more.
+# The parasitics are read again after the constraints, because a port load
+# set after the parasitics is timed wrongly until the SPEF is read once more.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 quiet constraints {
@@ -158,9 +156,9 @@ dict for {core cells} $core_cells {
   lappend lines "core_sequential $core [llength $cells]"
 }
 
-# Slack, ends and report of the worst setup and hold path of a group. Each
-# call of find_timing_paths frees the path ends of the one before, so they are
-# read at once.
+# worst setup and hold path of a group
+# Each call of find_timing_paths frees the path ends of the call before, so
+# slack, ends and report are read at once.
 sta::set_report_path_format full_clock_expanded
 sta::set_report_path_digits 3
 proc worst {arguments} {
@@ -182,8 +180,7 @@ proc worst {arguments} {
   return $found
 }
 
-# Boundary paths, then all paths. A path from core to core leaves one core
-# through its output pins and ends in any core.
+# boundary paths, then all paths
 set groups {}
 if {[llength $cores]} {
   set core_outputs [get_pins -filter "direction == output" [lmap core $cores {string cat [get_full_name $core] /*}]]

@@ -1,4 +1,4 @@
-"""Draws a placed or routed database as a PNG: klayout -zz -r scripts/layout_picture.py -rd def=... -rd out=..."""
+# klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd out=PNG
 import glob
 import os
 

@@ -30,17 +30,14 @@ if {[llength $macros] == 0} {
   error "no memory macro in $::env(POWER_DESIGN)"
 }
 
-# Names for the simulation's signals: the net of every driver pin, the
-# instance of every register, every pin of the memories and clock gates, and
-# the ports. A register output keeps its register's name, so most of the
-# netlist's sources find a signal.
+# names for the simulation's signals
 if {$step eq "map"} {
   set stream [open $out w]
   foreach pin $registers {
     set name [get_full_name $pin]
     set register($name) 1
 
-    # a register whose output net was renamed by buffering still has its own name
+    # a register whose output net was renamed by buffering keeps its instance name
     regsub {\$_[A-Z0-9_]+$} [get_full_name [$pin instance]] "" key
     puts $stream "instance\t$key\t$name"
   }

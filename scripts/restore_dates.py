@@ -1,9 +1,3 @@
-"""Gives each tracked file whose content is unchanged since the last build the date it had then.
-
-A fresh checkout dates every file now, so make and the flow would redo every
-stage. With the old dates restored, a stage is redone only when the content of
-one of its inputs changed.
-"""
 import hashlib
 import json
 import os
@@ -16,6 +10,9 @@ if os.path.exists(record_path):
     with open(record_path) as handle:
         record = json.load(handle)
 
+# Files whose content is unchanged since the last build get back the date they
+# had then, because a fresh checkout dates every file now and make would redo
+# every stage of the flow.
 tracked = subprocess.run(["git", "ls-files", "-z"], capture_output=True, check=True, text=True).stdout.split("\0")
 restored = 0
 for path in filter(os.path.isfile, filter(None, tracked)):

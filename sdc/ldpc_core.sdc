@@ -28,7 +28,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # synchronizer, so it needs no case analysis here.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set shift_enable [dict get {func 0 shift 1 capture 0 bist 0} $mode]
-  # shift enable is static within each mode
   set_case_analysis $shift_enable [get_ports scan_en]
 }
 

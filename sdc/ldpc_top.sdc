@@ -1,6 +1,5 @@
-# The flow reads this file without a mode and times the functional clocks with
-# scan_mode and scan_en left free, so that repair also covers the test paths.
-# Sign-off reads it once for each of func, shift, capture and bist.
+# mode from sign-off, or flow, which leaves scan_mode and scan_en free so that
+# repair also covers the test paths
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } else {

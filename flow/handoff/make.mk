@@ -10,9 +10,7 @@ HANDOFF_CORE_DB ?= build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb
 HANDOFF_TOP_DB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb
 HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_DB))6_final.gds
 
-# The delivered SPEF, and the parasitics that the timer sessions read, in
-# which @CORNER@ stands for a corner's full name. Both default to the flow's
-# extraction of the final database.
+# delivered SPEF and the timer's parasitics, @CORNER@ for a corner's full name
 HANDOFF_CORE_SPEF ?= $(dir $(HANDOFF_CORE_DB))6_final.spef
 HANDOFF_TOP_SPEF ?= $(dir $(HANDOFF_TOP_DB))6_final.spef
 HANDOFF_CORE_TIMING_SPEF ?= $(HANDOFF_CORE_SPEF)
@@ -42,7 +40,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ldpc_top/ldpc_top.gds $(HANDOFF_DIR)/ldpc_top/ld
   $(call handoff_names,ldpc_top,$(HANDOFF_TOP_MODEL_MODES),lib) \
   $(HANDOFF_DIR)/ldpc_top/pin_table.inc
 
-# A session fails on an error or on a warning not listed above.
+# errors and unlisted warnings fail a session
 handoff_log = grep -E '^(\[(ERROR|WARNING)|Error|Warning)' $(1) | grep -v -E '(STA-|Warning )($(subst $() ,|,$(HANDOFF_KNOWN_WARNINGS)))\b' \
   && { echo "$(1) has errors or warnings"; exit 1; } || true
 
@@ -60,7 +58,7 @@ handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 handoff_core_model = $(HANDOFF_DIR)/ldpc_core/ldpc_core_$(call handoff_core_model_mode,$(call handoff_mode,$(1)))_$(call handoff_corner,$(1)).lib
 
-# Every view is written afresh from the final databases.
+# every view afresh from the final databases
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
@@ -133,9 +131,7 @@ pin-table:
 	  > $(HANDOFF_DIR)/work/pin_table.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/work/pin_table.log; exit 1; }
 	@tail -n 1 $(HANDOFF_DIR)/work/pin_table.log
 
-# Each view read back once: the GDS and netlists by KLayout and Python, the
-# abstract and the linked netlists by OpenROAD, the models, constraints and
-# parasitics by OpenSTA.
+# each view read back once, by KLayout and Python, OpenROAD and OpenSTA
 handoff_check_views = $(PYTHON) flow/handoff/check_views.py --gds $(1)/ldpc_top/ldpc_top.gds --lef $(1)/ldpc_top/ldpc_top.lef \
   --core-netlist $(1)/ldpc_core/ldpc_core.v --top-netlist $(1)/ldpc_top/ldpc_top.v \
   $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),--macro $(macro)) > $(1)/check_views.log 2>&1; \
@@ -164,8 +160,7 @@ handoff-check:
 	@$(call handoff_check_pins,$(HANDOFF_DIR))
 	@echo "HANDOFF VIEWS READ BACK"
 
-# Each case is a copy of the views with one file spoiled, and must fail for
-# that file's reason.
+# copies of the views, each with one file spoiled
 HANDOFF_BAD := build/handoff-test/bad
 
 handoff_bad_case = rm -rf $(HANDOFF_BAD)/$(1); mkdir -p $(HANDOFF_BAD)/$(1)/ldpc_core $(HANDOFF_BAD)/$(1)/ldpc_top; \

@@ -5,8 +5,8 @@ set corner $::env(VIEW_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
-# One corner per session: with several loaded, the fast model would take the
-# slow corner's clock-to-output.
+# One corner per session, because with several loaded the fast model would
+# take the slow corner's clock-to-output.
 read_liberty [kit_liberty sg13g2_stdcell_$cell_corner]
 if {$::env(VIEW_BLOCK_LIB) ne ""} {
   read_liberty $::env(VIEW_BLOCK_LIB)
@@ -26,7 +26,7 @@ foreach name [lsort -unique $memories] {
   read_liberty [kit_liberty ${name}_$sram_corner]
 }
 
-# Cells without a signal pin, the fill and decap cells, stay out of the netlist.
+# netlist without the fill and decap cells, which have no signal pin
 if {$step eq "netlist"} {
   set physical {}
   foreach library [[ord::get_db] getLibs] {
@@ -47,7 +47,7 @@ if {$step eq "netlist"} {
   exit
 }
 
-# The SPEF path may hold @CORNER@ for the corner's full name.
+# parasitics of the corner
 read_spef [string map [list @CORNER@ $cell_corner] $::env(VIEW_SPEF)]
 
 # constraints of one mode, resolved

@@ -51,6 +51,6 @@ export POST_CTS_TCL = $(CORE_FLOW)/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 
-# fill, plain cells only, because the kit's decap cells break M1.b; the widest
-# first, since each fill cell adds its shapes to the DRC run
+# Fill uses plain cells only, because the kit's decap cells break M1.b. The
+# widest come first, since each fill cell adds its shapes to the DRC run.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,8 +1,8 @@
-# Repair on the routed core, read with its extracted parasitics at both
-# corners, then route only what the repair touched. Global routing estimates
-# kept the last SRAM input paths just short of sign-off: a few hold misses of
-# up to 0.04 ns at the fast corner and placement buffers whose 270 um of wire
-# breaks the macros' 0.5952 ns slew limit.
+# The routed core is repaired again with its extracted parasitics at both
+# corners, and only what the repair touched is routed again. Global routing
+# estimates left the last SRAM input paths just short of sign-off, with a few
+# hold misses of up to 0.04 ns at the fast corner and placement buffers whose
+# 270 um of wire breaks the macros' 0.5952 ns slew limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -30,9 +30,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# The tree builder leaves a few register clock pins on a long wire of an upper
-# branch. One phase flip-flop 690 um from its driver read 186 ps of slew at
-# the typical corner, against 150 ps, so such pins get a buffer half way.
+# Register clock pins 500 um or more from their clock driver get a buffer half
+# way. The tree builder leaves a few on a long wire of an upper branch, and one
+# phase flip-flop 690 um from its driver read 186 ps of slew at the typical
+# corner, against 150 ps.
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set split 0

@@ -4,8 +4,9 @@
 remove_buffers
 source $::env(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 
-# Cell and macro area. The tie cells count once for each pin that they
-# drive, since repair_tie_fanout gives every tied pin a cell of its own.
+# cell and macro area
+# Tie cells count once for each pin that they drive, since repair_tie_fanout
+# gives every tied pin a separate cell.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -22,9 +23,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $copies * $area}]
 }
 
-# Die of 3:2 around a core at the target utilization, with margins on the
-# site grid across and the row grid up. The die height h solves
-# 1.5 h^2 - b h + c = 0.
+# die of 3:2 around a core at the target utilization, with margins on the site
+# grid across and the row grid up, and the die height h from 1.5 h^2 - b h + c = 0
 set utilization $::env(CORE_TARGET_UTILIZATION)
 set site_width 0.48
 set row_height 3.78

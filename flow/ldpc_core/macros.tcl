@@ -29,9 +29,9 @@ set core_uy [$core yMax]
 set halo_dbu [ord::microns_to_dbu $halo]
 set site [ord::microns_to_dbu 0.48]
 
-# Posterior pair on the north edge with its pins facing south, check pair on
-# the south edge mirrored so that its pins face north, each pair from the west
-# edge so that the east strip stays free for the port logic.
+# posterior pair on the north edge with pins facing south, check pair mirrored
+# on the south edge with pins facing north, both from the west edge so that the
+# east strip stays free for the port logic
 foreach side {north south} {
   set x $core_lx
   foreach position {0 1} {

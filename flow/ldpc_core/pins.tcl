@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/pin_helpers.tcl
 
-# Every signal pin is on the east edge, north to south in the order of the
-# top's data flow, with clk and rst_n at mid-height.
+# signal pins on the east edge, north to south in the order of the top's data
+# flow, clk and rst_n at mid-height
 set ordered [ports_matching {load_*}]
 lappend ordered {*}[ports_matching {unload_*}]
 lappend ordered {*}[ports_matching {cfg_*}]

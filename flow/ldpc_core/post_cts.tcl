@@ -1,10 +1,8 @@
 # sram clocks onto the register tree
 # Each SRAM's clock pins join the leaf net that clocks most of its wrapper's
 # read_data registers, so that the macro and its capture registers share the
-# last buffer. The Liberty fanout limit of 8 leaves most leaves full, so room
-# is made on the chosen leaf by removing its dummy loads first, then by moving
-# the registers farthest from the macro's clock pin to the nearest leaf of the
-# same tree that has room.
+# last buffer. Most leaves are full at the Liberty fanout limit of 8, and room
+# is made on the chosen one.
 set block [ord::get_db_block]
 set max_fanout 8
 foreach {macro_name pins} $::sram_clock_pins {

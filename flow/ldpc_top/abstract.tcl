@@ -1,7 +1,5 @@
-# Views of the hardened core for the top: a timing model of one corner per
-# session, and with ABSTRACT_LEF set to 1 the abstract LEF. With several corners
-# loaded, the fast model would take the slow corner's clock-to-output and hide
-# hold misses at the top.
+# One corner per session, because with several corners loaded the fast model
+# would take the slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
 set database $::env(ABSTRACT_SOURCE)
 set output $::env(ABSTRACT_DIR)
@@ -29,9 +27,9 @@ set parasitics [file rootname $database].spef
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-# no driving cells: the model's tables cover the input slew, and the one on clk
-# would add its delay to every arc, so that the top reads hold from the core
-# as better than flat timing does
+# Driving cells are left out, because the model's tables cover the input slew
+# and the one on clk would add its delay to every arc, so that the top would
+# read hold from the core as better than flat timing does.
 proc set_driving_cell {args} {}
 read_sdc $::env(CORE_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -51,9 +49,8 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) eq "1"} {
   write_abstract_lef -bloat_occupied_layers $output/ldpc_core.lef
 }
 
-# Scan chain lengths, traced back from each scan_out port through buffers, the
-# lockup latch and the scan flip-flops to its scan_in port. The top balances
-# its own segments against these.
+# scan chain lengths for the top's segments, traced back from each scan_out
+# port to its scan_in port
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) eq "1"} {
   set lengths {}
   for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {

@@ -1,11 +1,10 @@
-# Antenna nets left after the router's own repair. The kit's diode has no
-# diffusion area in its LEF, so a diode lowers no ratio in check_antennas, and
-# jumpers go in only at global route, where the guides read about half the
-# routed length. The one net seen, a ring_clk leaf, joined three registers at
-# the south edge and one 240 um north by a Metal2 run that hung on a single
-# clock pin (ratio 206 against 200). A clock leaf whose loads lie in two
-# groups is split at the widest gap: the far group gets a copy of the leaf
-# buffer, on the same input net, and each buffer stands at its group's centre.
+# A clock leaf left with an antenna violation after the router's repair is
+# split at the widest gap between its loads, and the far group gets a copy of
+# the leaf buffer on the same input net. The kit's diode has no diffusion area
+# in its LEF, so it lowers no ratio in check_antennas, and jumpers go in only
+# at global route, where the guides read about half the routed length. The one
+# net seen was a ring_clk leaf with a 240 um Metal2 run to a single clock pin
+# (ratio 206 against 200).
 set block [ord::get_db_block]
 
 proc antenna_nets {report} {

@@ -1,8 +1,5 @@
-# The clk trunk is built here before clock tree synthesis: sg13g2_buf_16 at
-# equal steps east along the south margin from the corner pin and north up the
-# spine's centre line, to a split below u_reorder's keep-out. The split drives
-# one buffer for each core's clk pin and the root of the top's own tree, and
-# the tree builder then works only below the split.
+# clk trunk from the corner pin east along the south margin and up the spine,
+# to a split below u_reorder's keep-out that feeds the cores and the top's tree
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,8 +17,8 @@ proc port_clock_net {name} {
   return $net
 }
 
-# On the site grid and in the orientation of the row that holds the point.
-# The fixed roots are never legalized, so a wrong orientation would put their
+# placed on the site grid in the orientation of the row that holds the point
+# The fixed roots are not legalized, and a wrong orientation would put their
 # supply pins on the other rail.
 proc place_at {inst x y} {
   foreach row [[ord::get_db_block] getRows] {
@@ -54,8 +51,7 @@ set path_length [expr {$east_length + $split_y - $margin_y}]
 set step_limit [expr {800 * $dbu}]
 set steps [expr {int(ceil(double($path_length) / $step_limit))}]
 
-# Buffers go at equal steps along the path, the first beside the pin and the
-# last at the split.
+# buffers at equal steps, the first beside the pin and the last at the split
 set net $clock_net
 set trunk_nets [list $net]
 # each buffer drives a net of another name, since a verilog netlist cannot hold a cell and a net of one name
@@ -112,12 +108,11 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# The top's own sinks share one feed buffer at the split, so that the delay
-# that matches them to the cores sits on their common path. The output slice
-# in the east margin gets a branch of its own from the feed, through the
-# channel between u_core3 and u_core2, with a buffer at the channel's mouth,
-# since the channel holds no cells. Its root is fixed for the same reason as
-# the top's root below.
+# The top's sinks share one feed buffer at the split, so that the delay that
+# matches them to the cores sits on their common path. The output slice in the
+# east margin gets a separate branch from the feed, through the channel between
+# u_core3 and u_core2, with a buffer at the channel's mouth, since the channel
+# holds no cells. Its root is fixed for the same reason as the top's root below.
 set feed [odb::dbInst_create $block $trunk_master clock_top_feed]
 place_at $feed $centre_x $split_y
 [$feed findITerm A] connect $split_net
@@ -216,7 +211,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trees below the split, for ring_clk and tck, and below every clock gate.
+# trees below the split, for ring_clk and tck, and below every clock gate
 set tree_nets [list clock_top clock_slice clock_ring [[port_clock_net tck] getName]]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {

@@ -32,8 +32,8 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan, scan, macros and pins
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export SCAN_EXCLUDE = u_tap.*
-# Pins are placed by script at the floorplan. As FOOTPRINT_TCL it also keeps
-# the flow's own pin placer from moving them.
+# Pins are placed by script at the floorplan, and as FOOTPRINT_TCL the script
+# also keeps the flow's pin placer from moving them.
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
@@ -58,8 +58,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# The antenna diodes at the cores' pins load long nets, which read 12% over
-# the slew limit once extracted; repair works to a tighter slew to cover it.
+# Repair works to a tighter slew, because the antenna diodes at the cores' pins
+# load long nets that read 12% over the slew limit once extracted.
 export SLEW_MARGIN = 40
 
 export SKIP_REPORT_METRICS ?= 0

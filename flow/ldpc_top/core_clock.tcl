@@ -1,6 +1,5 @@
-# Clock latency inside the hardened core at one corner, from its clk pin to
-# its registers and memories, written as "min mean max" in ns. The top delays
-# its own sinks to the middle of this range.
+# clock latency from the core's clk pin to its registers and memories, written
+# as "min mean max" in ns
 set corner $::env(ABSTRACT_CORNER)
 set database $::env(ABSTRACT_SOURCE)
 source [file dirname [info script]]/../scripts/kit_liberty.tcl

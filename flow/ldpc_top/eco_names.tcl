@@ -1,6 +1,6 @@
-# Every net that carries the name of an instance gets a name of its own, since
-# a Verilog netlist cannot hold both. It runs ahead of the final report, so
-# that the netlist, DEF and SPEF all carry the new names.
+# Nets that carry the name of an instance are renamed, since a Verilog netlist
+# cannot hold both. This runs ahead of the final report, so that the netlist,
+# DEF and SPEF all carry the new names.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

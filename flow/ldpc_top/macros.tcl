@@ -27,8 +27,8 @@ proc instance_of {master_name} {
   return [lindex $found 0]
 }
 
-# Places an instance with its lower left corner at or below and left of
-# (x, y), on the site and row grid, and fixes it for the macro placer.
+# lower left corner at or below and left of (x, y) on the site and row grid,
+# fixed for the macro placer
 proc place_on_grid {inst x y orientation} {
   upvar row_x row_x row_y row_y site_width site_width row_height row_height
   set x [expr {$row_x + floor(($x - $row_x) / $site_width) * $site_width}]

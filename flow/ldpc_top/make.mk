@@ -31,7 +31,7 @@ top-stale: dates
 	$(call restart_from,$(TOP_RESULTS)/5_3_fillcell.odb,flow/ldpc_top/trim_rows.tcl)
 	$(call restart_from,$(TOP_RESULTS)/6_1_fill.odb,flow/ldpc_top/eco_names.tcl)
 
-# each timing view in a session of its own
+# one session for each timing view
 $(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl flow/scripts/antenna_pins.py sdc/ldpc_core.sdc
 	@test -n "$(CORE_ABSTRACT_SOURCE)" || { echo "no ldpc_core database under $(CORE_RESULTS)"; false; }
 	mkdir -p $(TOP_ABSTRACT)
@@ -87,7 +87,7 @@ top-chains: top-place
 top-cts: top-place
 	$(call orfs,ldpc_top) cts
 
-# insertion and skew from the corner pin, flat with the core's own latency
+# insertion and skew from the corner pin, flat with the core's internal latency
 top-cts-report: top-cts
 	for corner in slow fast; do \
 	  TIMING_CORNER=$$corner PROJECT_ROOT=$(CURDIR) ODB_FILE=$(TOP_RESULTS)/4_cts.odb ABSTRACT_DIR=$(CURDIR)/$(TOP_ABSTRACT) \

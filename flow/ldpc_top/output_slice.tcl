@@ -1,10 +1,8 @@
-# The output register slice stays at the east edge, so that the port budget
+# Each flip-flop that drives an m_axis output, and the port buffer between
+# them, is moved beside its pin after global placement, so that the port budget
 # covers a short path and the long wire through the channel lies inside the
-# cycle from the reorder buffer. Each flip-flop that drives an m_axis output,
-# and the port buffer between them, is moved beside its pin after global
-# placement, and legalized with the rest.
-# A placement region does not serve here, because the global placer diverges
-# on a region of 18 cells (GPL-0304).
+# cycle from the reorder buffer. A placement region does not serve, because the
+# global placer diverges on a region of 18 cells (GPL-0304).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -30,7 +28,7 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 # the input buffer of m_axis_tready, so that it drives the wire through the
-# channel in place of the port's own driver
+# channel in place of the port's driver
 set ready [$block findBTerm m_axis_tready]
 set ready_box [[lindex [$ready getBPins] 0] getBBox]
 foreach iterm [[$ready getNet] getITerms] {

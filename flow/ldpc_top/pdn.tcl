@@ -7,23 +7,23 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top grid: ring in the die band, TopMetal1 north-south, TopMetal2 east-west.
+# top grid, a ring in the die band, TopMetal1 north-south and TopMetal2 east-west
 # All current enters at the north and south taps over the spine and runs
 # north-south in the spine's TopMetal1, then east-west in TopMetal2 to the
 # cores. With 10 um straps the drop reached 1.17% at u_core1's pins, 8 mV of
-# it in the spine; 18 um and 15 um straps keep TopMetal2 at 60% of the die,
+# it in the spine. Straps of 18 um and 15 um keep TopMetal2 at 60% of the die,
 # under the kit's global maximum of 70%.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 7.0 -spacings 2.0 -core_offsets 2.0
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal1 -width 18.0 -spacing 7.0 -pitch 50.0 -offset 16.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 17.5 -extend_to_core_ring
-# the spine's cells draw little: narrow via stacks from the rails leave
+# narrow via stacks from the rails, since the spine's cells draw little, leave
 # Metal2 to Metal5 free between the wide straps
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# Cores bring their own TopMetal1 supply pins. The top's TopMetal2 straps cross
+# The cores' supply pins are on TopMetal1. The top's TopMetal2 straps cross
 # them, and this grid adds only the vias.
 define_pdn_grid -name core_array -macro -cells ldpc_core -grid_over_boundary
 add_pdn_connect -grid core_array -layers {TopMetal1 TopMetal2}

@@ -26,8 +26,8 @@ proc port_names {patterns} {
   return $names
 }
 
-# Places the ports of one side as a row starting at first and stepping by pitch
-# along the edge. Vertical layers take the north and south edges.
+# ports of one side in a row from first, stepping by pitch along the edge, on
+# vertical layers at the north and south edges
 proc place_row {side names first pitch} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -115,7 +115,8 @@ proc capture_registers {memory} {
 # registers, so that the launch and capture of the read share the last buffer.
 # Sinks move to the nearest other leaf of the same tree with room, other
 # registers first, to keep the leaf within the fanout limit. An upper branch
-# is no leaf: a register moved there was clocked 0.66 ns early.
+# does not count as a leaf, because a register moved there was clocked
+# 0.66 ns early.
 foreach memory [$block getInsts] {
   set master [$memory getMaster]
   if {![$master isBlock] || [$master getName] eq "ldpc_core"} {
@@ -215,7 +216,7 @@ foreach net [$block getNets] {
   utl::info FLW 947 "[$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
-# The top's own sinks are delayed to the middle of the core's internal
+# The top's sinks are delayed to the middle of the core's internal
 # latency, so that flat skew across the hierarchy stays small. Delay cells go
 # in front of each root of the top's trees and then of each clock gate, so
 # that the delay is shared by the whole subtree, at the slow corner.
@@ -262,8 +263,8 @@ proc register_pins {net} {
   return $pins
 }
 
-# Delay cells, largest first, in front of the pin until the mean arrival of
-# the sinks is within the smallest step of the target.
+# delay cells, largest first, in front of the pin until the mean arrival of
+# the sinks is within the smallest step of the target
 proc match_delay {inst pin_name sinks target {side max}} {
   set block [ord::get_db_block]
   set input [$inst findITerm $pin_name]
@@ -332,7 +333,7 @@ foreach {name lag} [list clock_top_feed 0 clock_slice_root $slice_lag clock_top_
   match_delay $root A [register_pins [[$root findITerm X] getNet]] [expr {$target + $lag}]
 }
 
-# ring_clk is matched to clk's own sinks at the fast corner (the earliest
+# ring_clk is matched to the top's clk sinks at the fast corner (the earliest
 # arrivals), because in shift the two are in phase and the paths between the
 # ring node and the register file then bind on hold.
 set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]

@@ -1,9 +1,3 @@
-# Clock insertion and skew of the top ODB_FILE at the corner TIMING_CORNER,
-# written to REPORT_FILE. The cores' internal
-# latency comes from ldpc_core_clock_CORNER.txt in ABSTRACT_DIR, so the flat
-# figures add the top's arrival at each core clk pin to the core's own range.
-# With SPEF_FILE set, parasitics are read from it, and otherwise estimated
-# from placement.
 source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
@@ -15,7 +9,7 @@ proc summary {values} {
   return [list [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-# With a limit, arrivals above it are left out: the TAP's falling-edge
+# Arrivals above the limit are left out, because the TAP's falling-edge
 # registers see the rise half a period later.
 proc arrivals {pins {limit 1e9}} {
   set times {}
@@ -53,6 +47,7 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 set_propagated_clock [all_clocks]
 
+# the flat figures add the core's internal range to the arrival at its clk pin
 set file [open $::env(ABSTRACT_DIR)/ldpc_core_clock_$corner.txt]
 lassign [read -nonewline $file] core_min core_mean core_max
 close $file

@@ -1,8 +1,3 @@
-# Timing of the placed top ODB_FILE at the slow and fast corners, with the
-# core views from ABSTRACT_DIR and placement parasitics, written to
-# REPORT_FILE. TIMING_MODE names the constraint mode, as sign-off sets it.
-# With CLOCK_TREE_BUILT set to 1 the clocks are propagated, and with SPEF_FILE
-# set the parasitics are read from it.
 read_db $::env(ODB_FILE)
 source [file dirname [info script]]/../scripts/kit_liberty.tcl
 set memories {}

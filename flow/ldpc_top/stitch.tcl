@@ -1,7 +1,5 @@
-# Chain i runs from scan_in[i] through the top's segment i into u_core0 to
-# u_core3, whose chains the RTL already joins in series, and ends on a top
-# flip-flop near the south pins that drives scan_out[i]. The top's segments
-# are sized so that the ten full chains come out equal.
+# The RTL already joins chain i of u_core0 to u_core3 in series, and the top's
+# segments are sized so that the ten full chains come out equal.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set latch_master [$db findMaster sg13g2_dllrq_1]
@@ -81,7 +79,7 @@ proc has_reset {inst} {
 }
 
 # Each chain ends on the clk flip-flop with a reset nearest its scan_out pin,
-# so that the port is driven from the top's own tree and is known after
+# so that the port is driven from the top's tree and is known after
 # reset. Synchronizer stages are passed over, because their outputs are
 # resets and crossings.
 set last_flops {}
@@ -104,7 +102,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set flops [lreplace $flops $best $best]
 }
 
-# segment lengths: every full chain gets the same count, within one
+# segment lengths, equal full chains within one flip-flop
 set total [llength $flops]
 foreach length $core_lengths {
   incr total [expr {$core_count * $length + 1}]
@@ -119,8 +117,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # Chains are ordered by their scan_in pins from west to east. Each takes a
 # column of the clk flip-flops, walked north along its west half and back
 # south along its east half, and then an equal share of the ring_clk
-# flip-flops, which lie at the south end near the cores' scan pins. Each chain
-# so changes clock once, and scan_in feeds a clk flip-flop, whose budget the
+# flip-flops, which lie at the south end near the cores' scan pins. A chain
+# thus changes clock once, and scan_in feeds a clk flip-flop, whose budget the
 # port carries.
 set order {}
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -2,7 +2,7 @@
 # and south they stand over the spine, whose TopMetal1 carries the current
 # north-south. West and east they end the TopMetal2 straps at the heights of
 # the two core rows and of the channel, so that the outer cores are fed from
-# both ends of their straps: fed over the spine alone, u_core1's pins dropped
+# both ends of their straps. Fed over the spine alone, u_core1's pins dropped
 # 1.07% at the low-SNR workload's 96.6 mW a core.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

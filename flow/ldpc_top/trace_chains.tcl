@@ -1,11 +1,6 @@
-# Scan chains of the top ODB_FILE, traced back from each scan_out port to its
-# scan_in port through buffers, lockup latches, scan flip-flops and the cores.
-# A core counts with the length that abstract.tcl traced in its own database
-# (ldpc_core_scan.txt in CORE_ABSTRACT). The report goes to REPORT_FILE, and
-# the script fails on a broken chain, a core out of order or chains more than
-# 2% apart.
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
+# a core counts with the chain lengths that abstract.tcl traced in its database
 set file [open $::env(CORE_ABSTRACT)/ldpc_core_scan.txt]
 set core_lengths [read -nonewline $file]
 close $file

@@ -19,7 +19,7 @@ foreach name [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
   read_liberty [kit_liberty ${name}_slow_1p08V_125C]
 }
 
-# A query that matches nothing stops the read of the constraints.
+# constraints, stopped by a query that matches nothing
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::unchecked_$command
   proc ::$command {args} [string map [list COMMAND $command] {
@@ -66,7 +66,7 @@ foreach inst $macros {
 }
 
 # Every supply pin on a supply net of its kind, and the grid connected. The
-# grid is checked without the cells' own pins (-floorplanning), because
+# grid is checked without the cells' pins (-floorplanning), because
 # global placement has not put them on rows yet.
 set open_pins 0
 foreach inst [$block getInsts] {

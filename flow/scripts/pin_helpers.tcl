@@ -1,4 +1,4 @@
-# Ports whose names match any of the patterns, buses in bit order.
+# ports whose names match any of the patterns, buses in bit order
 proc ports_matching {patterns} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -22,8 +22,8 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Place the named pins in order along one die edge, from position start to
-# stop (um along the edge), evenly spaced and snapped to the layer's tracks.
+# named pins in order along one die edge, from start to stop in um along the
+# edge, evenly spaced and snapped to the layer's tracks
 proc place_pins_along {names edge layer start stop pitch} {
   set count [llength $names]
   if {$count == 0} {

@@ -16,8 +16,9 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "scan_en drives no net"
 }
 
-# This runs by odb before the power grid exists, because scan_replace crashes
-# on this kit once the grid is built. SCD stays open until stitching.
+# Flip-flops are swapped by odb before the power grid exists, because
+# scan_replace crashes on this kit once the grid is built. SCD stays open until
+# stitching.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -180,8 +180,8 @@ foreach chain $chains {
   [$latch findITerm RESET_B] connect $tie_net
 
   # The latch replaces the RTL's constant on scan_out. A port buffer that
-  # placement put in front of the pin stays; otherwise one is added, and the
-  # tie cell goes.
+  # placement put in front of the pin stays, or else one is added, and the tie
+  # cell goes.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set port_net [$scan_out getNet]
   set tail_net $port_net
