@@ -69,7 +69,7 @@ power-vcd: $(POWER_DIR)/rtl/workload.vcd $(POWER_DIR)/rtl/bist.vcd
 
 # RTL simulations: four cores at the iteration limit on low-SNR frames, and
 # March C- on all 18 memories
-POWER_SOURCES := designs/ldpc_top.json tb/ldpc_top_tb.sv tb/power_dump.sv $(wildcard rtl/*/*.sv)
+POWER_SOURCES := designs/ldpc_top.json tb/ldpc_top_tb.sv tb/sram_faults.sv tb/power_dump.sv $(wildcard rtl/*/*.sv)
 
 $(POWER_DIR)/rtl/workload.vcd: $(POWER_SOURCES)
 	rm -rf $(POWER_DIR)/rtl/obj

@@ -25,11 +25,13 @@ SRAM_LIBERTY := $(foreach macro,$(CORE_SRAMS) $(TOP_SRAMS),\
 .PHONY: fourstate-netlists fourstate-core-netlist fourstate-core-netlist-bad-input
 .PHONY: bist-rtl bist-netlist bist-core-netlist bist-top-rtl-core-netlist
 .PHONY: bist-netlist-bad-input bist-core-netlist-bad-input
+.PHONY: bist-faults bist-faults-netlist bist-faults-netlist-bad-input
 
-verify: assertions fourstate scanshift clocks fourstate-netlists bist-rtl bist-netlist
+verify: assertions fourstate scanshift clocks fourstate-netlists bist-rtl bist-netlist bist-faults \
+  bist-faults-netlist
 
 verify-bad-input: assertions-bad-input fourstate-bad-input scanshift-bad-input clocks-bad-input \
-  bist-netlist-bad-input
+  bist-netlist-bad-input bist-faults-netlist-bad-input
 
 # RTL assertions, in every bench run
 assertions:
@@ -186,11 +188,11 @@ BIST_RTL_DIR := $(VERIFY_DIR)/bist_rtl
 BIST_CELLS := $(SCAN_DIR)/cells.v scripts/models/sg13g2_slgcp_1.v
 
 bist_sim = mkdir -p $(2); rm -f $(2)/bist.vvp $(2)/bist.log; \
-  iverilog -g2012 -DFUNCTIONAL -s $(1) -o $(2)/bist.vvp $(SRAM_MODELS) $(BIST_CELLS) $(3) \
+  iverilog -g2012 -DFUNCTIONAL $(4) -s $(1) -o $(2)/bist.vvp $(SRAM_MODELS) $(BIST_CELLS) $(3) \
     scripts/bist_netlist_tb.v > $(2)/compile.log 2>&1; \
   grep -v "ifnone with an edge-sensitive path" $(2)/compile.log; \
   test -s $(2)/bist.vvp || exit 1; \
-  timeout $(BIST_TIMEOUT) vvp -n $(2)/bist.vvp > $(2)/bist.log 2>&1; status=$$?; \
+  timeout $(BIST_TIMEOUT) vvp -n $(2)/bist.vvp $(5) > $(2)/bist.log 2>&1; status=$$?; \
   cat $(2)/bist.log; test $$status -eq 0 || { echo "vvp exits with $$status"; exit 1; }; \
   grep -qx "BIST PASS" $(2)/bist.log && ! grep -q "BIST FAIL" $(2)/bist.log
 
@@ -250,6 +252,38 @@ bist-core-netlist-bad-input: $(SCAN_DIR)/cells.v
 	elif grep -qx "memory 3 done 1 fail 1" $(BIST_CORE_NET_DIR)_bad/bist.log; then \
 	  echo "the stuck read bit of u_chk_hi fails, as it must"; \
 	else echo "the run failed without the fail bit of u_chk_hi"; false; fi
+
+# March C- with memory faults: at the top a stuck-at cell, then a coupling
+# fault, in one memory of each macro at once; in the core one fault at a time.
+# The monitors that place them are written for each design by
+# scripts/bist_fault_paths.py, because the memories' instance names differ.
+BIST_FAULT_DIR := $(VERIFY_DIR)/bist_faults
+
+bist_fault_sim = mkdir -p $(2); \
+  $(PYTHON) scripts/bist_fault_paths.py $(foreach file,$(3),--netlist $(file)) --top $(4) \
+    --out $(2)/bist_fault_paths.vh || exit 1; \
+  $(call bist_sim,$(1),$(2),$(3),-DBIST_FAULTS -Iscripts -I$(2),$(5))
+
+bist-faults: $(BIST_RTL_DIR)/ldpc_top_rtl.v $(BIST_RTL_DIR)/ldpc_core_rtl.v $(SCAN_DIR)/cells.v
+	@$(call bist_fault_sim,bist_top_tb,$(BIST_FAULT_DIR)/rtl_top,$(BIST_RTL_DIR)/ldpc_top_rtl.v,ldpc_top)
+	@$(call bist_fault_sim,bist_core_tb,$(BIST_FAULT_DIR)/rtl_core,$(BIST_RTL_DIR)/ldpc_core_rtl.v,ldpc_core)
+
+bist-faults-netlist: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_FAULT_DIR)/net/ldpc_core.v)
+	@$(call export_netlist,$(NETLIST_TOP_ODB),$(BIST_FAULT_DIR)/net/ldpc_top.v)
+	@$(call bist_fault_sim,bist_top_tb,$(BIST_FAULT_DIR)/net_top,\
+	  $(BIST_FAULT_DIR)/net/ldpc_top.v $(BIST_FAULT_DIR)/net/ldpc_core.v,ldpc_top)
+	@$(call bist_fault_sim,bist_core_tb,$(BIST_FAULT_DIR)/net_core,$(BIST_FAULT_DIR)/net/ldpc_core.v,ldpc_core)
+
+# the core's fault runs with nothing injected must fail on the first fail bit
+bist-faults-netlist-bad-input: $(SCAN_DIR)/cells.v
+	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_FAULT_DIR)/net_bad/ldpc_core.v)
+	@if ($(call bist_fault_sim,bist_core_tb,$(BIST_FAULT_DIR)/net_bad,$(BIST_FAULT_DIR)/net_bad/ldpc_core.v,\
+	  ldpc_core,+no_faults)); then \
+	  echo "fault runs without faults passed"; false; \
+	elif grep -qx "BIST FAIL memory 0 did not fail with its fault" $(BIST_FAULT_DIR)/net_bad/bist.log; then \
+	  echo "fault runs without faults fail, as they must"; \
+	else echo "the run failed without the missing fail bit of u_post_lo"; false; fi
 
 # Insertion and skew of clk at both corners, and the hold buffers' share.
 # For the top, BLOCK_LIBERTY (the core's abstract) and BLOCK_REPORTS

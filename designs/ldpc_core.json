@@ -6,11 +6,11 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "ldpc_core_tb",
-    "files": ["tb/ldpc_core_tb.sv"],
+    "files": ["tb/sram_faults.sv", "tb/ldpc_core_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=iters", "+test=snr", "+test=limit", "+test=reset", "+test=bist", "+test=edge"]
+    "plusargs": ["+test=workload", "+test=iters", "+test=snr", "+test=limit", "+test=reset", "+test=bist", "+test=bist_faults", "+test=edge"]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",

@@ -10,7 +10,7 @@
                   {"port": "trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ldpc_top_tb",
-    "files": ["tb/ldpc_top_tb.sv"],
+    "files": ["tb/sram_faults.sv", "tb/ldpc_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -4,10 +4,10 @@ Netlist simulations
 
 Two short simulations are run on the netlists of the final layout: the
 four-state reset check of the top and a memory self-test of all 18 SRAMs
-through the TAP. Both are targets of ``verify.mk``, write only under
-``build/verify``, and use Icarus, because an unknown value must be seen as
-one and fail the check. The memories come from the kit's behavioural models
-in both.
+through the TAP, which is run a second time with memory faults. Both are
+targets of ``verify.mk``, write only under ``build/verify``, and use Icarus,
+because an unknown value must be seen as one and fail the check. The
+memories come from the kit's behavioural models in both.
 
 The cell models differ. The four-state run reads the kit's Verilog models
 compiled with ``FUNCTIONAL``, as in the RTL run, because their flip-flops
@@ -131,6 +131,45 @@ fail bit in any cycle after reset, or no completion within 12,000 cycles.
        before the top has a database
      - ``bist_top_tb``
 
+Memory faults
+=============
+
+``bist-faults`` and ``bist-faults-netlist`` run the same two benches with
+``BIST_FAULTS`` defined, and place the stuck-at cells and coupling faults of
+:doc:`verification` (Memory faults) in the kit's memory models.
+``scripts/bist_faults.vh`` holds the table of faults and the tasks that place
+and clear them. The instance names of the memories differ between the
+elaborated RTL and the netlists (for example
+``\u_core0.u_post_lo.u_macro`` and ``u_core0.\u_post_lo/u_macro``), so
+``scripts/bist_fault_paths.py`` reads the design files and writes an include
+file with one monitor for each memory, which reaches the model by its
+hierarchical name. The script fails unless it finds exactly one instance of
+each of the 18 memories of the top, or of the four of the core. The monitors
+act at the falling edge of ``clk``, as the memory models of the RTL bench
+do.
+
+``bist_top_tb`` makes two requests of all 18 memories, the first with the six
+stuck-at cells and the second with the six coupling faults, and expects the
+fail bits 0x38421 and then 0x31248 with every done bit set. ``bist_core_tb``
+makes eight runs of all four memories, one fault in each run, the stuck-at
+cells first. Besides the checks of the self-test above, a run fails on a
+memory whose fail bit is not that of its fault (``BIST FAIL memory N did not
+fail with its fault``), on a fault that never changed its cell, and on a
+faulty memory without a monitor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - bench
+   * - ``bist-faults``
+     - the RTL of the top and of the core, elaborated by Yosys
+     - ``bist_top_tb``, ``bist_core_tb``
+   * - ``bist-faults-netlist``
+     - the top's netlist with the core's, and the core's netlist
+     - ``bist_top_tb``, ``bist_core_tb``
+
 Bad inputs
 ==========
 
@@ -151,6 +190,10 @@ Bad inputs
      - ``RESET_B`` of the flip-flop before ``scan_lockup_0`` tied high
        (``scripts/fourstate_drop_reset.py``)
      - ``scan_out[0]`` unknown
+   * - ``bist-faults-netlist-bad-input``
+     - the core's netlist, unchanged, with the fault runs told by
+       ``+no_faults`` to place nothing
+     - ``BIST FAIL memory 0 did not fail with its fault``
 
 The BIST bad inputs pass only when the run fails on the fail bit of the
 memory that was broken, so a run that fails for another reason does not
@@ -200,6 +243,18 @@ run, on the layout of 371b523, whose results equal the earlier ones.
    * - ``fourstate-core-netlist-bad-input``
      - ``scan_out[0]`` unknown in all 600 cycles, as it must
      - 21 s
+   * - ``bist-faults``
+     - top: all 18 done, fail bits 0x38421 and then 0x31248, 5,129 cycles
+       each; core: all 4 done in each of the eight runs, with the faulty
+       memory's fail bit alone
+     - 96 s
+   * - ``bist-faults-netlist``
+     - the same results as ``bist-faults``
+     - 1,761 s
+   * - ``bist-faults-netlist-bad-input``
+     - fails with ``BIST FAIL memory 0 did not fail with its fault``, as it
+       must, and with the same line for every memory of the eight runs
+     - 705 s
 
 ``BIST_STATUS`` first reads not busy 6,118 ``clk`` cycles after the
 request. The difference from ``BIST_CYCLES`` is the crossing of the request

@@ -6,7 +6,9 @@ Each level has one self-checking testbench, written from :doc:`specification`
 and :doc:`interface` alone: ``ldpc_core_tb`` (``tb/ldpc_core_tb.sv``) for
 ``ldpc_core`` and ``ldpc_top_tb`` (``tb/ldpc_top_tb.sv``) for ``ldpc_top``. The
 benches see the design only at its ports, so every check below is a check of
-port behaviour. Expected data come from the reference model through the
+port behaviour. The BIST fault runs also place faults in the memories,
+through the SRAM models of ``tb/sram_fault_models.sv`` (see Memory faults
+below). Expected data come from the reference model through the
 vector sets in ``tests/cases`` (formats in ``tests/cases/README.rst``), read
 with ``$readmemh``. A missing or short vector file fails the run.
 
@@ -80,19 +82,25 @@ Checks made in every run:
        runs of all memories stopped 1, 2, 3 and 4 cycles after the rise,
        while the memories still hold that frame
      - ``bist_cycles``
+   * - ``bist_faults``
+     - eight runs of all four memories, each with one memory fault: a
+       stuck-at cell in each memory in turn, then a coupling fault in each
+       (see Memory faults)
+     -
    * - ``edge``
      - the two ``edge`` frames
      -
 
-In ``bist``, done bits must be clear six cycles after the start, stay clear
-outside the selection, and be held after ``bist_run`` falls. Fail bits must
-stay clear. Each engine must be done between 10 d and 10 d + 256 cycles after
-the start, d being its memory's depth (2,560 to 2,816 cycles for the
-posteriors, 5,120 to 5,376 for the check messages), so the posterior memories
-are done before the check-message memories. After a stop no done bit may
-rise in the following 3,000 cycles. A run stopped within four cycles of its
-start has made no comparison yet, so no done or fail bit may rise in the 40
-cycles after such a stop.
+In ``bist`` and ``bist_faults``, done bits must be clear six cycles after the
+start, stay clear outside the selection, and be held after ``bist_run`` falls.
+Fail bits must stay clear in ``bist``, and in ``bist_faults`` equal the faulty
+memory's bit alone. Each engine must be done between 10 d and 10 d + 256
+cycles after the start, d being its memory's depth (2,560 to 2,816 cycles for
+the posteriors, 5,120 to 5,376 for the check messages), so the posterior
+memories are done before the check-message memories. After a stop no done bit
+may rise in the following 3,000 cycles. A run stopped within four cycles of
+its start has made no comparison yet, so no done or fail bit may rise in the
+40 cycles after such a stop.
 
 Figures
 -------
@@ -291,7 +299,8 @@ Checks made in every run:
        source finishes the sixth frame 2,000 cycles later and then offers a
        seventh. All seven decode correctly, the seventh frame's first beat
        is taken no earlier than the last output beat of the sixth plus the
-       BIST run, and the run passes on all 18 memories
+       BIST run, and the run passes on all 18 memories. Then two runs of all
+       18 memories with six memory faults each (see Memory faults)
      -
    * - ``limit``
      - each ``limit`` record is sent after a ring write of its own limit.
@@ -325,6 +334,88 @@ Figures
    * - ``bist_cycles``
      - ``bist``
      - ``BIST_CYCLES`` after the run of all 18 memories
+
+Memory faults
+=============
+
+March C- is shown to fail by faults placed in the memories while BIST runs.
+``tb/sram_fault_models.sv`` models each of the six macros as the kit's own
+behavioural core (``SRAM_1P_behavioral_bm_bist`` or
+``SRAM_2P_behavioral_bm_bist``, read unchanged from the PDK) with a fault
+hook around it. The ``[[macro]]`` entries of ``signoff/ldpc_core.toml`` and
+``signoff/ldpc_top.toml`` name it as the model, so sign-off simulates it in
+the bench, mutant and gate-level runs, on the RTL, on the flattened copy that
+the mutants are built from and on the netlists. With no fault placed it
+behaves as the kit's model. The bench places and removes faults through the
+variables of the package ``sram_fault_pkg`` (``tb/sram_faults.sv``) and
+never names the design's hierarchy. A fault names its memory by the macro
+and by part of the instance path (``u_core2``, ``u_in_buf``), which each
+model compares with its own.
+
+Two kinds of fault are used. A stuck-at cell is one bit of one word that
+keeps a fixed value. The model writes that value back at every falling
+edge of the memory clock. A coupling fault inverts one bit of the victim
+word at every write to the aggressor word. The model inverts the victim at
+the falling edge before the aggressor write is clocked, when the pins
+already show that write. With one access a cycle no read can fall in
+between, so this equals an inversion after the write. Both kinds act on the
+model's memory array, the one that the kit's core reads and writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - core memory, bit
+     - stuck-at cell
+     - coupling fault
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``u_post_lo``, 0
+     - word 90, bit 37 at 0
+     - word 16 inverts word 128, bit 3
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``u_post_hi``, 1
+     - word 195, bit 9 at 1
+     - word 240 inverts word 32, bit 17
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_chk_lo``, 2
+     - word 496, bit 61 at 0
+     - word 255 inverts word 256, bit 40
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_chk_hi``, 3
+     - word 257, bit 30 at 1
+     - word 510 inverts word 3, bit 31
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_in_buf`` (top), 16
+     - word 300, bit 12 at 0
+     - word 400 inverts word 401, bit 0
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - ``u_reorder`` (top), 17
+     - word 77, bit 5 at 1
+     - word 10 inverts word 200, bit 15
+
+The aggressor lies below the victim in four memories and above it in two.
+March C- finds a stuck-at cell at the first read of the other value, and an
+inverting coupling fault in either order.
+
+``core:bist_faults`` places one fault at a time, the stuck-at cell and then
+the coupling fault of each memory in turn, and runs all four memories each
+time. ``bist_fail`` must hold the faulty memory's bit and no other, with every
+done bit set in its usual window. ``top:bist_traffic`` ends with two runs of
+all 18 memories, started from the TAP. The first has the six stuck-at cells,
+one in a memory of each macro: the 1P macros in ``u_core0`` to ``u_core3`` in
+the order of the table, so in memories 0, 5, 10 and 15, and the 2P macros in
+``u_in_buf`` and ``u_reorder``. The second has the six coupling faults, with
+the cores taken in the opposite order (memories 12, 9, 6 and 3, 16 and 17).
+``BIST_STATUS`` must show all 18 done bits, and fail bits 0x38421 and then
+0x31248 exactly. The six faults of a run share it, so that the top needs only
+two BIST runs, and each of them sets a fail bit of its own.
+
+A run also fails when a fault is not taken up by exactly one memory model,
+or never changes its cell, so a fault that misses its memory cannot pass as
+a BIST that fails to find it.
+
+The same faults are placed on the final netlists by the ``bist-faults``
+targets of ``verify.mk`` (:doc:`netlist_sims`).
 
 Bench conventions
 =================
@@ -382,6 +473,9 @@ Design review coverage
      - ``top:order``, ``core:workload``
      - four cores unloading in the same cycles. Word spacing in every core
        run
+   * - R5
+     - ``core:bist_faults``, ``top:bist_traffic``
+     - faults placed in the memory models (Memory faults)
 
 D5 to D9, D11, D12 and D14 concern timing, layout and size, and no bench run
 covers them.
@@ -390,10 +484,10 @@ Results
 =======
 
 Both benches pass every run against the current RTL, with the vector sets of
-``tests/cases``, under ``signoff run --only bench``. ``signoff`` reports 3.2 to
-3.3 s of simulation for the seven core runs and 8.5 to 9.8 s for the twelve
-top runs (``rtl_simulation_s``, on a machine shared with flow runs), against
-the 40 s limit of each level. Every run also passes with six other
+``tests/cases``, under ``signoff run --only bench``. ``signoff`` reports 3.8 s
+of simulation for the eight core runs and 8.7 s for the twelve top runs
+(``rtl_simulation_s``, on a machine shared with flow runs), against the 40 s
+limit of each level. Every run also passes with six other
 ``$urandom`` seeds (``+verilator+seed`` 2 to 7), and from an all-one initial
 state of the design and the memories (``--x-initial unique`` with
 ``+verilator+rand+reset+1``).
@@ -449,22 +543,21 @@ bench, against a bar of 90% for each. Neither level has an exclusion.
      - exclusions
      - run
    * - core
-     - 98.5% (531 of 539)
-     - 98.0% (246 of 251)
+     - 98.9% (533 of 539)
+     - 98.4% (247 of 251)
      - none
-     - ``signoff run --only lock,design,bench,coverage,mutants`` at the
-       working tree of 2026-12-20
+     - ``signoff run --only bench,coverage,mutants`` at the working tree
+       of 2026-12-20, with the fault runs
    * - top
-     - 98.7% (1,002 of 1,015)
-     - 98.2% (488 of 497)
+     - 98.9% (1,004 of 1,015)
+     - 98.4% (489 of 497)
      - none
-     - ``signoff run --only lock,design,bench,coverage,mutants`` at the
-       working tree of 2026-12-20
+     - ``signoff run --only bench,coverage,mutants`` at the working tree
+       of 2026-12-20, with the fault runs
 
 At both levels the default items of the state machines in ``march_engine``
 and ``core_ctrl`` stay uncovered, since no state code leads there. So does
-the fail branch of the March C- engines, which needs a memory fault, and the
-true branch of ``early_read`` in ``core_ctrl``, a function that only an
+the true branch of ``early_read`` in ``core_ctrl``, a function that only an
 assertion calls and that is true only when the assertion fails. No vector
 set drives a transform sum to the saturation at -128 (``log_add.sv`` line
 70). At the top four more branches stay uncovered. Two of them stop a
@@ -479,9 +572,18 @@ Mutants
 The mutant check passes at both levels in the runs named above. At the top
 all 30 mutants drawn over all modules and all 20 in control logic are
 caught. Two more are proved equivalent and one is set aside by rule. In the
-core 27 of the 30 and 18 of the 20 are caught. One more of each draw is
-proved equivalent and one of the 30 is set aside, which leaves the five
-survivors below.
+core 28 of the 30 (93.3%) and 19 of the 20 (95%) are caught. One more of
+each draw is proved equivalent and one of the 30 is set aside, which leaves
+the three survivors below.
+
+Two mutants of ``march_engine`` in the core survived until the fault runs
+were added: reads of ``u_post_lo`` turned into writes (line 55), and no
+reads of ``u_chk_hi`` (line 114). Both engines keep their timing and leave
+in the memory what a fault-free memory holds. ``core:bist_faults`` now
+catches both. The stuck-at-0 cell of ``u_post_lo`` is found only by the
+reads of 1 in elements 2 and 4, which the first mutant turns into writes,
+and the second mutant compares nothing, so neither sets the fail bit that
+its fault needs.
 
 The capture value of ``BIST_SELECT``, read in the ``bist`` and ``reset_tap``
 runs, catches a mask bit cleared by a Test-Logic-Reset. The reset rounds of
@@ -509,12 +611,6 @@ are in the core, and the top has none.
        exact zeros of the forward transform (cost 127) keep their value,
        and their normalized costs stay above 110, far from the costs that
        the ceiling of 8 lets through to ``U``
-   * - core
-     - ``march_engine.sv`` line 55, reads of ``u_post_lo`` become writes, and
-       line 114, ``u_chk_hi`` makes no reads
-     - both engines keep their timing and write what a fault-free memory
-       already holds, so only a memory fault would set a fail bit, and a
-       fault cannot be injected at the ports
    * - core
      - ``core_ctrl.sv`` line 73, parity inverted in the stop test of stage 0
      - issue stops with the stop decision, so the one token that stage 0
@@ -545,7 +641,9 @@ the check rejects it. A missing database, log or tool fails the check.
    * - RTL assertions
      - ``assertions``
      - ``designs/*.json``, both benches, the kit's SRAM models
-     - all 7 core runs and all 12 top runs pass, with no assertion failure
+     - all 7 core runs and all 12 top runs passed before the fault runs
+       were added. The script builds the benches with the kit's memory
+       models, on which ``core:bist_faults`` and ``top:bist_traffic`` fail
    * - four-state reset
      - ``fourstate``, ``fourstate-netlists``
      - the top's RTL; the top's and the core's final netlists
@@ -562,6 +660,12 @@ the check rejects it. A missing database, log or tool fails the check.
      - the top's and the core's final netlists
      - all 18 memories done and passed, ``BIST_CYCLES`` 5,129
        (:doc:`netlist_sims`)
+   * - BIST with memory faults
+     - ``bist-faults``, ``bist-faults-netlist``
+     - the elaborated RTL, the top's and the core's final netlists
+     - every faulty memory fails and every other passes: fail bits
+       0x38421 and 0x31248 at the top, the faulty memory's bit alone in
+       each of the core's eight runs (:doc:`netlist_sims`)
    * - clock insertion of the core
      - ``clocks``
      - ``6_final.odb`` and ``6_final.spef`` of the core

@@ -133,6 +133,86 @@ module bist_top_tb;
   integer request_cycle;
   integer index;
 
+  task run_bist(input [17:0] expected_fail);
+    begin
+      instruction(4'b0100);
+      tap_scan(1'b0, 19, {45'd0, 1'b1, MASK});
+      request_cycle = cycle;
+      $display("requested BIST of %h at clk cycle %0d", MASK, request_cycle);
+
+      // poll until bit 36 falls
+      instruction(4'b0101);
+      busy = 1'b1;
+      while (busy === 1'b1) begin
+        tap_scan(1'b0, 53, 64'd0);
+        if (^captured[52:0] === 1'bx) begin
+          $display("BIST FAIL BIST_STATUS holds unknown bits: %b", captured[52:0]);
+          errors = errors + 1;
+          finish;
+        end
+        busy = captured[36];
+        if (busy && cycle - request_cycle > TIMEOUT_CYCLES) begin
+          $display("BIST FAIL still running %0d clk cycles after the request", cycle - request_cycle);
+          errors = errors + 1;
+          finish;
+        end
+      end
+      done = captured[17:0];
+      failed = captured[35:18];
+      bist_cycles = captured[52:37];
+      $display("BIST_STATUS not busy at clk cycle %0d, %0d cycles after the request", cycle,
+               cycle - request_cycle);
+
+      // result of each memory
+      for (index = 0; index < 18; index = index + 1) begin
+        if (MASK[index]) begin
+          $display("memory %0d done %b fail %b", index, done[index], failed[index]);
+          if (done[index] !== 1'b1 || failed[index] !== expected_fail[index]) begin
+            if (expected_fail[index])
+              $display("BIST FAIL memory %0d did not fail with its fault", index);
+            else
+              $display("BIST FAIL memory %0d did not pass", index);
+            errors = errors + 1;
+          end
+        end else if (done[index] !== 1'b0 || failed[index] !== 1'b0) begin
+          $display("BIST FAIL memory %0d not selected, done %b fail %b", index, done[index], failed[index]);
+          errors = errors + 1;
+        end
+      end
+
+      $display("BIST_CYCLES %0d", bist_cycles);
+      if (bist_cycles == 0 || bist_cycles >= LIMIT_CYCLES) begin
+        $display("BIST FAIL BIST_CYCLES %0d is outside 1 to %0d", bist_cycles, LIMIT_CYCLES - 1);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+`ifdef BIST_FAULTS
+  `include "bist_faults.vh"
+
+  // one fault for each macro, each in another memory, so that every fail bit is
+  // set by its own fault; the coupling faults take the cores in the opposite order
+  task run_faults(input coupling);
+    integer macro;
+    integer memory;
+    reg [17:0] expected_fail;
+    begin
+      expected_fail = 18'd0;
+      for (macro = 0; macro < 6; macro = macro + 1) begin
+        if (macro < 4)
+          memory = coupling ? 4 * (3 - macro) + macro : 5 * macro;
+        else
+          memory = 12 + macro;
+        place_fault(memory, macro, coupling);
+        expected_fail[memory] = 1'b1;
+      end
+      run_bist(expected_fail);
+      check_faults;
+    end
+  endtask
+`endif
+
   initial begin
     repeat (20) @(posedge tck);
     @(negedge clk);
@@ -151,54 +231,12 @@ module bist_top_tb;
       finish;
     end
 
-    // request
-    instruction(4'b0100);
-    tap_scan(1'b0, 19, {45'd0, 1'b1, MASK});
-    request_cycle = cycle;
-    $display("requested BIST of %h at clk cycle %0d", MASK, request_cycle);
-
-    // poll until bit 36 falls
-    instruction(4'b0101);
-    busy = 1'b1;
-    while (busy === 1'b1) begin
-      tap_scan(1'b0, 53, 64'd0);
-      if (^captured[52:0] === 1'bx) begin
-        $display("BIST FAIL BIST_STATUS holds unknown bits: %b", captured[52:0]);
-        errors = errors + 1;
-        finish;
-      end
-      busy = captured[36];
-      if (busy && cycle - request_cycle > TIMEOUT_CYCLES) begin
-        $display("BIST FAIL still running %0d clk cycles after the request", cycle - request_cycle);
-        errors = errors + 1;
-        finish;
-      end
-    end
-    done = captured[17:0];
-    failed = captured[35:18];
-    bist_cycles = captured[52:37];
-    $display("BIST_STATUS not busy at clk cycle %0d, %0d cycles after the request", cycle,
-             cycle - request_cycle);
-
-    // result of each memory
-    for (index = 0; index < 18; index = index + 1) begin
-      if (MASK[index]) begin
-        $display("memory %0d done %b fail %b", index, done[index], failed[index]);
-        if (done[index] !== 1'b1 || failed[index] !== 1'b0) begin
-          $display("BIST FAIL memory %0d did not pass", index);
-          errors = errors + 1;
-        end
-      end else if (done[index] !== 1'b0 || failed[index] !== 1'b0) begin
-        $display("BIST FAIL memory %0d not selected, done %b fail %b", index, done[index], failed[index]);
-        errors = errors + 1;
-      end
-    end
-
-    $display("BIST_CYCLES %0d", bist_cycles);
-    if (bist_cycles == 0 || bist_cycles >= LIMIT_CYCLES) begin
-      $display("BIST FAIL BIST_CYCLES %0d is outside 1 to %0d", bist_cycles, LIMIT_CYCLES - 1);
-      errors = errors + 1;
-    end
+`ifdef BIST_FAULTS
+    run_faults(1'b0);
+    run_faults(1'b1);
+`else
+    run_bist(18'd0);
+`endif
     finish;
   end
 
@@ -262,39 +300,69 @@ module bist_core_tb;
     end
   end
 
+  task run_bist(input [3:0] expected_fail);
+    begin
+      // start, then wait for every selected done, past the clear of the last run's bits
+      bist_run = 1'b1;
+      @(negedge clk);
+      cycles = 1;
+      while ((cycles <= 8 || (bist_done & MASK) !== MASK) && cycles < TIMEOUT_CYCLES) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+      end
+      $display("bist_done %b bist_fail %b after %0d cycles", bist_done, bist_fail, cycles);
+      if ((bist_done & MASK) !== MASK) begin
+        $display("BIST FAIL time-out after %0d cycles", cycles);
+        errors = errors + 1;
+      end
+
+      // result of each memory
+      for (index = 0; index < 4; index = index + 1) begin
+        if (MASK[index]) begin
+          $display("memory %0d done %b fail %b", index, bist_done[index], bist_fail[index]);
+          if (bist_done[index] !== 1'b1 || bist_fail[index] !== expected_fail[index]) begin
+            if (expected_fail[index])
+              $display("BIST FAIL memory %0d did not fail with its fault", index);
+            else
+              $display("BIST FAIL memory %0d did not pass", index);
+            errors = errors + 1;
+          end
+        end
+      end
+
+      bist_run = 1'b0;
+      repeat (8) @(negedge clk);
+    end
+  endtask
+
+`ifdef BIST_FAULTS
+  `include "bist_faults.vh"
+
+  // one fault at a time, with all four memories under test
+  task run_faults(input coupling);
+    integer memory;
+    begin
+      for (memory = 0; memory < 4; memory = memory + 1) begin
+        place_fault(memory, memory, coupling);
+        run_bist(4'b0001 << memory);
+        check_faults;
+      end
+    end
+  endtask
+`endif
+
   initial begin
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     checking = 1'b1;
 
-    // start, then wait for every selected done
-    bist_run = 1'b1;
-    @(negedge clk);
-    cycles = 1;
-    while ((bist_done & MASK) !== MASK && cycles < TIMEOUT_CYCLES) begin
-      @(negedge clk);
-      cycles = cycles + 1;
-    end
-    $display("bist_done %b bist_fail %b after %0d cycles", bist_done, bist_fail, cycles);
-    if ((bist_done & MASK) !== MASK) begin
-      $display("BIST FAIL time-out after %0d cycles", cycles);
-      errors = errors + 1;
-    end
-
-    // result of each memory
-    for (index = 0; index < 4; index = index + 1) begin
-      if (MASK[index]) begin
-        $display("memory %0d done %b fail %b", index, bist_done[index], bist_fail[index]);
-        if (bist_done[index] !== 1'b1 || bist_fail[index] !== 1'b0) begin
-          $display("BIST FAIL memory %0d did not pass", index);
-          errors = errors + 1;
-        end
-      end
-    end
-
-    bist_run = 1'b0;
-    repeat (8) @(negedge clk);
+`ifdef BIST_FAULTS
+    run_faults(1'b0);
+    run_faults(1'b1);
+`else
+    run_bist(4'd0);
+`endif
     if (errors == 0)
       $display("BIST PASS");
     else

@@ -31,7 +31,9 @@ def memory_models(macros):
         sys.exit("error: PDK_ROOT is not set")
     directory = os.path.join(pdk, SRAM_MODELS)
     files = [os.path.join(directory, name) for name in CORE_MODELS]
-    files += [os.path.join(directory, macro + ".v") for macro in macros if macro.startswith("RM_")]
+    # the benches place memory faults through these models, which wrap the kit's cores
+    if any(macro.startswith("RM_") for macro in macros):
+        files.append(os.path.join(ROOT, "tb/sram_fault_models.sv"))
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"error: memory model {path} is missing")

@@ -265,7 +265,8 @@ module ldpc_core_tb;
   // memory self-test
   longint done_cycle [4];
 
-  task automatic bist(logic [3:0] select, int stop_after, output longint run_cycles);
+  task automatic bist(logic [3:0] select, int stop_after, output longint run_cycles,
+                      input logic [3:0] expected_fail = '0);
     longint start;
     longint deadline;
     do
@@ -298,8 +299,8 @@ module ldpc_core_tb;
     end
     if ((bist_done & select) != select)
       fail($sformatf("bist_done %b after %0d cycles, selection %b", bist_done, run_cycles, select));
-    if (bist_fail != 0)
-      fail($sformatf("bist_fail %b on working memories", bist_fail));
+    if (bist_fail !== expected_fail)
+      fail($sformatf("bist_fail %b, expected %b", bist_fail, expected_fail));
 
     // each engine stops at its own depth, 256 words for the posteriors and 512 for the check messages
     for (int m = 0; m < 4; m++) begin
@@ -312,11 +313,29 @@ module ldpc_core_tb;
     bist_run = 1'b0;
     for (int i = 0; i < 20; i++) begin
       @(negedge clk);
-      if (bist_done != select) begin
-        fail($sformatf("bist_done %b not held after bist_run fell", bist_done));
+      if (bist_done != select || bist_fail !== expected_fail) begin
+        fail($sformatf("bist_done %b, bist_fail %b not held after bist_run fell", bist_done, bist_fail));
         break;
       end
     end
+  endtask
+
+  // memory faults, by bist_select bit
+  string memory_macro [4] = '{"RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                              "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"};
+  int stuck_address [4] = '{90, 195, 496, 257};
+  int stuck_bit [4] = '{37, 9, 61, 30};
+  bit stuck_value [4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+  int aggressor_address [4] = '{16, 240, 255, 510};
+  int victim_address [4] = '{128, 32, 256, 3};
+  int victim_bit [4] = '{3, 17, 40, 31};
+
+  task automatic check_faults_injected();
+    foreach (sram_fault_pkg::faults[i])
+      if (sram_fault_pkg::placed[i] != 1 || sram_fault_pkg::changes[i] == 0)
+        fail($sformatf("fault not injected: %s, in %0d memories, %0d changes", sram_fault_pkg::describe(i),
+                       sram_fault_pkg::placed[i], sram_fault_pkg::changes[i]));
+    sram_fault_pkg::clear();
   endtask
 
   // tests
@@ -511,6 +530,22 @@ module ldpc_core_tb;
     end
   endtask
 
+  task automatic test_bist_faults();
+    longint run_cycles;
+    watchdog_cycles = 50000;
+
+    // one fault at a time, with all four memories under test
+    for (int m = 0; m < 4; m++) begin
+      sram_fault_pkg::stuck_at(memory_macro[m], "", stuck_address[m], stuck_bit[m], stuck_value[m]);
+      bist(4'b1111, 0, run_cycles, 4'(1 << m));
+      check_faults_injected();
+
+      sram_fault_pkg::coupling(memory_macro[m], "", aggressor_address[m], victim_address[m], victim_bit[m]);
+      bist(4'b1111, 0, run_cycles, 4'(1 << m));
+      check_faults_injected();
+    end
+  endtask
+
   // reset falls once at the start, so that it acts at once
   initial begin
     #1;
@@ -532,6 +567,7 @@ module ldpc_core_tb;
       "limit": test_limit();
       "reset": test_reset();
       "bist": test_bist();
+      "bist_faults": test_bist_faults();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -677,17 +677,51 @@ module ldpc_top_tb;
       fail($sformatf("BIST still busy after %0d cycles", limit_cycles));
   endtask
 
-  task automatic bist_check(logic [17:0] mask, int low, int high);
+  task automatic bist_check(logic [17:0] mask, int low, int high, logic [17:0] expected_fail = '0);
     logic [7:0] low_byte;
     logic [7:0] high_byte;
-    if (bist_done !== mask || bist_fail !== 18'd0)
-      fail($sformatf("BIST of %h: done %h, fail %h", mask, bist_done, bist_fail));
+    if (bist_done !== mask || bist_fail !== expected_fail)
+      fail($sformatf("BIST of %h: done %h, fail %h, expected fail %h", mask, bist_done, bist_fail,
+                     expected_fail));
     if (bist_cycles < low || bist_cycles > high)
       fail($sformatf("BIST of %h took %0d cycles, expected %0d to %0d", mask, bist_cycles, low, high));
     reg_read(7'h09, low_byte);
     reg_read(7'h0A, high_byte);
     if ({high_byte, low_byte} !== 16'(bist_cycles))
       fail($sformatf("BIST_CYCLES register %h, BIST_STATUS %h", {high_byte, low_byte}, bist_cycles));
+  endtask
+
+  // One fault in a memory of each macro, each in another BIST_STATUS bit. The coupling faults
+  // take the cores in the opposite order.
+  task automatic bist_faults(bit coupling);
+    string macro [6] = '{"RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                         "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
+                         "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"};
+    int stuck_address [6] = '{90, 195, 496, 257, 300, 77};
+    int stuck_bit [6] = '{37, 9, 61, 30, 12, 5};
+    bit stuck_value [6] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    int aggressor_address [6] = '{16, 240, 255, 510, 400, 10};
+    int victim_address [6] = '{128, 32, 256, 3, 401, 200};
+    int victim_bit [6] = '{3, 17, 40, 31, 0, 15};
+    logic [17:0] expected = '0;
+    for (int i = 0; i < 6; i++) begin
+      int core = coupling ? 3 - i : i;
+      string scope = (i < 4) ? $sformatf("u_core%0d", core) : (i == 4) ? "u_in_buf" : "u_reorder";
+      expected[(i < 4) ? 4 * core + i : 12 + i] = 1'b1;
+      if (coupling)
+        sram_fault_pkg::coupling(macro[i], scope, aggressor_address[i], victim_address[i], victim_bit[i]);
+      else
+        sram_fault_pkg::stuck_at(macro[i], scope, stuck_address[i], stuck_bit[i], stuck_value[i]);
+    end
+
+    bist_request(ALL_MEMORIES);
+    bist_wait(14000);
+    bist_check(ALL_MEMORIES, 5120, 11999, expected);
+    foreach (sram_fault_pkg::faults[i])
+      if (sram_fault_pkg::placed[i] != 1 || sram_fault_pkg::changes[i] == 0)
+        fail($sformatf("fault not injected: %s, in %0d memories, %0d changes", sram_fault_pkg::describe(i),
+                       sram_fault_pkg::placed[i], sram_fault_pkg::changes[i]));
+    sram_fault_pkg::clear();
   endtask
 
   // tests
@@ -1177,7 +1211,7 @@ module ldpc_top_tb;
     real last_out;
     load_set(LOW_SNR);
     load_set(ITERS);
-    watchdog_cycles = 50000;
+    watchdog_cycles = 70000;
     ready_mode = 1;
 
     // four busy cores, one frame waiting and one partly received
@@ -1201,6 +1235,10 @@ module ldpc_top_tb;
     if (first_beat_time[6] < last_out + bist_cycles * period_ns)
       fail($sformatf("input resumed at %0.1f ns, last output at %0.1f ns, BIST of %0d cycles", first_beat_time[6],
                      last_out, bist_cycles));
+
+    // stuck-at cells, then coupling faults
+    bist_faults(1'b0);
+    bist_faults(1'b1);
   endtask
 
   task automatic test_limit();
