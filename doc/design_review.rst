@@ -165,3 +165,91 @@ Second review
        registers (``at_mean_arrival``); the integration notes state the
        latency that the neighbours must match and the allowed mismatch.
      - ``signoff run`` timing (sdc, clocks); :doc:`implementation`
+
+Review of the first full pass
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5
+     - No run places a memory fault, so no BIST is ever seen to fail. A
+       core whose ``u_post_lo`` engine writes instead of reading, or whose
+       ``u_chk_hi`` engine makes no reads, passes every bench run, and both
+       mutants survive the core's mutant check.
+     - serious
+     - Stuck-at cells and coupling faults are placed in the memory models,
+       in a memory of each of the six macros at both levels. The fail bits
+       must show exactly the faulty memories, on the RTL and on the final
+       netlists.
+     - ``core:bist_faults``, ``top:bist_traffic``; the core's mutant check;
+       ``bist-faults``, ``bist-faults-netlist`` (:doc:`netlist_sims`)
+   * - R6
+     - Each core draws 96.6 mW on the low-SNR workload by ``make power``
+       and 67.05 mW by sign-off's power check, whose figure the top's
+       IR-drop check counts. At 96.6 mW a core the top's drop is 1.09% on
+       VSS, over the top's 1.0%.
+     - serious
+     - None needed by the power figures. With sign-off's gate-level
+       activity on every pin the project's session gives 67.65 mW, and
+       96.65 mW when only the RTL's pins keep it, so the difference is the
+       propagated activity of the combinational logic. BIST is lower by
+       sign-off's method too (54.65 mW a core, top drop 0.635%), so the
+       peak is the workload at sign-off's figures. Taps on the west and
+       east edges, added while the figure was open, stay: they hold the
+       cores' drop to an estimated 0.28% even at 96.6 mW a core.
+     - ``make power-compare``; ``signoff run`` power and ir at both levels,
+       and their BIST variants (:doc:`power_peak`)
+   * - R7
+     - The flow repairs against the kit's Liberty in ``libs.ref`` and
+       sign-off times with the platform's copies. Hold differs by up to
+       30 ps, about the whole hold slack of either level.
+     - moderate
+     - The flow and the project's own timing sessions read the platform's
+       cell views, as sign-off does. The platform's copies of two memory
+       views differ from the kit's only in a max_capacitance written in
+       farads, which stops repair, so the memories' views stay the kit's.
+     - the clean ``make signoff`` run (``runs/``)
+   * - R8
+     - The top's SPEF is written before its nets are renamed, so nine
+       clock nets have no parasitics under their new names, in the flow's
+       SPEF and in the hand-off view.
+     - moderate
+     - The renaming runs ahead of the final report
+       (``PRE_FINAL_REPORT_TCL``), so the database, netlist, DEF and SPEF
+       carry the same names.
+     - ``make handoff`` (the SPEF is read against the netlist)
+   * - R9
+     - The core's abstract LEF has no antenna data, so sign-off's antenna
+       check cannot judge the top's nets into the cores, nor can an
+       integrator's check judge nets into the top.
+     - moderate
+     - ``flow/scripts/antenna_pins.py`` writes each pin's gate and
+       diffusion area, summed from the routed database, into the core's
+       abstract and the top's hand-off LEF.
+     - ``signoff run`` antenna at the top; ``make handoff`` (LEF read-back)
+   * - R10
+     - The core's timing model and the clock latency that the top's tree
+       matches were written with the core's ``set_driving_cell``, which
+       ``set_drive 0`` does not undo. Every arc carried the clock port's
+       buffer (clock to ``bist_done[0]``, slow: 2.707 ns against 2.439 ns
+       from the pin).
+     - moderate
+     - Both sessions read the core's constraints with the driving cells
+       left out.
+     - flat timing and flat clock (:doc:`flat_checks`)
+   * - R11
+     - The top's DRC, with the kit's extra rules, cannot finish in a
+       working session: the latch-up statement's time grows with the
+       square of each filled row's Activ outline, and fill was 91% of the
+       shapes.
+     - serious
+     - Fill widest first at both levels, and the top's rows cut to the
+       stretches that hold cells before fill (``runs/top-drc-profile``).
+     - ``signoff run`` drc at the top
