@@ -129,7 +129,8 @@ ci: ci-signoff ci-flow top-early assertions fourstate
 # LVS take the core as a black box only once the core's own run has passed
 # both on the same GDS. The views and own checks run beside the top's
 # sign-off, and flat timing comes last, since it reads both levels'
-# parasitics. Each sign-off's verdict is read at the end.
+# parasitics. Each sign-off's verdict is read at the end, and both write their
+# figures to runs/signoff.csv, to be committed after the run.
 FLOW_THREADS := 8
 CORE_SIGNOFF_THREADS := 6
 TOP_SIGNOFF_THREADS := 6
@@ -154,7 +155,7 @@ signoff:
 
 # a verdict other than PASS is read at the end, so the other runs go on
 signoff-core:
-	-$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --out build/signoff/ldpc_core
+	-$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --record --out build/signoff/ldpc_core
 	$(call stage,core sign-off ended)
 
 signoff-top-flow:
@@ -162,7 +163,7 @@ signoff-top-flow:
 	$(call stage,top GDS)
 
 signoff-top: signoff-core signoff-top-flow
-	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --out build/signoff/ldpc_top
+	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --record --out build/signoff/ldpc_top
 	$(call stage,top sign-off ended)
 
 signoff-checks: signoff-top-flow

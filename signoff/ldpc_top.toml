@@ -35,6 +35,7 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 name = "ldpc_core"
 lef = "build/ldpc_top/abstract/ldpc_core.lef"
 gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
+report = "build/signoff/ldpc_core/report.json"
 lib = { slow = "build/ldpc_top/abstract/ldpc_core_slow.lib", typical = "build/ldpc_top/abstract/ldpc_core_typ.lib", fast = "build/ldpc_top/abstract/ldpc_core_fast.lib" }
 
 # one constraint file; sign-off sets SIGNOFF_MODE for each mode
