@@ -262,7 +262,9 @@ Sign-off can take BIST as its workload in a variant of each level's
 configuration that names the bench run, the ``bist`` mode and a window from
 the request to the first memory done (``power.workload``, ``power.mode``,
 ``power.from_ns`` and ``power.to_ns``). The top's variant counts each core at
-the core's BIST figure (``power.macro_mw``).
+the core's BIST figure (``power.macro_mw``). The variants are
+``signoff/ldpc_core_bist.toml`` and ``signoff/ldpc_top_bist.toml``, run with
+``--only power,ir`` after each level's own run.
 
 .. list-table:: Sign-off's figures, typical corner
    :header-rows: 1
