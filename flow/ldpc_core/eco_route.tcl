@@ -14,7 +14,8 @@ foreach corner $::env(CORNERS) {
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
   }
   return [lsort $pins]
 }
@@ -71,6 +72,31 @@ utl::info FLW 961 "$split register clock pins put behind a buffer"
 global_connect
 repair_design_helper
 repair_timing_helper -hold
+
+# The flow extracts at nominal RC and sign-off at 1.12 times its capacitance,
+# which put a wire buffer's slew at a memory input 1.8 ps over the memory's
+# 0.5952 ns limit. A small buffer that drives a memory input past 85% of that
+# limit is swapped for sg13g2_buf_4.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < 0.85 * 0.5952} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$driver_inst ne "NULL" && [regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]]} {
+        $driver_inst swapMaster $strong_buffer
+        incr upsized
+      }
+    }
+  }
+}
+utl::info FLW 962 "$upsized buffers at memory inputs swapped for sg13g2_buf_4"
 detailed_placement
 check_placement -verbose
 
