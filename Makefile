@@ -158,8 +158,11 @@ signoff-core:
 	-$(SIGNOFF) run -j $(CORE_SIGNOFF_THREADS) signoff/ldpc_core.toml --record --out build/signoff/ldpc_core
 	$(call stage,core sign-off ended)
 
+# The flow's own makefile is not safe in parallel (a stage's .sdc copy can be
+# asked for before the stage has run), so the flow and the checks run serially
+# inside the parallel sign-off stage.
 signoff-top-flow:
-	$(MAKE) top-gds NUM_CORES=$(FLOW_THREADS)
+	$(MAKE) -j1 top-gds NUM_CORES=$(FLOW_THREADS)
 	$(call stage,top GDS)
 
 signoff-top: signoff-core signoff-top-flow
@@ -168,6 +171,6 @@ signoff-top: signoff-core signoff-top-flow
 
 signoff-checks: signoff-top-flow
 	status=0; \
-	  $(MAKE) handoff || status=1; $(call stage,hand-off views ended); \
-	  $(MAKE) verify || status=1; $(MAKE) scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
-	  $(MAKE) power || status=1; $(call stage,power ended); exit $$status
+	  $(MAKE) -j1 handoff || status=1; $(call stage,hand-off views ended); \
+	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
+	  $(MAKE) -j1 power || status=1; $(call stage,power ended); exit $$status
