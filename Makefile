@@ -127,8 +127,8 @@ ci: ci-signoff ci-flow top-early assertions fourstate
 # The whole run: the core to its repaired GDS, then the core's sign-off beside
 # the top's flow. The top's sign-off waits for the core's, since its DRC and
 # LVS take the core as a black box only once the core's own run has passed
-# both on the same GDS. The views and own checks run beside the top's
-# sign-off, and flat timing comes last, since it reads both levels'
+# both on the same GDS. The own checks run beside the top's sign-off, the
+# hand-off views after it, and flat timing last, since it reads both levels'
 # parasitics. Each sign-off's verdict is read at the end, and both write their
 # figures to runs/signoff.csv, to be committed after the run.
 FLOW_THREADS := 8
@@ -165,12 +165,14 @@ signoff-top-flow:
 	$(MAKE) -j1 top-gds NUM_CORES=$(FLOW_THREADS)
 	$(call stage,top GDS)
 
+# the hand-off's models and port tables read the top's sign-off extraction and report
 signoff-top: signoff-core signoff-top-flow
 	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --record --out build/signoff/ldpc_top
 	$(call stage,top sign-off ended)
+	$(MAKE) -j1 handoff HANDOFF_TOP_TIMING_SPEF=build/signoff/ldpc_top/parasitics/@CORNER@.spef
+	$(call stage,hand-off views ended)
 
 signoff-checks: signoff-top-flow
 	status=0; \
-	  $(MAKE) -j1 handoff || status=1; $(call stage,hand-off views ended); \
 	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
 	  $(MAKE) -j1 power || status=1; $(call stage,power ended); exit $$status

@@ -173,96 +173,32 @@ south edge. The port budgets (given under "Port timing" in :doc:`interface`)
 count from the mean clock arrival at the block's own port registers. The
 neighbours (the demapper, the deframer, the ring neighbours and the tester)
 must therefore clock their registers at that latency, measured from their
-own clock root as the block's is from its clock pin. The mean arrivals of
-sign-off's timing of the final layout, the same in every mode, are:
+own clock root as the block's is from its clock pin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - slow
-     - typical
-     - fast
-   * - ``clk``
-     - 3.26 ns
-     - 2.08 ns
-     - 1.42 ns
-   * - ``ring_clk``
-     - 3.58 ns
-     - 2.26 ns
-     - 1.54 ns
-   * - ``tck``
-     - 0.56 ns
-     - 0.36 ns
-     - 0.24 ns
-
-A neighbour clocked later than these figures takes setup margin from the
+A neighbour clocked later than that latency takes setup margin from the
 block's inputs and hold margin from its outputs. One clocked earlier takes
-hold margin from the inputs and setup margin from the outputs. The allowed
-mismatch of each port group is its worst slack in the direction concerned,
-at any corner:
+hold margin from the inputs and setup margin from the outputs. The first
+table below gives the mean arrivals of sign-off's timing of the final
+layout, which are the same in every mode. The second gives the allowed
+mismatch of each port group, which is its worst slack in the direction
+concerned, at any corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - later by at most
-     - earlier by at most
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - ``clk``
-     - 0.302 ns (``s_axis_tlast``, setup)
-     - 0.251 ns (``s_axis_tvalid``, hold)
-   * - ``s_axis_tready``
-     - ``clk``
-     - 0.406 ns (hold)
-     - 3.383 ns (setup)
-   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
-       ``m_axis_tlast``
-     - ``clk``
-     - 0.315 ns (``m_axis_tuser``, hold)
-     - 3.433 ns (``m_axis_tdata``, setup)
-   * - ``m_axis_tready``
-     - ``clk``
-     - 0.469 ns (setup)
-     - 0.479 ns (hold)
-   * - ``ring_in_data``, ``ring_in_mark``
-     - ``ring_clk``
-     - 13.250 ns (``ring_in_data``, setup in ``shift``)
-     - 0.032 ns (``ring_in_mark``, hold)
-   * - ``ring_out_data``, ``ring_out_mark``
-     - ``ring_clk``
-     - 0.225 ns (``ring_out_data``, hold)
-     - 13.792 ns (``ring_out_data``, setup in ``shift``)
-   * - ``tms``, ``tdi``
-     - ``tck``
-     - 48.205 ns (``tms``, setup)
-     - 0.122 ns (``tms``, hold)
-   * - ``tdo``, ``tdo_en``
-     - ``tck``, falling
-     - 0.323 ns (``tdo``, hold)
-     - 48.474 ns (``tdo_en``, setup)
-   * - ``scan_in``
-     - ``clk``
-     - 4.232 ns (setup)
-     - 0.114 ns (hold)
-   * - ``scan_out``
-     - ``clk``
-     - 0.269 ns (hold)
-     - 4.661 ns (setup)
+.. include:: clock_ports.inc
 
 Setup binds at the slow corner and hold at the fast corner, and hold is the
 same in every mode. The figures are the worst over all four modes and three
 corners, from the ``.margins`` files that ``make handoff`` writes with
 each SDC file (in ``build/handoff/ldpc_top/work/``), in a run that read
-sign-off's extraction of each corner (``HANDOFF_TOP_TIMING_SPEF``). The
-worst input setup slack, 0.302 ns at ``s_axis_tlast``, is the figure that
-sign-off reports. ``scan_mode`` and ``scan_en`` are constant in every mode and
-have no timed path. The resets have no budget: each is bounded to one period
+sign-off's extraction of each corner (``HANDOFF_TOP_TIMING_SPEF``). Both
+tables are written from those files and sign-off's report by
+``scripts/integration_tables.py`` (``make integration-tables``). The worst
+input setup slack in the second table is the figure that sign-off reports.
+``scan_mode`` and ``scan_en`` are constant in every mode and have no timed
+path. The resets have no budget: each is bounded to one period
 of its own clock from its port, as "Top port budgets" in
 :doc:`implementation` states.
 
-The ring inputs allow only 32 ps of early clock at the fast corner, so a
+The ring inputs allow very little early clock at the fast corner, so a
 ring neighbour must clock its output register no earlier than the block's
 ``ring_clk`` latency, or add delay on the ring data.
 

@@ -2,7 +2,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
 
-.PHONY: handoff handoff-views handoff-check handoff-bad-input pin-table
+.PHONY: handoff handoff-views handoff-check handoff-bad-input pin-table integration-tables
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= 2
@@ -131,6 +131,15 @@ pin-table:
 	  > $(HANDOFF_DIR)/work/pin_table.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/work/pin_table.log; exit 1; }
 	@tail -n 1 $(HANDOFF_DIR)/work/pin_table.log
 
+# the clock and port timing tables of the integration notes, from the margins
+# of the top's constraints and sign-off's mean clock arrivals
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/ldpc_top/report.json
+
+handoff_tables = $(PYTHON) scripts/integration_tables.py --margins $(1)/ldpc_top/work --report $(HANDOFF_SIGNOFF_REPORT) --out $(2)
+
+integration-tables:
+	$(call handoff_tables,$(HANDOFF_DIR),doc/clock_ports.inc)
+
 # each view read back once, by KLayout and Python, OpenROAD and OpenSTA
 handoff_check_views = $(PYTHON) flow/handoff/check_views.py --gds $(1)/ldpc_top/ldpc_top.gds --lef $(1)/ldpc_top/ldpc_top.lef \
   --core-netlist $(1)/ldpc_core/ldpc_core.v --top-netlist $(1)/ldpc_top/ldpc_top.v \
@@ -152,12 +161,17 @@ handoff_check_timing = CHECK_DIR=$(1) CHECK_LEVEL=$(2) CHECK_MODES="$(HANDOFF_MO
 handoff_check_pins = diff -q $(1)/ldpc_top/pin_table.inc doc/pin_table.inc > /dev/null \
   || { echo "doc/pin_table.inc differs from $(1)/ldpc_top/pin_table.inc: run make pin-table"; exit 1; }
 
+handoff_check_tables = $(call handoff_tables,$(1),$(1)/clock_ports.inc) || exit 1; \
+  diff -q $(1)/clock_ports.inc doc/clock_ports.inc > /dev/null \
+  || { echo "doc/clock_ports.inc differs from $(1)/clock_ports.inc: run make integration-tables"; exit 1; }
+
 handoff-check:
 	@$(call handoff_check_views,$(HANDOFF_DIR))
 	@$(call handoff_check_layout,$(HANDOFF_DIR))
 	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_core)
 	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_top)
 	@$(call handoff_check_pins,$(HANDOFF_DIR))
+	@$(call handoff_check_tables,$(HANDOFF_DIR))
 	@echo "HANDOFF VIEWS READ BACK"
 
 # copies of the views, each with one file spoiled
@@ -194,3 +208,10 @@ handoff-bad-input:
 	@sed 's/``clk``/``clock``/' $(HANDOFF_DIR)/ldpc_top/pin_table.inc > $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc.renamed
 	@mv -f $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc.renamed $(HANDOFF_BAD)/pins/ldpc_top/pin_table.inc
 	@$(call handoff_must_fail,$(call handoff_check_pins,$(HANDOFF_BAD)/pins),$(HANDOFF_BAD)/pins,a pin table that names clk clock,differs from)
+	@$(call handoff_bad_case,margins)
+	@rm $(HANDOFF_BAD)/margins/ldpc_top/work
+	@mkdir $(HANDOFF_BAD)/margins/ldpc_top/work
+	@ln -s $(CURDIR)/$(HANDOFF_DIR)/ldpc_top/work/* $(HANDOFF_BAD)/margins/ldpc_top/work/
+	@sed '2 s/ [^ ]*$$//' $(HANDOFF_DIR)/ldpc_top/work/ldpc_top_func_slow.margins > $(HANDOFF_BAD)/margins/ldpc_top/work/ldpc_top_func_slow.margins.cut
+	@mv -f $(HANDOFF_BAD)/margins/ldpc_top/work/ldpc_top_func_slow.margins.cut $(HANDOFF_BAD)/margins/ldpc_top/work/ldpc_top_func_slow.margins
+	@$(call handoff_must_fail,$(call handoff_check_tables,$(HANDOFF_BAD)/margins),$(HANDOFF_BAD)/margins,a margins file with one line cut,cannot parse)
