@@ -300,3 +300,33 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router); main rules and extra parts 1, 2, 3, 5 clean
      - 144,472 (standard cells only)
      - layout of 371b523, sign-off at 2999064
+   * - :doc:`top-drc-profile`
+     - ``ldpc_top``
+     - layout of 371b523 refilled widest first on rows cut to their cells (test variant); drc in a run of its own
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0, kit deck with extra rules, 28.5 min
+     - not measured
+     - 82f335b (trim and fill of the flow)
+   * - :doc:`release-1` (attempt 1)
+     - ``ldpc_core``
+     - global placement, stopped by RSZ-0169
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - d3817c9
+   * - :doc:`release-1` (attempt 2)
+     - ``ldpc_core``
+     - repaired GDS, sign-off: electrical failed on one memory pin; the top did not start
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - see record
+     - f51966d

@@ -12,19 +12,19 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Status: the core is signed off; the top passes every check but DRC, which
-sign-off cannot finish on it.** Both levels are routed to GDS at 115 MHz on
-their designed floorplans. The core's full sign-off run ends with SIGNOFF
-PASS. On the top's layout of 371b523 every check but `drc` passes: lock,
-design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl,
-crossings, timing in all four modes at all three corners, clocks,
-electrical, antenna, power, IR drop, placement, grid, macros, routing,
-parasitics, LVS and levels. The kit's extra DRC rules run flat on one thread
-each, and on the top's die two of their parts need about ten hours, past the
-deck's own time-out and past a working session; in a `drc` run of its own on
-the same layout the main rules and the other four extra parts found nothing. `signoff/pending` holds that
-item as a `tool:` row; no own check of the remaining rules has finished
-yet. The RTL is frozen (see the specification, section RTL freeze).
+**Status: the closure work has landed; its run from a clean checkout is
+under way.** The figures below are those of the first full pass: the core's
+layout of 488b76c (SIGNOFF PASS) and the top's layout of 371b523, on which
+every check but `drc` passed. Since then the flow fills widest first, cuts
+the top's rows to the stretches that hold cells (the top's DRC with the
+kit's extra rules now ends in half an hour, see `runs/top-drc-profile.rst`),
+reads sign-off's cell Liberty, renames the top's nets before extraction,
+writes antenna areas into the core's abstract, leaves the driving cells out
+of the core's timing views, feeds the top's grid from all four sides, and
+repairs memory inputs near their slew limit. BIST is shown to fail on
+injected memory faults at both levels. `make signoff` from a clean checkout
+is recorded in `runs/release-1.rst`; release 1.0 is not yet marked. The RTL
+is frozen (see the specification, section RTL freeze).
 
 ## Targets
 
