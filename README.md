@@ -77,10 +77,9 @@ Known gaps besides the pending items:
 
 | gap | effect |
 |---|---|
-| the flow times with the kit's Liberty (`libs.ref`), sign-off with the platform's copies in `$FLOW_HOME` | hold differs by up to 30 ps; flat timing reads +0.008 ns inside `u_core2` where the core's sign-off reads +0.023 ns |
-| the top's `6_final.spef` is written before its net renaming step | nine renamed clock nets have no parasitics in the flow's SPEF; flat timing reads sign-off's extraction instead |
-| the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the flow's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
-| the core's abstract LEF has no antenna gate area | sign-off's antenna check does not judge the nets into the cores' inputs (its note says so); the flow puts a diode beside each core input, and the kit's stricter antenna deck has not been run on the top's GDS |
+| the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
+| `make power` propagates the activity of the combinational logic from the RTL's pins | it reads 96.6 mW a core where sign-off's gate-level activity gives 67.05 mW; sign-off's figure is the peak (`doc/power_peak.rst`), and neither counts glitches |
+| the top's GDS merges the core's GDS into cells of the kit's names | every kit cell that both hold is drawn twice, on the same shapes |
 | the top bench turns every assertion off until the second reset fall | an assertion added to the bench later is also off for the first 290 ns |
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 
