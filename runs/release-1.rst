@@ -63,3 +63,57 @@ build folder. It was stopped, its folder removed, and the remaining stages
 were run by their own targets in the order of ``make signoff``: the core's
 sign-off beside ``make -j1 top-gds``, then ``make signoff-checks`` beside the
 top's sign-off, and ``make flat`` last.
+
+.. list-table:: Stages of attempt 3, wall time
+   :header-rows: 1
+
+   * - stage
+     - started
+     - ended
+     - minutes
+   * - core: synthesis to repaired GDS (8 threads)
+     - 02:50
+     - 04:04
+     - 74
+   * - top: views, synthesis to GDS (8 threads)
+     - 04:05
+     - 04:32
+     - 27
+   * - core: sign-off (6 threads)
+     - 04:05
+     - CORE_END
+     - CORE_MIN
+   * - hand-off views (of the clone, before the top's sign-off)
+     - 04:32
+     - 04:39
+     - 7
+   * - own checks: assertions, four-state, scan flush, clocks, BIST with and without faults, power
+     - 04:39
+     - CHECKS_END
+     - CHECKS_MIN
+   * - top: sign-off (6 threads)
+     - TOP_START
+     - TOP_END
+     - TOP_MIN
+   * - flat timing and clock
+     - FLAT_START
+     - FLAT_END
+     - FLAT_MIN
+
+Flow
+----
+
+The core's repair added 64 hold buffers and swapped the one wire buffer at
+``u_chk_hi``'s memory input; detailed routing ended with no violation. Fill
+took 69,375 cells in the core (199,007 before) and 17,325 at the top
+(823,392 before)::
+
+   [INFO FLW-0961] rows trimmed to the stretches that hold cells: 78.6 of 830.2 mm kept
+   [INFO DPL-0001] Placed 17325 filler instances.
+   [INFO FLW-0960] renamed 7 nets that had the name of an instance
+   [INFO ANT-0002] Found 0 net violations.
+
+The top's flow read -0.02 ns at the end of its run, on ``scan_en`` into
+``u_core2`` at the functional period: the flow leaves ``scan_en`` free so
+that shift paths get hold repair, and sign-off holds it constant in every
+mode but ``shift``, whose period is 40 ns.

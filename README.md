@@ -12,19 +12,22 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Status: the closure work has landed; its run from a clean checkout is
-under way.** The figures below are those of the first full pass: the core's
-layout of 488b76c (SIGNOFF PASS) and the top's layout of 371b523, on which
-every check but `drc` passed. Since then the flow fills widest first, cuts
-the top's rows to the stretches that hold cells (the top's DRC with the
-kit's extra rules now ends in half an hour, see `runs/top-drc-profile.rst`),
-reads sign-off's cell Liberty, renames the top's nets before extraction,
-writes antenna areas into the core's abstract, leaves the driving cells out
-of the core's timing views, feeds the top's grid from all four sides, and
-repairs memory inputs near their slew limit. BIST is shown to fail on
-injected memory faults at both levels. `make signoff` from a clean checkout
-is recorded in `runs/release-1.rst`; release 1.0 is not yet marked. The RTL
-is frozen (see the specification, section RTL freeze).
+**Status: the core is signed off again; the top's sign-off of the same run
+is under way.** `make signoff` from a clean checkout at 41a2575 (record
+`runs/release-1.rst`) built both levels and gave `ldpc_core` SIGNOFF PASS:
+setup +0.338 ns, hold +0.016 ns, DRC with the kit's extra rules clean in 56
+minutes, LVS clean, IR drop 0.040%, power 67.22 mW, mutants 28 of 30 and 19
+of 20. The figures below are still those of the first full pass (core
+488b76c, top 371b523) until the top's run ends. Since that pass the flow
+fills widest first, cuts the top's rows to the stretches that hold cells
+(the top's DRC with the kit's extra rules ends in half an hour, see
+`runs/top-drc-profile.rst`), reads sign-off's cell Liberty, renames the
+top's nets before extraction, writes antenna areas into the core's abstract,
+leaves the driving cells out of the core's timing views, feeds the top's
+grid from all four sides, and repairs memory inputs near their slew limit.
+BIST is shown to fail on injected memory faults at both levels. Release 1.0
+is not yet marked. The RTL is frozen (see the specification, section RTL
+freeze).
 
 ## Targets
 
