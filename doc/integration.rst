@@ -8,8 +8,7 @@ describes those views and the conditions that the block places on its
 neighbours. The behaviour at the ports and
 the TAP registers is defined in :doc:`interface`, and the floorplan, pin
 rules and supply grid in :doc:`implementation`. The figures below are those
-of the layout of commit 371b523, which is not signed off (see `Open items
-and estimates`_).
+of the run of ``make signoff`` recorded in ``runs/release-1.rst``.
 
 Views
 =====
@@ -198,9 +197,10 @@ path. The resets have no budget: each is bounded to one period
 of its own clock from its port, as "Top port budgets" in
 :doc:`implementation` states.
 
-The ring inputs allow very little early clock at the fast corner, so a
-ring neighbour must clock its output register no earlier than the block's
-``ring_clk`` latency, or add delay on the ring data.
+Early clocks are the tighter direction: the stream and ring inputs allow
+about a fifth of a nanosecond at the fast corner (second table), so a
+neighbour that clocks its output registers earlier than the block's latency
+must add delay on that data.
 
 Scan
 ====
@@ -364,10 +364,12 @@ a replay of this sequence.
 Supply
 ======
 
-``VDD`` and ``VSS`` each have six taps on TopMetal2, 60 by 7 um, three on
-the north edge and three on the south edge over the spine; their positions
-are in the pin table. The static drop is limited to 2% per rail at 1.25
-times the peak power, shared as 0.6% in the core and 1.0% at the top.
+``VDD`` and ``VSS`` each have twelve taps on TopMetal2, each 60 um long,
+three on each side of the die: north and south over the spine, west and
+east at the ends of the TopMetal2 straps at the heights of the two core rows
+and the channel. Their positions are in the pin table. The static drop is
+limited to 2% per rail at 1.25 times the peak power, shared as 0.6% in the
+core and 1.0% at the top.
 
 .. list-table::
    :header-rows: 1
@@ -375,60 +377,54 @@ times the peak power, shared as 0.6% in the core and 1.0% at the top.
    * - figure
      - value
      - source
-   * - peak power, whole block
-     - PLACEHOLDER, not yet settled
-     - ``make power``, see :doc:`power_peak`
+   * - peak power, whole block: the low-SNR workload at the iteration limit
+     - 279.2 mW (four cores at 67.22 mW and the top's own logic)
+     - sign-off of ``ldpc_top``, each core at its own figure (see :doc:`power_peak`)
    * - power of one core, workload
-     - 67.05 mW
+     - 67.22 mW
      - sign-off of ``ldpc_core``, gate-level activity
    * - worst static drop, top, at the workload's power
-     - 0.76% (9.2 mV)
+     - 0.244% on VDD (2.93 mV, at ``u_core2``), 0.200% on VSS
      - sign-off of ``ldpc_top``
    * - worst static drop, core, at the workload's power
-     - 0.05% (0.55 mV)
+     - 0.040% (0.48 mV)
      - sign-off of ``ldpc_core``
+
+All 18 memories under BIST draw less than the workload by sign-off's own
+method (:doc:`power_peak`).
 
 Open items and estimates
 ========================
 
-The core passed sign-off on this layout (``SIGNOFF PASS``). The top did
-not, and the following stay open.
+Both levels passed sign-off in the run behind these figures (``SIGNOFF PASS``,
+record ``runs/release-1.rst``). What the views leave to the integrator:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - top sign-off
-     - ``SIGNOFF FAIL`` on this layout. The kit's DRC did not complete: the
-       main rules and the extra parts 1, 2, 3 and 5 found nothing, but parts 0
-       and 4 run flat for about ten hours on the top's die and are listed in
-       ``signoff/pending``. The run's record check also failed, on a pending
-       row under which nothing failed. Every other check passed or had nothing
-       to judge.
-   * - top SPEF
-     - The flow's ``6_final.spef`` of this layout was extracted before the net
-       renaming, so nine clock delay nets do not match the netlist, and
-       ``make handoff`` fails on it. The views quoted here were written with
-       ``HANDOFF_TOP_TIMING_SPEF`` set to sign-off's extraction, and the
-       read-back passes with that SPEF in place of the flow's.
    * - metal fill
      - Not in the GDS. The integrator's fill must keep the top's routing
        and pins clear.
-   * - peak power
-     - Open, see `Supply`_.
+   * - the GDS's kit cells
+     - The core's GDS is merged into cells of the kit's names, so every kit
+       cell that both levels use is drawn twice, on the same shapes.
+   * - glitch power
+     - Counted neither by sign-off nor by ``make power``. The top's drop
+       leaves a wide margin to the top's 1.0% (see `Supply`_).
 
 These figures are estimates:
 
-* The timing models and the SDC reference pins come from one SPEF at
-  nominal RC for all three corners, while sign-off extracts at maximum RC
-  for the slow corner and minimum RC for the fast one (about 11% apart).
 * The top's sign-off timing, clock latencies, power and IR drop read each
-  core as its abstract (the core's Liberty model, with its own power of
-  67.05 mW at its pins). The flat timing of both netlists together
-  (``make flat``, see :doc:`flat_checks`) passed on this layout in all eight
-  mode and corner runs, for timing and for the clock.
+  core as its abstract (the core's Liberty model, with its own power at its
+  pins). The flat timing of both netlists together (``make flat``, see
+  :doc:`flat_checks`) checks the boundary and the clock across it.
 * The top's timing models take the core's models, not its netlist.
+* The extraction rules of the kit are nominal only. Sign-off takes the
+  slow corner at 1.12 and the fast at 0.88 times their capacitance, and so
+  do the hand-off's models and port tables, which read sign-off's
+  extraction.
 
 No figure rests on a typical-only memory model: the kit has slow, typical
 and fast Liberty views of all six macros.

@@ -640,10 +640,8 @@ the check rejects it. A missing database, log or tool fails the check.
      - result on the final netlists
    * - RTL assertions
      - ``assertions``
-     - ``designs/*.json``, both benches, the kit's SRAM models
-     - all 7 core runs and all 12 top runs passed before the fault runs
-       were added. The script builds the benches with the kit's memory
-       models, on which ``core:bist_faults`` and ``top:bist_traffic`` fail
+     - ``designs/*.json``, both benches, the memory models of the benches
+     - all 8 core runs and all 12 top runs pass with assertions
    * - four-state reset
      - ``fourstate``, ``fourstate-netlists``
      - the top's RTL; the top's and the core's final netlists
@@ -653,8 +651,7 @@ the check rejects it. A missing database, log or tool fails the check.
      - ``scanshift``
      - the final netlist, the stitching log of placement
      - core: ten chains of 519 or 520 flip-flops, ratio 1.0019; top: ten
-       chains of 2,174 (964 top flip-flops, the rest in the four cores),
-       ratio 1.0000; all shift
+       chains of 2,174, ratio 1.0000; all shift
    * - BIST on the netlists
      - ``bist-netlist``
      - the top's and the core's final netlists
@@ -669,30 +666,29 @@ the check rejects it. A missing database, log or tool fails the check.
    * - clock insertion of the core
      - ``clocks``
      - ``6_final.odb`` and ``6_final.spef`` of the core
-     - CLOCKS pass, hold buffers 1.84% of the cell area
+     - CLOCKS pass, ``clk`` 1.775 to 2.093 ns at the slow corner, 528 hold
+       buffers
    * - flat timing
      - ``flat-timing``
      - both final netlists, sign-off's parasitics of each corner
      - pass in all four modes at both corners; worst boundary setup
-       +0.836 ns (core to core, slow), worst boundary hold +0.205 ns (top
-       to core, fast) (:doc:`flat_checks`)
+       +0.863 ns (core to core, slow), worst boundary hold +0.219 ns (core
+       to top, fast); all paths +0.343 ns and +0.006 ns (:doc:`flat_checks`)
    * - flat clock
      - ``flat-clock``
      - the same
-     - pass in all four modes; ``clk`` 2.936 to 3.406 ns and 0.470 ns of
-       skew at the slow corner over 21,710 sinks; hold buffers 2.67% of
-       the top's cell area, 1.84% of the core's (:doc:`flat_checks`)
+     - pass in all four modes; ``clk`` 2.847 to 3.307 ns and 0.460 ns of
+       skew at the slow corner over 21,710 sinks; hold buffers 2.55% of
+       the top's cell area, 1.29% of the core's (:doc:`flat_checks`)
    * - power peak
      - ``power``
      - both final netlists and their SPEF, RTL activity
-     - workload 396.40 mW against 362.48 mW with all 18 memories under
-       BIST, so the workload is the peak (:doc:`power_peak`)
+     - workload 395.22 mW against 361.60 mW with all 18 memories under
+       BIST, so the workload is the peak by this method too
+       (:doc:`power_peak`)
 
-The figures come from the core's layout of 488b76c and the top's of
-371b523, the layouts of runs ``core-signoff-2`` and ``top-signoff-3`` in
-``runs/``. The top's checks ran again on that layout: four-state, scan
-flush (2,174 flip-flops in each chain), BIST (5,129 cycles), flat timing,
-flat clock and power peak.
+The figures come from the run of ``make signoff`` at 41a2575 recorded in
+``runs/release-1.rst``, on the final netlists of both levels.
 
 RTL assertions
 --------------

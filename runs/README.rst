@@ -330,3 +330,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0
      - see record
      - f51966d
+   * - :doc:`release-1` (attempt 3)
+     - ``ldpc_core``
+     - repaired GDS, full sign-off: SIGNOFF PASS
+     - +0.338
+     - 0.00
+     - +0.016 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 666,270 (cells), 372,491 (memories)
+     - 41a2575, make signoff from a clean checkout
+   * - :doc:`release-1` (attempt 3)
+     - ``ldpc_top``
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.644
+     - 0.00
+     - +0.037 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 145,110 (cells)
+     - 41a2575, make signoff from a clean checkout

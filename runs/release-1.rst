@@ -81,24 +81,24 @@ top's sign-off, and ``make flat`` last.
      - 27
    * - core: sign-off (6 threads)
      - 04:05
-     - CORE_END
-     - CORE_MIN
+     - 05:01
+     - 56
    * - hand-off views (of the clone, before the top's sign-off)
      - 04:32
      - 04:39
      - 7
    * - own checks: assertions, four-state, scan flush, clocks, BIST with and without faults, power
      - 04:39
-     - CHECKS_END
-     - CHECKS_MIN
+     - 05:43
+     - 64
    * - top: sign-off (6 threads)
-     - TOP_START
-     - TOP_END
-     - TOP_MIN
+     - 05:01
+     - 05:35
+     - 34
    * - flat timing and clock
-     - FLAT_START
-     - FLAT_END
-     - FLAT_MIN
+     - 05:35
+     - 05:50
+     - 15
 
 Flow
 ----
@@ -117,3 +117,77 @@ The top's flow read -0.02 ns at the end of its run, on ``scan_en`` into
 ``u_core2`` at the functional period: the flow leaves ``scan_en`` free so
 that shift paths get hold repair, and sign-off holds it constant in every
 mode but ``shift``, whose period is 40 ns.
+
+Sign-off
+--------
+
+Both runs in full, lock included, with ``--record``::
+
+   SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ldpc_core``
+     - ``ldpc_top``
+   * - setup slack, slow
+     - +0.338 ns
+     - +0.644 ns
+   * - hold slack, fast
+     - +0.016 ns
+     - +0.037 ns
+   * - port registers from the mean arrival
+     - 0.140 ns
+     - 0.116 ns
+   * - clock slew, typical
+     - 68.9 ps
+     - 37.5 ps
+   * - power, workload, typical
+     - 67.22 mW
+     - 279.2 mW
+   * - static IR drop
+     - 0.040% (VDD, 0.48 mV)
+     - 0.244% (VDD, 2.93 mV at ``u_core2``), 0.200% (VSS)
+   * - DRC, kit deck with extra rules
+     - clean, 56 min
+     - clean, 34 min
+   * - LVS, antenna, electrical
+     - clean
+     - clean
+   * - coverage, lines and branches
+     - 98.9%, 98.4%
+     - 98.9%, 98.4%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - placed cells, cell area
+     - 38,075, 666,270 um2
+     - 8,605, 145,110 um2
+
+Against the first full pass, the top's drop fell from 0.764% to 0.244%
+(taps on four sides), its setup slack rose from +0.302 to +0.644 ns (the
+core's timing model without the clock port's driving cell), and the core's
+hold slack fell from +0.023 to +0.016 ns (cell Liberty as sign-off reads it).
+
+Own checks
+----------
+
+On the final netlists of this run: RTL assertions (8 core runs, 12 top
+runs), four-state reset of RTL and netlists, scan flush (core: ten chains of
+519 or 520; top: ten of 2,174), BIST on the netlists (5,129 cycles) and with
+injected faults (each faulty memory alone fails), the core's clock, flat
+timing and clock, and the power peak all pass::
+
+   FLAT TIMING PASS (8 of 8 reports)
+   FLAT CLOCK PASS (8 of 8 reports)
+   peak: workload, 395.22 mW, 1.093 times the bist
+
+Flat boundary setup +0.863 ns (core to core, slow) and hold +0.219 ns (core
+to top, fast); all paths +0.343 ns and +0.006 ns. ``clk`` flat from the
+corner pin 2.847 to 3.307 ns, skew 0.460 ns. Hold buffers 2.55% of the top's
+cell area and 1.29% of the core's. After the run, ``make handoff`` built the
+views again from the top's sign-off extraction and read them back
+(``HANDOFF VIEWS READ BACK``); ``doc/clock_ports.inc`` and
+``doc/pin_table.inc`` are written from them.

@@ -16,16 +16,16 @@ ldpc_core,timed_endpoints,44884
 ldpc_core,wire_length_um,1.60954e+06
 ldpc_top,bench_bist_cycles,5129
 ldpc_top,bench_coded_mbps,61.94
-ldpc_top,cell_area_um2,144472
+ldpc_top,cell_area_um2,145108
 ldpc_top,core_area_um2,1.09153e+07
 ldpc_top,die_area_um2,1.12238e+07
-ldpc_top,excepted_endpoints,3490
+ldpc_top,excepted_endpoints,3474
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,0.031673
+ldpc_top,hold_slack_ns,0.037333
 ldpc_top,max_delays_ns,198.695
 ldpc_top,period_ns,8.695
-ldpc_top,power_mw,277.533
-ldpc_top,setup_slack_ns,0.302028
+ldpc_top,power_mw,279.188
+ldpc_top,setup_slack_ns,0.643863
 ldpc_top,synth_cells,5511
-ldpc_top,timed_endpoints,13028
-ldpc_top,wire_length_um,1.1501e+06
+ldpc_top,timed_endpoints,13020
+ldpc_top,wire_length_um,1.15919e+06
