@@ -31,7 +31,9 @@ grid.
    * - core at 52%
      - 1,652.16 x 1,096.20 um
    * - die
-     - 1,667.52 x 1,111.32 um (1.500:1)
+     - 1,667.52 x 1,111.32 um (1.500:1) at RTL freeze; 1,667.04 x 1,111.32 um
+       in release 1.0, one site narrower, since synthesis now reads the
+       platform's cell Liberty
    * - band between the SRAM rows
      - 786 um, 746 um clear of keep-outs
    * - strip east of the SRAM rows
@@ -260,9 +262,10 @@ abstract LEF and derives the die from it:
 Both are rounded up to whole sites and rows. Before the die is set, the same
 hook swaps every flip-flop outside the TAP for its scan twin
 (``flow/scripts/scan_replace.tcl``), since the TAP stays under ``tck`` and
-``trst_n``. The placed core abstract is
+``trst_n``. The placed core abstract was
 1,667.52 by 1,111.32 um, so the die is 4,735.68 by 2,370.06 um and the spine
-is 1,280.64 um wide. The 60 um margin holds the supply ring in its outer
+is 1,280.64 um wide. The core of release 1.0 is one site narrower, and the
+spine keeps its width. The 60 um margin holds the supply ring in its outer
 20 um (the rows start 20 um inside the die edge) and 40 um of rows for port
 buffers and the clock trunk.
 
@@ -452,8 +455,10 @@ that the current reaches the outer cores from both ends of their straps.
      - 96.6 mW (``make power``)
      - 0.28%, cores only
 
-The last two rows are estimates from ``analyze_power_grid`` on the layout of
-371b523 with the layer resistances of the kit and each core's power placed
+Sign-off of release 1.0, with the taps on all four sides and each core at
+its own 67.22 mW, reads 0.244% on VDD (at ``u_core2``) and 0.200% on VSS.
+The third and fourth rows above are estimates from ``analyze_power_grid`` on
+the layout of 371b523 with the layer resistances of the kit and each core's power placed
 at its instance, the top's own cells left out. The top's share of the limit
 is 1.0%.
 

@@ -47,7 +47,7 @@ the project's own checks on the same final netlists.
 | line and branch coverage | 90% each | 98.9%, 98.4% | 98.9%, 98.4% |
 | mutants caught, all and control | 85%, 70% | 93.3%, 95% | 100%, 100% |
 | placed cells, final | | 38,075 | 8,605 |
-| outline | 1,853,200 and 11,224,000 um2 | 1,667.52 x 1,111.32 um | 4,735.68 x 2,370.06 um |
+| outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um |
 | scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each |
 | four-state reset, final netlists | no control output unknown | pass | pass, 600 cycles |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
