@@ -12,14 +12,15 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed](runs/top-layout.png)
 
-**Release 1.0** stands on commit 41a2575, whose `make signoff` run from a
-clean checkout (started 02:50 UTC, both sign-offs ended 05:35 UTC, record `runs/release-1.rst`) gives the figures below.
-Both levels are signed off (SIGNOFF PASS), and the project's own checks on
-the final netlists pass. `make signoff` was started at 41a2575 on a fresh
-clone with an empty build folder and reached SIGNOFF PASS at both levels;
-its core sign-off stage had to be rerun by its own target after a process
-left from an earlier attempt wrote into its folder (see the record). The
-RTL is frozen (see the specification, section RTL freeze).
+**Release 1.0** stands on commit 41a2575. Its `make signoff`, started on a
+fresh clone with an empty build folder (record `runs/release-1.rst`), gives
+the figures below: both levels are signed off (SIGNOFF PASS), and the
+project's own checks on the final netlists pass. The core's sign-off stage
+of that invocation ended at once, because a sign-off process left from an
+earlier attempt had written into its output folder. The invocation was
+stopped there, and its remaining stages were run by their own targets in
+the same order on the same build. The RTL is frozen (see the specification,
+section RTL freeze).
 
 ## Targets
 
