@@ -191,3 +191,6 @@ cell area and 1.29% of the core's. After the run, ``make handoff`` built the
 views again from the top's sign-off extraction and read them back
 (``HANDOFF VIEWS READ BACK``); ``doc/clock_ports.inc`` and
 ``doc/pin_table.inc`` are written from them.
+
+CI (``.ci/run``) on a fresh clone at a443271 with no home folder ended with
+exit 0 in 19 min 34 s.
