@@ -118,6 +118,17 @@ The top's flow read -0.02 ns at the end of its run, on ``scan_en`` into
 that shift paths get hold repair, and sign-off holds it constant in every
 mode but ``shift``, whose period is 40 ns.
 
+Layout
+------
+
+.. image:: top-layout.png
+
+``ldpc_top`` of attempt 3: the four cores, the spine with its two memories,
+and the rows kept only where the top's cells stand. ``core-layout.png``
+shows the repaired core and ``top-final-all.png`` the flow's own picture of
+the top, both of the same run (``scripts/layout_picture.py`` and the flow's
+final report).
+
 Sign-off
 --------
 
