@@ -163,5 +163,6 @@ Pictures
 ========
 
 ``top-layout.png`` (``scripts/layout_picture.py``) and ``top-final-all.png``
-(the flow's own final picture, ``final_all``, scaled to 1,200 pixels) show
-the layout of 371b523.
+(the flow's own final picture, ``final_all``, scaled to 1,200 pixels) showed
+the layout of 371b523 until :doc:`release-1` drew them again from its own
+layout; the earlier pictures are in the history of those files.
