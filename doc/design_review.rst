@@ -253,3 +253,55 @@ Review of the first full pass
      - Fill widest first at both levels, and the top's rows cut to the
        stretches that hold cells before fill (``runs/top-drc-profile``).
      - ``signoff run`` drc at the top
+
+Release 1.2 ECO
+===============
+
+The plan of the release 1.2 metal ECO (:doc:`eco`) and its interface change
+were reviewed before the RTL patch was written, against the release 1.1 RTL
+and routed netlist. The gate table was modelled on a copy of the netlist and
+compared with the planned function by random simulation, and the scan chains
+were traced from the cores' ``scan_in`` pins and the ``scan_out`` ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Both new flip-flops were planned into chain 6 (after
+       ``u_bist_ctrl.bist_cycles[15]`` at position 6 and after
+       ``u_axis_in.frames_in[2]`` at position 21), which would grow to 2,176
+       while the other nine stay at 2,174. The spread is within 2%, but the
+       chain table and the 2,174-cycle load would be wrong for chain 6.
+     - moderate
+     - The copy is stitched into chain 7 after ``u_reorder.read_data[13]``,
+       on its own clock leaf and 30 to 50 um away, so chains 6 and 7 are
+       2,175 long.
+     - scan flush of the ECO's netlist with each chain's length; shift-mode
+       hold in the ECO's sign-off
+   * - E2
+     - The plan's gate section cited the spare table by a file name and a
+       document that does not exist.
+     - minor
+     - It cites "Spare cells" in :doc:`integration`.
+     - documentation build
+
+The cases below were worked through with no fault: the flag's next state
+over 20,000 random states; a clearing write at the edge of the counter's
+step and at the next edge (the discard is kept); a read racing the set (bit
+7 reads 0 at the first edge that shows the new count, then 1); two discards
+on consecutive beats; the counter's wrap from 255 to 0; ``rst_n`` alone with
+the flag set, and a discard during ``rst_n`` (none is counted); a ring write
+in the first cycles after the reset; every read address on both channels
+(only 0x01 and bit 7 of 0x04 change); ``IDCODE`` bits 28 and 29 in
+Capture-DR, Shift-DR and the hold states; the spare cells in reach and the
+fanout of every net that gains a load; the crossing of the clearing write,
+which needs the flag named in the qualified entry; and the scan clocking of
+both new flip-flops, which sit in the ``clk`` part of their segments. Hold
+of the counter bit into the copy, across two clock leaves, was left to
+static timing.

@@ -216,8 +216,8 @@ read 0 and ignore writes.
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x01
-     - design version
+     - 0x02
+     - design revision, 0x01 in releases 1.0 and 1.1
    * - 0x02
      - ``CONTROL``
      - RW
@@ -230,10 +230,11 @@ read 0 and ignore writes.
      - bits 2:0 iteration limit (a write of 0 stores 1), bits 7:3 read 0
    * - 0x04
      - ``STATUS``
-     - RO
+     - RO, bit 7 W
      - 0x00
      - bits 3:0 core ``k`` busy, bit 4 a complete input frame waits, bit 5 a
-       decoded frame waits for output, bit 6 BIST requested or running
+       decoded frame waits for output, bit 6 BIST requested or running, bit
+       7 a frame was discarded (`Frame-discard flag`_)
    * - 0x05
      - ``FRAMES_IN``
      - RO
@@ -264,6 +265,49 @@ read 0 and ignore writes.
 write changes only frames dispatched afterwards. A read of a counter in the
 cycle in which it counts returns either value.
 
+Frame-discard flag
+------------------
+
+``STATUS`` bit 7 is set by every frame that the framing rule discards, and
+stays set until a ring write to ``STATUS`` clears it. The write's data byte
+is ignored, and bits 6:0 stay read-only. Release 1.1 and earlier read bit 7
+as 0 and ignore the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a frame is discarded
+     - ``FRAMES_DROPPED`` steps at a rising edge of ``clk``, and bit 7 is
+       set at the next edge, so bit 7 is seen one cycle after the new count.
+       A ``STATUS`` read taken at the first edge at which a
+       ``FRAMES_DROPPED`` read returns the new count returns bit 7 as 0, and
+       every later ``STATUS`` read returns it set.
+   * - several discards before a clearing write
+     - bit 7 stays set, and ``FRAMES_DROPPED`` counts each discard
+   * - a clearing write with no discard pending
+     - bit 7 is 0 from the edge at which the register file takes the write
+   * - a clearing write taken at the edge of a discard's counter step, or
+       at the edge after it
+     - the discard is not lost: bit 7 is set from the edge after the
+       counter's step
+   * - ``rst_n`` asserted with bit 7 set
+     - bit 7 is cleared with ``FRAMES_DROPPED`` and stays 0 until the next
+       discard
+   * - ring access while ``rst_n`` is asserted
+     - not ready and no access, as for every register, so a clearing write
+       has no effect
+   * - ring access in the first cycles after ``rst_n`` is released
+     - normal. The ring node answers not ready until its synchronized copy
+       of the ``clk`` reset state falls, and a write that reaches the
+       register file clears bit 7.
+
+The flag compares ``FRAMES_DROPPED`` bit 0 with a copy registered one
+``clk`` cycle later, since the discard itself is not routed to the register
+file. Both registers are reset by ``rst_n`` through the ``clk`` domain's
+reset synchronizer, like the counter.
+
 Test access port
 ================
 
@@ -282,7 +326,8 @@ significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
      - length
    * - 0001
      - ``IDCODE``
-     - device identification, captures 0x1005_11D3
+     - device identification, captures 0x2005_11D3 (0x1005_11D3 in
+       releases 1.0 and 1.1)
      - 32
    * - 0100
      - ``BIST_SELECT``
@@ -297,7 +342,7 @@ significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
      - captures 0
      - 1
 
-``IDCODE`` holds version 0x1 in bits 31:28, part number 0x0051 in bits
+``IDCODE`` holds version 0x2 in bits 31:28, part number 0x0051 in bits
 27:12, manufacturer code 0x0E9 in bits 11:1 and 1 in bit 0.
 
 .. list-table:: ``BIST_SELECT``
