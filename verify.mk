@@ -98,9 +98,12 @@ fourstate-bad-input:
 # NETLIST_TOP_ODB may name earlier databases, but the top's 4_cts.odb has
 # cells and nets of the same name until the final renaming, which Icarus
 # rejects.
-VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/base
+# The top's netlist is release 1.2's, the ECO on release 1.1's database,
+# whose IDCODE the BIST runs expect; the RTL runs read release 1.1's RTL.
+VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco
 NETLIST_CORE_ODB ?= $(VERIFY_CORE_RESULTS)/6_final.odb
 NETLIST_TOP_ODB ?= $(VERIFY_TOP_RESULTS)/6_final.odb
+NETLIST_TOP_IDCODE ?= $(if $(findstring /eco/,$(NETLIST_TOP_ODB)),200511D3,100511D3)
 
 export_netlist = mkdir -p $(dir $(2)); rm -f $(2); \
   ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD) -exit -no_init scripts/export_netlist.tcl \
@@ -223,7 +226,7 @@ bist-top-rtl-core-netlist: $(BIST_RTL_DIR)/ldpc_top_cores.v $(SCAN_DIR)/cells.v
 bist-netlist: $(SCAN_DIR)/cells.v
 	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_NET_DIR)/ldpc_core.v)
 	@$(call export_netlist,$(NETLIST_TOP_ODB),$(BIST_NET_DIR)/ldpc_top.v)
-	@$(call bist_sim,bist_top_tb,$(BIST_NET_DIR),$(BIST_NET_DIR)/ldpc_top.v $(BIST_NET_DIR)/ldpc_core.v)
+	@$(call bist_sim,bist_top_tb,$(BIST_NET_DIR),$(BIST_NET_DIR)/ldpc_top.v $(BIST_NET_DIR)/ldpc_core.v,,+idcode=$(NETLIST_TOP_IDCODE))
 
 bist-core-netlist: $(SCAN_DIR)/cells.v
 	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_CORE_NET_DIR)/ldpc_core.v)
@@ -237,7 +240,7 @@ bist-netlist-bad-input: $(SCAN_DIR)/cells.v
 	$(PYTHON) scripts/bist_stuck_bit.py --netlist $(BIST_NET_DIR)_bad/ldpc_top.v \
 	  --out $(BIST_NET_DIR)_bad/ldpc_top_stuck.v --macro RM_IHPSG13_2P_512x32_c2_bm_bist --pin B_DOUT --bit 7
 	@if ($(call bist_sim,bist_top_tb,$(BIST_NET_DIR)_bad,$(BIST_NET_DIR)_bad/ldpc_top_stuck.v \
-	  $(BIST_NET_DIR)_bad/ldpc_core.v)); then \
+	  $(BIST_NET_DIR)_bad/ldpc_core.v,,+idcode=$(NETLIST_TOP_IDCODE))); then \
 	  echo "a stuck read bit of u_in_buf passed"; false; \
 	elif grep -qx "memory 16 done 1 fail 1" $(BIST_NET_DIR)_bad/bist.log; then \
 	  echo "the stuck read bit of u_in_buf fails, as it must"; \
@@ -272,7 +275,7 @@ bist-faults-netlist: $(SCAN_DIR)/cells.v
 	@$(call export_netlist,$(NETLIST_CORE_ODB),$(BIST_FAULT_DIR)/net/ldpc_core.v)
 	@$(call export_netlist,$(NETLIST_TOP_ODB),$(BIST_FAULT_DIR)/net/ldpc_top.v)
 	@$(call bist_fault_sim,bist_top_tb,$(BIST_FAULT_DIR)/net_top,\
-	  $(BIST_FAULT_DIR)/net/ldpc_top.v $(BIST_FAULT_DIR)/net/ldpc_core.v,ldpc_top)
+	  $(BIST_FAULT_DIR)/net/ldpc_top.v $(BIST_FAULT_DIR)/net/ldpc_core.v,ldpc_top,+idcode=$(NETLIST_TOP_IDCODE))
 	@$(call bist_fault_sim,bist_core_tb,$(BIST_FAULT_DIR)/net_core,$(BIST_FAULT_DIR)/net/ldpc_core.v,ldpc_core)
 
 # the core's fault runs with nothing injected must fail on the first fail bit

@@ -9,6 +9,9 @@ module bist_top_tb;
   parameter integer LIMIT_CYCLES = 12000;
   parameter integer TIMEOUT_CYCLES = 24000;
 
+  // the revision's IDCODE, given as +idcode=HEX for another netlist
+  reg [31:0] idcode = 32'h1005_11D3;
+
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
   reg tck = 1'b0;
@@ -214,6 +217,7 @@ module bist_top_tb;
 `endif
 
   initial begin
+    void'($value$plusargs("idcode=%h", idcode));
     repeat (20) @(posedge tck);
     @(negedge clk);
     rst_n = 1'b1;
@@ -225,7 +229,7 @@ module bist_top_tb;
 
     tap_step(1'b0, 1'b0);
     tap_scan(1'b0, 32, 64'd0);
-    if (captured[31:0] !== 32'h1005_11D3) begin
+    if (captured[31:0] !== idcode) begin
       $display("BIST FAIL IDCODE reads %h", captured[31:0]);
       errors = errors + 1;
       finish;
