@@ -40,7 +40,9 @@ eco-bad-input: $(TOP_RESULTS)/6_final.odb
 	else echo "the release check failed, but not on the moved spare"; tail -n 5 build/eco/bad/check.log; exit 1; fi
 
 # the change on release 1.1's routed top, as flow variant eco
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/discard_flag.tcl eco/release_check.tcl doc/spare_table.inc flow/scripts/routed_repair.tcl
+# The spare table is read by the release check, which stops the ECO on any
+# difference, and is not a prerequisite: the hand-off writes it again.
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/discard_flag.tcl eco/release_check.tcl flow/scripts/routed_repair.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -54,8 +56,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 
-# wires and slews of the spares' outputs, and timing before and after
-eco-report: eco-gds
+# wires and slews of the nets that the ECO made or rewired
+eco-report:
 	PROJECT_ROOT=$(CURDIR) ABSTRACT_DIR=$(CURDIR)/$(TOP_ABSTRACT) ECO_DIR=$(TOP_ECO_RESULTS) \
 	  ECO_LOG=build/ldpc_top/logs/$(PLATFORM_DIR)/ldpc_top/eco/5_4_eco.log \
 	  REPORT_FILE=$(TOP_ECO_REPORTS)/eco_nets.rpt $(OPENROAD) -exit -no_init eco/report.tcl > $(TOP_ECO_REPORTS)/eco_report.log 2>&1 \

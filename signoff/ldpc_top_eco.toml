@@ -87,10 +87,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED
+# The change touches 44 nets: 15 new nets of spare outputs, 19 existing nets
+# that gain or lose a pin (11 of the read path, the TAP and the counter bit,
+# 2 clock leaves, 2 resets, 2 scan enables, 2 scan links) and the 10 ties of
+# the used spares. The router may move up to 10 neighbours whose wires cross
+# the used spares' pins.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 54
 
 [[inserted]]
 hold = { scan_en = 0, "u_core0/scan_in*" = 0 }
