@@ -9,16 +9,47 @@ neighbours. The behaviour at the ports and
 the TAP registers is defined in :doc:`interface`, and the floorplan, pin
 rules and supply grid in :doc:`implementation`. The figures below are those
 of release 1.1's run of ``make signoff`` (9d221ea), recorded in
-``runs/release-1.1.rst``.
+``runs/release-1.1.rst``, where release 1.2 does not differ.
+
+Revisions
+=========
+
+Release 1.2 is release 1.1 with a metal-only change at the top
+(:doc:`eco`). The cores, the outline, the pins, the placement and every
+mask from TopVia1 up are the same, so a floorplan or package drawn for
+release 1.1 takes release 1.2 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``VERSION`` (0x01)
+     - 0x01
+     - 0x02
+   * - ``IDCODE``
+     - 0x1005_11D3
+     - 0x2005_11D3
+   * - ``STATUS`` bit 7
+     - reads 0, writes ignored
+     - frame-discard flag, cleared by a write to ``STATUS``
+   * - scan chains 6 and 7
+     - 2,174 flip-flops
+     - 2,175 flip-flops
+   * - changed masks
+     -
+     - Metal1 to Metal5, Via1 to Via4
 
 Views
 =====
 
 ``make handoff`` writes every view afresh to ``build/handoff/LEVEL/`` from
 the final databases of both levels, the repaired core
-(``build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb``) and the
-top (``build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb``), and
-then reads each view back. MODE is ``func``, ``shift``, ``capture`` or
+(``build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb``) and
+release 1.2's top, the ECO on release 1.1's database
+(``build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb``), and then
+reads each view back. MODE is ``func``, ``shift``, ``capture`` or
 ``bist``, and CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or
 ``fast`` (1.32 V, -40 C, memories at -55 C).
 
@@ -222,11 +253,14 @@ Scan
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, for ``i`` from 0 to
 9. It passes the top's own segment, then chain ``i`` of ``u_core0``,
 ``u_core1``, ``u_core2`` and ``u_core3`` in that order, and ends on a top
-flip-flop next to the south pins. Every chain is 2,174 flip-flops long, as
-the scan flush of the final netlists measures it (``make scanshift`` with the
-top's settings, see "Scan shift" in :doc:`verification`). The same flush
+flip-flop next to the south pins. Chains 6 and 7 are 2,175 flip-flops long
+and the others 2,174, as the scan flush of release 1.2's netlists measures
+them (``make scanshift`` with the top's settings, see "Scan shift" in
+:doc:`verification`). The ECO put the frame-discard flag into chain 6 and
+the copy of the counter bit into chain 7, one flip-flop each, so the
+longest chain is 0.05% over the shortest. The same flush
 (``scripts/scan_shift.py``) run on the hand-off netlists ``ldpc_top.v`` and
-``ldpc_core.v`` shifts every chain through in 2,174 cycles.
+``ldpc_core.v`` shifts every chain through in 2,175 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -236,16 +270,26 @@ top's settings, see "Scan shift" in :doc:`verification`). The same flush
      - flip-flops in each core
      - lockup latches
      - length
-   * - 0, 2, 5, 7
+   * - 0, 2, 5
      - 94
      - 520
      - 2 at the top, 1 in each core
      - 2,174
-   * - 1, 3, 4, 6, 8, 9
+   * - 7
+     - 95
+     - 520
+     - 2 at the top, 1 in each core
+     - 2,175
+   * - 1, 3, 4, 8, 9
      - 98
      - 519
      - 2 at the top, 1 in each core
      - 2,174
+   * - 6
+     - 99
+     - 519
+     - 2 at the top, 1 in each core
+     - 2,175
 
 A lockup latch (``sg13g2_dllrq_1``) ends every segment that leaves a clock
 tree: the top's segment where it changes from ``clk`` to ``ring_clk`` and
@@ -276,7 +320,7 @@ again before it enters ``u_core0``, and each core's chain before its
 
 In shift, ``scan_in`` is changed a quarter period before the rising edge and
 ``scan_out`` is read in the low phase of the clock, as in the flush run. A
-full load takes 2,174 shift cycles, 87 us at 25 MHz.
+full load takes 2,175 shift cycles, 87 us at 25 MHz.
 
 Memory self-test
 ================
@@ -330,7 +374,7 @@ that edge is bit ``k`` of the captured register.
    * - 2
      - data scan of 32 bits (``IDCODE``, selected by Test-Logic-Reset)
      - 32 zeros
-     - 0x1005_11D3
+     - 0x2005_11D3 (release 1.1: 0x1005_11D3)
    * - 3
      - instruction scan, ``BIST_SELECT``
      - 0 0 1 0

@@ -85,14 +85,16 @@ Memory self-test
 
 ``bist_top_tb`` (``scripts/bist_netlist_tb.v``) follows the BIST procedure
 of :doc:`interface`. All resets are held for 20 ``tck`` cycles and released,
-``IDCODE`` is read and compared, and ``BIST_SELECT`` is shifted with the
+``IDCODE`` is read and compared with the revision's (0x1005_11D3, or the
+value of ``+idcode``, which ``verify.mk`` sets to 0x2005_11D3 for release
+1.2's netlist), and ``BIST_SELECT`` is shifted with the
 mask 0x3FFFF and bit 18 set. ``BIST_STATUS`` is then read until bit 36 is
 clear. The input stream is idle and ``m_axis_tready`` is high, so the block
 is quiet from the start.
 
 The run fails on any of the following:
 
-* an ``IDCODE`` other than 0x1005_11D3, or an instruction register capture
+* an ``IDCODE`` other than the revision's, or an instruction register capture
   other than 0101;
 * an unknown bit in any ``BIST_STATUS`` read;
 * bit 36 still set 24,000 ``clk`` cycles after the request;

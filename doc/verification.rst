@@ -480,6 +480,73 @@ Design review coverage
 D5 to D9, D11, D12 and D14 concern timing, layout and size, and no bench run
 covers them.
 
+Release 1.2
+-----------
+
+Release 1.2's bench is ``tb/ldpc_top_tb.sv`` with ``eco/release-1.2.patch``
+applied, in the copy that ``make eco-src`` writes to ``build/eco/src``
+together with the patched RTL (``designs/ldpc_top_eco.json``). Its run list
+is release 1.1's, because a bench has twelve runs at most. The expectations
+that the change moves are changed in the patch: the ``IDCODE`` constant
+(``tap``, ``reset_tap``), ``VERSION``'s reset value and the ``STATUS`` read
+after the 40-beat discarded frame (0x80) in ``registers``. After its
+release 1.1 checks, ``registers`` pulses ``rst_n`` and runs the checks of
+the frame-discard flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+   * - revision
+     - ``VERSION`` reads 0x02 and ``IDCODE`` 0x2005_11D3
+   * - clearing write with no discard
+     - writes of 0xFF and 0x00 leave ``STATUS`` at 0x00
+   * - one discard
+     - an early TLAST at beat 100 gives 0x80, still set 500 cycles later,
+       and a write of 0x5A clears it
+   * - several discards
+     - five lone TLASTs on consecutive beats, a beat 256 without TLAST with
+       its tail, and an early TLAST at beat 255: bit 7 stays set and
+       ``FRAMES_DROPPED`` counts each
+   * - writes elsewhere
+     - writes of 0xFF to 16 other addresses leave the flag set and
+       ``CONTROL`` and ``MAX_ITER`` unchanged
+   * - read against the set
+     - 13 ``FRAMES_DROPPED`` and 13 ``STATUS`` reads stepped one ``clk``
+       edge at a time against a discard: each changes at exactly one
+       offset, and ``STATUS`` one edge after the count
+   * - clearing write against a discard
+     - three rounds of 15 writes with random data stepped against the
+       counter's step (flag set before, flag clear before, two discards on
+       consecutive beats); the result must be set exactly when the write is
+       taken at or before the edge after the step, and each round must hit
+       the write at the step's edge and at the edge after it
+   * - ``rst_n`` alone with the flag set
+     - with an odd count and two frames decoding; accesses during the reset
+       are answered not ready, and ``STATUS`` and the count read 0 after it
+   * - access after the reset
+     - a clearing write and a discard in the first cycles after the release,
+       judged by the same rule
+   * - bits 6:0
+     - with the output held off (0x1F, 0x9F, 0x1F), with decoded frames
+       waiting (0x20, 0xA0, 0x20) and during BIST (0xC0, 0x40, 0x00)
+
+The register file takes a ring write at an edge that the ports do not show.
+The bench times each access from the ``ring_clk`` edge two cycles after its
+first byte and locates the counter's step with the stepped reads, taking
+reads and writes to need the same number of ``clk`` edges from that start.
+That rests on the ring node's structure, not on the specification, and the
+single clean step of every series is what shows it to hold.
+
+``make ci`` applies the patch and runs the ECO configuration's lock, design
+and bench checks beside release 1.1's. ``make signoff`` runs the ECO's
+sign-off in full, coverage and mutants included, at release 1.1's bars, and
+runs the scan flush, the four-state reset, BIST with and without memory
+faults and the flat checks on the ECO's netlist (the BIST runs expect
+``IDCODE`` 0x2005_11D3 there). ``make eco-bad-input`` shows the release
+check stopping on a database with one spare moved by a site.
+
 Results
 =======
 

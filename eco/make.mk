@@ -1,4 +1,4 @@
-.PHONY: eco-src eco-synth eco-route eco-gds eco-release-check eco-bad-input eco-report eco-signoff
+.PHONY: eco-src eco-synth eco-route eco-gds eco-release-check eco-bad-input eco-report eco-signoff eco-picture
 
 ECO_SRC := build/eco/src
 ECO_PATCH := eco/release-1.2.patch
@@ -66,3 +66,8 @@ eco-report:
 
 eco-signoff: eco-gds eco-synth eco-src
 	$(SIGNOFF) run signoff/ldpc_top_eco.toml --out build/signoff/ldpc_top_eco
+
+# the changed wiring over release 1.1's, around the used spare groups
+eco-picture:
+	klayout -zz -r eco/region_picture.py -rd def_file=$(TOP_ECO_RESULTS)/6_final.def -rd base_def=$(TOP_RESULTS)/6_final.def \
+	  -rd extra_lef=$(TOP_ABSTRACT)/ldpc_core.lef -rd out=runs/top-eco-1.2.png
