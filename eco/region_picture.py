@@ -1,26 +1,16 @@
 # klayout -zz -r eco/region_picture.py -rd def_file=ECO_DEF -rd base_def=BASE_DEF -rd out=PNG
-import glob
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, "scripts")
+from layout_options import lefdef_options
+
 METALS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
-lefs = [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"),
-        f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-lefs += sorted(glob.glob(f"{kit}/sg13g2_sram/lef/*.lef"))
-lefs += [path for path in extra_lef.split(",") if path] if "extra_lef" in globals() else []
-
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
+options = lefdef_options(extra_lef if "extra_lef" in globals() else "")
 
 
 def read(path):

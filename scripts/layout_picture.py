@@ -1,22 +1,12 @@
 # klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd out=PNG
-import glob
-import os
+import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
-kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
-lefs = [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"),
-        f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-lefs += sorted(glob.glob(f"{kit}/sg13g2_sram/lef/*.lef"))
-lefs += [path for path in extra_lef.split(",") if path] if "extra_lef" in globals() else []
+sys.path.insert(0, "scripts")
+from layout_options import lefdef_options
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
+options = lefdef_options(extra_lef if "extra_lef" in globals() else "")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
