@@ -299,9 +299,9 @@ as 0 and ignore the write.
      - not ready and no access, as for every register, so a clearing write
        has no effect
    * - ring access in the first cycles after ``rst_n`` is released
-     - normal. The ring node answers not ready until its synchronized copy
-       of the ``clk`` reset state falls, and a write that reaches the
-       register file clears bit 7.
+     - answered not ready until the ring node's synchronized copy of the
+       ``clk`` reset state falls, as for every register; from then on a
+       write to ``STATUS`` clears bit 7
 
 The flag compares ``FRAMES_DROPPED`` bit 0 with a copy registered one
 ``clk`` cycle later, since the discard itself is not routed to the register
