@@ -291,6 +291,8 @@ their tied clock pin keeps them off the tree and off the scan chains. The
 project's flow check (``flow/scripts/check_flow.tcl``) accepts an unclocked
 register only where its clock pin is tied low, and ``make core-bad-input``
 shows it failing on a spare flip-flop whose clock pin is left open.
+Release 1.2's metal ECO uses 15 of the top's spares, in groups 0, 1, 2 and
+4 (:doc:`eco`); the other 65 stay tied and in place.
 
 .. list-table::
    :header-rows: 1

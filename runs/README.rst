@@ -470,3 +470,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (kit deck with extra rules)
      - 141,191 (cells); 226.17 mW
      - cee9141, make signoff from a clean checkout
+   * - :doc:`release-1.2` (trial 6)
+     - ``ldpc_top``, ECO
+     - metal ECO on a copy of release 1.1's database, GDS; sign-off without the bench passed
+     - +0.176
+     - 0.00
+     - +0.031 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 141,578 (cells, none added); 226.64 mW; 50 nets rerouted
+     - a691a4d's ECO script, on attempt 7 of release 1.1
+   * - :doc:`release-1.2` (attempt 1)
+     - ``ldpc_core``, ``ldpc_top``, ``ldpc_top_eco``
+     - GDS, full sign-off of all three: SIGNOFF PASS
+     - +0.282, +0.190, +0.176
+     - 0.00
+     - +0.015, +0.030, +0.031 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - ECO: 141,578 (cells, none added); 226.64 mW; 50 nets rerouted
+     - a691a4d, make signoff from a clean checkout: release 1.2

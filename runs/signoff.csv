@@ -29,3 +29,18 @@ ldpc_top,setup_slack_ns,0.190221
 ldpc_top,synth_cells,5511
 ldpc_top,timed_endpoints,13020
 ldpc_top,wire_length_um,1.17079e+06
+ldpc_top_eco,bench_bist_cycles,5129
+ldpc_top_eco,bench_coded_mbps,61.94
+ldpc_top_eco,cell_area_um2,141578
+ldpc_top_eco,core_area_um2,1.09153e+07
+ldpc_top_eco,die_area_um2,1.12238e+07
+ldpc_top_eco,excepted_endpoints,3488
+ldpc_top_eco,exceptions,10
+ldpc_top_eco,hold_slack_ns,0.031427
+ldpc_top_eco,max_delays_ns,198.695
+ldpc_top_eco,period_ns,8.695
+ldpc_top_eco,power_mw,226.641
+ldpc_top_eco,setup_slack_ns,0.176142
+ldpc_top_eco,synth_cells,5536
+ldpc_top_eco,timed_endpoints,13044
+ldpc_top_eco,wire_length_um,1.17321e+06

@@ -12,15 +12,25 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed, release 1.1 (9d221ea, attempt 7 of runs/release-1.1.rst)](runs/top-layout-1.1.png)
 
-**Release 1.1** stands on commit 9d221ea: power and area recovery, with
-clock trees sized for their loads, shared tie cells, spare cells for
-metal-only fixes and a routed repair of the top. Its `make signoff`, started
-on a fresh clone with an empty build folder, ran to its end in one
-invocation in 1 h 34 min and exited 0 (record `runs/release-1.1.rst`,
-attempt 7): both levels are signed off (SIGNOFF PASS) with the
-specification's power goals met, and the project's own checks on the final
-netlists pass. The figures below are release 1.1's. The RTL is frozen (see
-the specification, section RTL freeze) and unchanged since release 1.0.
+**Release 1.2** stands on commit a691a4d: release 1.1 with a metal-only
+change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
+sticky frame-discard flag, cleared by a ring write to `STATUS`, and
+`VERSION` reads 0x02 and `IDCODE` 0x2005_11D3. The cores, the outline, the
+pins, the placement, the base layers and every mask from TopVia1 up are
+release 1.1's. Its `make signoff`, started on a fresh clone with an empty
+build folder, ran to its end in one invocation in 1 h 14 min and exited 0
+(record `runs/release-1.2.rst`, attempt 1): release 1.1's core and top were
+rebuilt to the same figures, and the core, the top and the ECO
+(`signoff/ldpc_top_eco.toml`) are each signed off (SIGNOFF PASS). The
+project's own checks pass on release 1.2's netlists, and the hand-off views
+are built from the ECO's database. The figures below are release 1.2's. The
+RTL and bench change is `eco/release-1.2.patch`; `rtl/` and `tb/` are
+release 1.1's and still build it.
+
+**Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
+attempt 7): power and area recovery, with clock trees sized for their
+loads, shared tie cells, spare cells for metal-only fixes and a routed
+repair of the top; the core at 54.22 mW and the top at 226.63 mW.
 
 **Release 1.0** stands on commit 41a2575 (record `runs/release-1.rst`):
 both levels signed off, the core at 67.22 mW and the top at 279.19 mW. Its
@@ -29,49 +39,54 @@ release 1.1 record.
 
 ## Targets
 
-Figures are from release 1.1's run (9d221ea, attempt 7 of
-`runs/release-1.1.rst`): sign-off (`signoff run`, both levels in full) and
-the project's own checks on the same final netlists.
+Figures are from release 1.2's run (a691a4d, attempt 1 of
+`runs/release-1.2.rst`): sign-off (`signoff run`, every configuration in
+full) and the project's own checks on the same final netlists. The `ldpc_top`
+column is release 1.1's top as the run rebuilt it, the ECO column release
+1.2's top, where the two differ.
 
-| target | limit | `ldpc_core` | `ldpc_top` |
-|---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.282 ns | +0.190 ns |
-| hold slack, every mode, all corners | at least 0 | +0.015 ns | +0.030 ns |
-| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | setup +0.822 ns, hold +0.273 ns (all paths: +0.136 ns, +0.005 ns) | |
-| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | 2.823 to 3.331 ns, 0.507 ns, over 21,710 sinks | |
-| port registers from the mean clock arrival, slow | 0.5 ns | 0.199 ns | 0.050 ns |
-| clock slew, typical corner | 150 ps | 107.3 ps | 36.0 ps |
-| hold buffers | under 10% of cell area | 1.65% | 2.47% |
-| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% (VDD), 0.020% (VSS) | 0.198% (VDD), 0.165% (VSS), the cores' power included |
-| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.22 mW (release 1.0: 67.22) | 226.63 mW (four cores at 54.22 mW and the top's own logic; release 1.0: 279.19); BIST of all 18 memories is lower |
-| clock network power, typical | | 6.46 mW (release 1.0: 19.23) | 5.45 mW (release 1.0: 5.98) |
-| DRC (kit deck with extra rules) and LVS | clean | clean (DRC 26 min) | clean (DRC 15 min) |
-| antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean |
-| frame, load and unload included | 8,600 cycles | 7,598 | |
-| iteration | 1,100 cycles | 1,026 | |
-| coded throughput, four cores | 54.0 Mb/s | | 61.94 |
-| BIST of all memories, bench and final netlists | under 12,000 cycles | 5,128 (bench), 5,129 (netlist) | 5,129 (bench and netlists) |
-| BIST with injected stuck-at and coupling faults | exactly the faulty memories fail | pass (bench and netlist) | pass (bench and netlists) |
-| line and branch coverage | 90% each | 98.9%, 98.4% | 98.9%, 98.4% |
-| mutants caught, all and control | 85%, 70% | 93.3%, 95% | 100%, 100% |
-| placed cells, final | | 33,494 (release 1.0: 38,075) | 8,046 (release 1.0: 8,605) |
-| tie cells | | 855 (release 1.0: 5,330) | 156 (release 1.0: 875) |
-| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 8 groups, 80 cells and 32 ties |
-| outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um |
-| scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each |
-| four-state reset, final netlists | no control output unknown | pass | pass, 600 cycles |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | `ldpc_core` | `ldpc_top` (1.1) | `ldpc_top_eco` (1.2) |
+|---|---|---|---|---|
+| setup slack, every mode, slow corner | at least 0 | +0.282 ns | +0.190 ns | +0.176 ns |
+| hold slack, every mode, all corners | at least 0 | +0.015 ns | +0.030 ns | +0.031 ns |
+| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | | | setup +0.822 ns, hold +0.273 ns (all paths: +0.123 ns, +0.005 ns) |
+| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | | 2.823 to 3.331 ns, 0.507 ns, over 21,712 sinks |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.199 ns | 0.050 ns | 0.049 ns |
+| clock slew, typical corner | 150 ps | 107.3 ps | 36.0 ps | 36.0 ps |
+| hold buffers | under 10% of cell area | 1.65% | 2.47% | 2.47% |
+| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% (VDD), 0.020% (VSS) | 0.198% (VDD), 0.165% (VSS) | 0.198% (VDD), 0.166% (VSS), the cores' power included |
+| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.22 mW (release 1.0: 67.22) | 226.63 mW (release 1.0: 279.19) | 226.64 mW; BIST of all 18 memories is lower |
+| DRC (kit deck with extra rules) and LVS | clean | clean | clean | clean (DRC 13 min) |
+| antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean | clean, with no repair |
+| metal ECO: cells added, removed, moved, resized | 0 each | | | 0, 0, 0, 0 |
+| metal ECO: nets rerouted | at most 54 (44 touched, 10 neighbours) | | | 50 |
+| metal ECO: `[frozen]` ports, pins, pin order, outline, placement, base layers, TopVia1 to TopMetal2 | unchanged | | | unchanged (10 of 10) |
+| frame, load and unload included | 8,600 cycles | 7,598 | | |
+| iteration | 1,100 cycles | 1,026 | | |
+| coded throughput, four cores | 54.0 Mb/s | | 61.94 | 61.94 |
+| BIST of all memories, bench and final netlists | under 12,000 cycles | 5,128 (bench), 5,129 (netlist) | 5,129 | 5,129 (bench and netlists) |
+| BIST with injected stuck-at and coupling faults | exactly the faulty memories fail | pass (bench and netlist) | pass (bench) | pass (bench and netlists) |
+| line and branch coverage | 90% each | 98.9%, 98.4% | 98.9%, 98.4% | 98.9%, 98.4% (patched RTL) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 95% | 100%, 100% | 100%, 100% (patched RTL) |
+| placed cells, final | | 33,494 (release 1.0: 38,075) | 8,046 (release 1.0: 8,605) | 8,046 |
+| tie cells | | 855 (release 1.0: 5,330) | 156 (release 1.0: 875) | 156 |
+| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 8 groups, 80 cells and 32 ties | 15 cells of groups 0, 1, 2 and 4 used, 65 free |
+| outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um | the same |
+| scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each | 2,174, and 2,175 in chains 6 and 7 |
+| four-state reset, final netlists | no control output unknown | pass | | pass, 600 cycles |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Signed off and open
 
-Signed off: both levels in full (`signoff run`, all checks, lock
-included), with the kit's DRC deck and its extra rules clean at both levels.
-Own checks on the final netlists: scan flush of every chain, four-state
+Signed off: the core, release 1.1's top and release 1.2's ECO in full
+(`signoff run`, all checks, lock included), with the kit's DRC deck and its
+extra rules clean. The ECO's sign-off holds the change to release 1.1's
+database in `[frozen]` and to no added, removed, moved or resized cell. Own
+checks on release 1.2's netlists: scan flush of every chain, four-state
 reset, BIST with and without injected memory faults, flat timing and flat
 clock across the boundary, hold buffers, power peak. `make handoff` built
 and read back the views for the modem's top level (`doc/integration.rst`),
-from release 1.1's databases. Spare cells are in place at both levels.
-`tb/pending` is empty.
+from the ECO's database. `tb/pending` is empty.
 
 Open and estimated:
 
@@ -86,14 +101,22 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's eight spare groups follow the spine's cell density | the clock and reset unit has none within 410 um and the output stream's east registers none within 1,000 um; groups beside each unit (attempt 8 of the release 1.1 record) moved the output slice's clock by a delay step and failed the port skew limit, and were taken back |
+| the top's eight spare groups lie at the medians of the spine's cells | the clock and reset unit has none within 410 um and the output stream's east registers none within 1,000 um; groups beside each unit (attempt 8 of the release 1.1 record) moved the output slice's clock by a delay step and failed the port skew limit, and were taken back |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives |
+| the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
+| the detailed router redraws the top's clock trunk wherever it runs | the trunk's non-default rule reads as broken spacing beside the routed repair's wires; the ECO sets the rule to the technology's spacing and keeps the trunk's own wires aside (`doc/eco.rst`) |
+| the ECO changes Metal5 and Via4 | `frames_dropped[0]`, which gains three loads, crossed on Metal5 and is routed again on lower layers; TopVia1 to TopMetal2 are unchanged |
+| the bench times a ring write's effect from the ring node's structure | the edge at which the register file takes a write is not seen at the ports; the stepped reads show each series changing at one offset |
+| the top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads (the core has none); with the core's choice of cells, attempt 1 of release 1.1 spread the spine's port registers by 0.37 ns and missed setup at `s_axis_tvalid` (-0.058 ns), hold at `u_reorder`'s BIST inputs (-0.026 ns) and clock slew at four pins (161.6 ps): a balancing and leaf-sizing problem for the next base-layer build |
+| data slew is repaired only to the Liberty limit (2.51 ns at the slow corner) | the top's worst setup path passes an `sg13g2_nor3_1` at 1.38 ns of slew into 70 fF; the flow should hold 0.75 ns at both levels, which release 1.1 exceeds on 183 data nets of the top and 172 of the core (the flow's extraction, slow corner; 43 and 58 over 1 ns), about one buffer or upsize each, some 0.9% of the top's cell area and 0.2% of the core's, an estimate not yet run |
+| the top's spare groups follow the spine's cell density | the change used groups 0, 1, 2 and 4, whose gates lie 16 to 200 um from the nearest cell they join and up to 315 um from the farthest (`runs/release-1.2.rst`), and its longest spare output wire is 474.5 um at 0.391 ns; the clock and reset unit and the output stream's east registers have no group near them |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `core/`, `top/`, and `common/` (SRAM wrappers, March C- engine, clock gate, synchronizers) |
+| `eco/` | release 1.2's metal ECO: the RTL and bench patch, the release check, the gate-level change and its reports |
 | `tb/` | self-checking testbenches of both levels, the memory models that take faults, and the list of open items (`tb/pending`) |
 | `model/` | bit-exact reference model, code construction, vector generator |
 | `tests/cases/` | vectors written by the model, bad inputs for the project's own checks |
@@ -113,12 +136,13 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
-| `make signoff` | both levels from a clean checkout to GDS, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, and lock, design and bench of release 1.2's patched copy; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
+| `make signoff` | both levels from a clean checkout to GDS, the core's repair, release 1.2's ECO on the top, the three sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
+| `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
 | `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
-| `make handoff` | the views for the modem's top level, each read back (see `doc/integration.rst`) |
+| `make handoff` | the views for the modem's top level, from release 1.2's database, each read back (see `doc/integration.rst`) |
 | `make clock-pictures`, `make power-table`, `make spare-table` | pictures and level tables of both levels' clock networks; power by tree level and group against release 1.0, from both sign-off runs; the spare cells' table of the integration notes |
 | `python3 model/gen_vectors.py` | writes the vectors in `tests/cases/` again |
 
