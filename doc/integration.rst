@@ -8,8 +8,8 @@ describes those views and the conditions that the block places on its
 neighbours. The behaviour at the ports and
 the TAP registers is defined in :doc:`interface`, and the floorplan, pin
 rules and supply grid in :doc:`implementation`. The figures below are those
-of release 1.1's run of ``make signoff`` (9d221ea), recorded in
-``runs/release-1.1.rst``, where release 1.2 does not differ.
+of release 1.2's run of ``make signoff`` (a691a4d), recorded in
+``runs/release-1.2.rst``.
 
 Revisions
 =========
@@ -454,8 +454,9 @@ method (:doc:`power_peak`).
 Open items and estimates
 ========================
 
-Both levels passed sign-off in the run behind these figures (``SIGNOFF PASS``,
-record ``runs/release-1.1.rst``). What the views leave to the integrator:
+Both levels and the ECO passed sign-off in the run behind these figures
+(``SIGNOFF PASS``, record ``runs/release-1.2.rst``). What the views leave to
+the integrator:
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,9 @@ rebuilt to the same figures, and the core, the top and the ECO
 project's own checks pass on release 1.2's netlists, and the hand-off views
 are built from the ECO's database. The figures below are release 1.2's. The
 RTL and bench change is `eco/release-1.2.patch`; `rtl/` and `tb/` are
-release 1.1's and still build it.
+release 1.1's and still build it. Later commits change documents and the
+layout picture scripts and add `make eco-picture`; the files that
+`make signoff` runs are a691a4d's.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
