@@ -65,8 +65,9 @@ Attempt 1 (a691a4d), the release
 
 ``make signoff`` on a fresh clone of a691a4d with an empty build folder, in
 one invocation from 22:57:01 to 00:10:31 (1 h 13 min 30 s), 8 flow threads
-and 6 for each sign-off. Every level gives SIGNOFF PASS, and the own checks
-pass on release 1.2's netlists::
+and 6 for each sign-off. No step failed (its log holds no make error), every
+level gives SIGNOFF PASS, and the own checks pass on release 1.2's
+netlists::
 
    ldpc_core: SIGNOFF PASS
    ldpc_top: SIGNOFF PASS

@@ -18,7 +18,7 @@ sticky frame-discard flag, cleared by a ring write to `STATUS`, and
 `VERSION` reads 0x02 and `IDCODE` 0x2005_11D3. The cores, the outline, the
 pins, the placement, the base layers and every mask from TopVia1 up are
 release 1.1's. Its `make signoff`, started on a fresh clone with an empty
-build folder, ran to its end in one invocation in 1 h 14 min and exited 0
+build folder, ran to its end in one invocation in 1 h 14 min with no error
 (record `runs/release-1.2.rst`, attempt 1): release 1.1's core and top were
 rebuilt to the same figures, and the core, the top and the ECO
 (`signoff/ldpc_top_eco.toml`) are each signed off (SIGNOFF PASS). The
