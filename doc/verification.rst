@@ -717,8 +717,9 @@ the check rejects it. A missing database, log or tool fails the check.
    * - scan shift
      - ``scanshift``
      - the final netlist, the stitching log of placement
-     - core: ten chains of 519 or 520 flip-flops, ratio 1.0019; top: ten
-       chains of 2,174, ratio 1.0000; all shift
+     - core: ten chains of 519 or 520 flip-flops, ratio 1.0019; top
+       (release 1.2's netlist): chains 6 and 7 of 2,175 and eight of 2,174,
+       ratio 1.0005; all shift
    * - BIST on the netlists
      - ``bist-netlist``
      - the top's and the core's final netlists
@@ -862,15 +863,15 @@ the shortest.
      - 520
      - 519
      - 519
-   * - top, flip-flops in all
+   * - top, flip-flops in all (release 1.2)
      - 2,174
      - 2,174
      - 2,174
      - 2,174
      - 2,174
      - 2,174
-     - 2,174
-     - 2,174
+     - 2,175
+     - 2,175
      - 2,174
      - 2,174
 
@@ -881,6 +882,9 @@ netlist and four copies of the routed core's netlist (``SCAN_TOP``,
 flip-flops, two lockup latches at the top and four core segments, and the
 ratio is 1.0000 (21,740 flip-flops). Stitching reports 93 and 97 top
 flip-flops with the same totals of 2,174, one fewer than the netlist holds.
+On release 1.2's netlist the same run reads 21,742 flip-flops, with the
+frame-discard flag in chain 6 and the counter bit's copy in chain 7 (ratio
+1.0005), against the lengths that the ECO's log gives for them (2,175).
 
 The bad inputs are a stitching log that claims 520 flip-flops for chain 3
 (``tests/cases/scan_stitch_wrong_length.log``), which fails with
