@@ -274,3 +274,8 @@ The ECO's sign-off also ran the patched bench (12 runs, all pass, 61.94
 Mb/s and 5,129 BIST cycles), coverage (98.92% of lines, 98.40% of branches)
 and mutants (30 of 30 and 20 of 20 caught) on the patched RTL, and its gate
 simulation of the synthesised and final netlists.
+
+The test command (``.ci/run``), from a fresh clone with an empty ``HOME``:
+exit 0 in 11 min 25 s on 6f57470, and in 10 min 39 s on e09efc4, which
+holds these results; both applied the patch and passed the ECO
+configuration's lock, design and bench checks beside release 1.1's.
