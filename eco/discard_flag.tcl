@@ -1,6 +1,6 @@
 # Release 1.2 on release 1.1's routed top, metal only: spare cells of groups
-# 1, 4, 2 and 0 are joined to existing nets and to each other, three pins
-# change nets and one is tied high. No cell is added, moved, resized or
+# 1, 4, 2 and 0 are joined to existing nets and to each other, three existing
+# pins change nets and one is tied high. No cell is added, moved, resized or
 # removed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -302,7 +302,11 @@ if {$markers > 0} {
 if {![design_is_routed]} {
   utl::error FLW 986 "eco: nets are left unrouted"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt
+# a diode would be a new cell, so the change must route clean of antennas
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt]
+if {$antenna_nets > 0} {
+  utl::error FLW 979 "eco: $antenna_nets nets break an antenna rule, and the change may add no diode"
+}
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
