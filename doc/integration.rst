@@ -8,7 +8,7 @@ describes those views and the conditions that the block places on its
 neighbours. The behaviour at the ports and
 the TAP registers is defined in :doc:`interface`, and the floorplan, pin
 rules and supply grid in :doc:`implementation`. The figures below are those
-of release 1.2's run of ``make signoff`` (a691a4d), recorded in
+of release 1.2's run of ``make signoff`` (3ec510f), recorded in
 ``runs/release-1.2.rst``.
 
 Revisions

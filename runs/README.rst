@@ -489,4 +489,14 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0
      - 0 (kit deck with extra rules)
      - ECO: 141,578 (cells, none added); 226.64 mW; 50 nets rerouted
-     - a691a4d, make signoff from a clean checkout: release 1.2
+     - a691a4d, make signoff from a clean checkout
+   * - :doc:`release-1.2` (attempt 2)
+     - ``ldpc_core``, ``ldpc_top``, ``ldpc_top_eco``
+     - GDS, full sign-off of all three: SIGNOFF PASS, every figure as in attempt 1
+     - +0.282, +0.190, +0.176
+     - 0.00
+     - +0.015, +0.030, +0.031 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - ECO: 141,578 (cells, none added); 226.64 mW; 50 nets rerouted
+     - 3ec510f, make signoff from a clean checkout: release 1.2

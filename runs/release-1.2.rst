@@ -60,8 +60,8 @@ state, while the synthesised RTL lets capture win over shift in every state.
 One more gate (``spare_0_nand2_0``) made bit 29 exact, and ``rtl``, which
 runs from reset, had passed both versions.
 
-Attempt 1 (a691a4d), the release
---------------------------------
+Attempt 1 (a691a4d)
+-------------------
 
 ``make signoff`` on a fresh clone of a691a4d with an empty build folder, in
 one invocation from 22:57:01 to 00:10:31 (1 h 13 min 30 s), 8 flow threads
@@ -279,3 +279,38 @@ The test command (``.ci/run``), from a fresh clone with an empty ``HOME``:
 exit 0 in 11 min 25 s on 6f57470, and in 10 min 39 s on e09efc4, which
 holds these results; both applied the patch and passed the ECO
 configuration's lock, design and bench checks beside release 1.1's.
+
+Attempt 2 (3ec510f), the release
+--------------------------------
+
+3ec510f adds one stop to the ECO script: it ends with an error when
+``check_antennas`` finds a violation, since a repair by diode would add a
+cell (attempt 1 had only logged the count, 0). ``make signoff`` on a fresh
+clone of 3ec510f with an empty build folder ran in one invocation from
+00:28:13 to 01:55:08 (1 h 26 min 55 s, the machine's flow steps slower than
+in attempt 1) and printed ``make signoff exit 0``. Every level gives
+SIGNOFF PASS, and every sign-off figure of the three reports equals attempt
+1's, as do ``runs/signoff.csv``, the ECO's net report and the integration
+notes' clock table, which the clone left unchanged::
+
+   ldpc_core: SIGNOFF PASS
+   ldpc_top: SIGNOFF PASS
+   ldpc_top_eco: SIGNOFF PASS
+   make signoff exit 0
+
+.. list-table:: Stage ends
+   :header-rows: 1
+
+   * - stage
+     - end
+   * - core repaired, top GDS, ECO GDS
+     - 01:00:31, 01:14:41, 01:16:30
+   * - core, top and ECO sign-off
+     - 01:21:22, 01:35:20, 01:37:30
+   * - hand-off, own checks, power, flat checks
+     - 01:40:31, 01:45:14, 01:49:17, 01:55:08
+
+The own checks gave the same results as in attempt 1: both scan flushes,
+both four-state runs and all seven BIST runs pass, flat timing and flat clock
+pass on 8 of 8 reports, the peak is the workload at 342.31 mW, the release
+check stops on the moved spare, and the hand-off views read back.

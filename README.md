@@ -12,22 +12,22 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed, release 1.1 (9d221ea, attempt 7 of runs/release-1.1.rst)](runs/top-layout-1.1.png)
 
-**Release 1.2** stands on commit a691a4d: release 1.1 with a metal-only
+**Release 1.2** stands on commit 3ec510f: release 1.1 with a metal-only
 change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
 sticky frame-discard flag, cleared by a ring write to `STATUS`, and
 `VERSION` reads 0x02 and `IDCODE` 0x2005_11D3. The cores, the outline, the
 pins, the placement, the base layers and every mask from TopVia1 up are
 release 1.1's. Its `make signoff`, started on a fresh clone with an empty
-build folder, ran to its end in one invocation in 1 h 14 min with no error
-(record `runs/release-1.2.rst`, attempt 1): release 1.1's core and top were
+build folder, ran to its end in one invocation in 1 h 27 min and exited 0
+(record `runs/release-1.2.rst`, attempt 2): release 1.1's core and top were
 rebuilt to the same figures, and the core, the top and the ECO
 (`signoff/ldpc_top_eco.toml`) are each signed off (SIGNOFF PASS). The
 project's own checks pass on release 1.2's netlists, and the hand-off views
-are built from the ECO's database. The figures below are release 1.2's. The
-RTL and bench change is `eco/release-1.2.patch`; `rtl/` and `tb/` are
-release 1.1's and still build it. Later commits change documents and the
-layout picture scripts and add `make eco-picture`; the files that
-`make signoff` runs are a691a4d's.
+are built from the ECO's database. Attempt 1, on a691a4d, which lacked only
+the ECO's stop on an antenna violation, gave every figure the same. The
+figures below are release 1.2's. The RTL and bench change is
+`eco/release-1.2.patch`; `rtl/` and `tb/` are release 1.1's and still build
+it.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -41,8 +41,8 @@ release 1.1 record.
 
 ## Targets
 
-Figures are from release 1.2's run (a691a4d, attempt 1 of
-`runs/release-1.2.rst`): sign-off (`signoff run`, every configuration in
+Figures are from release 1.2's run (3ec510f, attempt 2 of
+`runs/release-1.2.rst`; attempt 1 on a691a4d gave the same): sign-off (`signoff run`, every configuration in
 full) and the project's own checks on the same final netlists. The `ldpc_top`
 column is release 1.1's top as the run rebuilt it, the ECO column release
 1.2's top, where the two differ.
