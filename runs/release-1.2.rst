@@ -314,3 +314,6 @@ The own checks gave the same results as in attempt 1: both scan flushes,
 both four-state runs and all seven BIST runs pass, flat timing and flat clock
 pass on 8 of 8 reports, the peak is the workload at 342.31 mW, the release
 check stops on the moved spare, and the hand-off views read back.
+
+The test command on b86048e, which holds attempt 2's results, from a fresh
+clone with an empty ``HOME``: exit 0 in 11 min 36 s.

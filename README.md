@@ -107,6 +107,7 @@ Open and estimated:
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives |
 | the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
 | the detailed router redraws the top's clock trunk wherever it runs | the trunk's non-default rule reads as broken spacing beside the routed repair's wires; the ECO sets the rule to the technology's spacing and keeps the trunk's own wires aside (`doc/eco.rst`) |
+| the ECO's stop on an antenna violation has not been seen to fail | it stops on a nonzero count from `check_antennas`, which read 0 in both attempts; no bad input with an antenna fault was made, and sign-off's antenna check judges the result |
 | the ECO changes Metal5 and Via4 | `frames_dropped[0]`, which gains three loads, crossed on Metal5 and is routed again on lower layers; TopVia1 to TopMetal2 are unchanged |
 | the bench times a ring write's effect from the ring node's structure | the edge at which the register file takes a write is not seen at the ports; the stepped reads show each series changing at one offset |
 | the top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads (the core has none); with the core's choice of cells, attempt 1 of release 1.1 spread the spine's port registers by 0.37 ns and missed setup at `s_axis_tvalid` (-0.058 ns), hold at `u_reorder`'s BIST inputs (-0.026 ns) and clock slew at four pins (161.6 ps): a balancing and leaf-sizing problem for the next base-layer build |
