@@ -104,8 +104,8 @@ reason = "the BIST acknowledge, held until the request falls, and the busy level
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_data"]
-to = ["u_regfile.response_data", "u_regfile.input_enable", "u_regfile.max_iter"]
-reason = "The ring node loads an access only into a channel whose request and synchronized acknowledge are low, and holds it while the request is high. The register file takes it only in a cycle that its synchronized request enables."
+to = ["u_regfile.response_data", "u_regfile.input_enable", "u_regfile.max_iter", "u_regfile.frame_discarded"]
+reason = "The ring node loads an access only into a channel whose request and synchronized acknowledge are low, and holds it while the request is high. The register file takes it only in a cycle that its synchronized request enables. u_regfile.frame_discarded is the frame-discard flag, which a write to STATUS clears through the same strobe."
 
 [[crossing]]
 scheme = "qualified"

@@ -19,7 +19,7 @@ module regfile (
 );
 
   localparam logic [7:0] BLOCK_ID = 8'h4C;
-  localparam logic [7:0] DESIGN_VERSION = 8'h01;
+  localparam logic [7:0] DESIGN_VERSION = 8'h02;
 
   logic [1:0] request_sync;
   logic [1:0] serve;
@@ -28,6 +28,10 @@ module regfile (
   logic       write;
   logic [2:0] write_value;
   logic [7:0] read_value;
+  logic       dropped_copy;
+  logic       discard;
+  logic       status_clear;
+  logic       frame_discarded;
 
   sync_2ff #(
     .WIDTH(2)
@@ -52,7 +56,7 @@ module regfile (
       7'h01: read_value = DESIGN_VERSION;
       7'h02: read_value = {7'd0, input_enable};
       7'h03: read_value = {5'd0, max_iter};
-      7'h04: read_value = status;
+      7'h04: read_value = {frame_discarded, status[6:0]};
       7'h05: read_value = frames_in;
       7'h06: read_value = frames_out;
       7'h07: read_value = frames_dropped;
@@ -87,6 +91,21 @@ module regfile (
           max_iter <= write_value == 3'd0 ? 3'd1 : write_value;
         end
       end
+    end
+  end
+
+  // Each discard steps FRAMES_DROPPED, so its bit 0 toggles once a discard and
+  // a copy one cycle late shows the step. A discard wins over a clearing write.
+  assign discard = frames_dropped[0] ^ dropped_copy;
+  assign status_clear = |serve && write && address == 7'h04;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_copy <= 1'b0;
+      frame_discarded <= 1'b0;
+    end else begin
+      dropped_copy <= frames_dropped[0];
+      frame_discarded <= discard || (frame_discarded && !status_clear);
     end
   end
 
