@@ -143,7 +143,8 @@ include flow/ldpc_core/make.mk
 # flow/ldpc_top/make.mk gives the top's stage targets, top-early and top-signoff
 -include flow/ldpc_top/make.mk
 
-# release 1.2: the metal ECO on the routed top
+# release 1.2's metal ECO on release 1.1's routed top, kept as its record:
+# rtl/ holds its patch now, so it is built from release 1.2's commit
 include eco/make.mk
 
 # the project's own checks: RTL assertions, four-state, scan shift, clock figures
@@ -161,36 +162,33 @@ include flow/handoff/make.mk
 ci-signoff:
 	$(SIGNOFF) run signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants --out build/signoff/ldpc_core.function
 	$(SIGNOFF) run signoff/ldpc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ldpc_top.function
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run signoff/ldpc_top_eco.toml --only lock,design,bench --out build/signoff/ldpc_top_eco.function
 
 ci-flow: core-check core-bad-input core-early
 
 ci: ci-signoff ci-flow top-early assertions fourstate
 
-# The whole run: the core to its repaired GDS, then the core's sign-off beside
-# the top's flow, which ends with release 1.2's ECO on the top's routed
-# database. The top's sign-offs wait for the core's, since their DRC and LVS
-# take the core as a black box only once the core's own run has passed both
-# on the same GDS. Release 1.1's top and the ECO are signed off side by side,
-# and the own checks run beside them on the ECO's netlist, the hand-off views
-# after them from the ECO's database, and flat timing last, since it reads
-# both levels' parasitics. Each sign-off's verdict is read at the end, and
-# each writes its figures to runs/signoff.csv, to be committed after the run
-# with the integration notes' tables that the hand-off writes.
+# The whole run, on release 1.1's flow with the RTL of rtl/: the core to its
+# repaired GDS, then the core's sign-off beside the top's flow. The top's
+# sign-off waits for the core's, since its DRC and LVS take the core as a
+# black box only once the core's own run has passed both on the same GDS. The
+# own checks run beside the top's sign-off, the hand-off views after it, and
+# flat timing last, since it reads both levels' parasitics. Each sign-off's
+# verdict is read at the end, and both write their figures to
+# runs/signoff.csv, to be committed after the run with the integration notes'
+# tables that the hand-off writes.
 FLOW_THREADS := 8
 CORE_SIGNOFF_THREADS := 6
 TOP_SIGNOFF_THREADS := 6
 STAGE_LOG := build/signoff-stages.txt
 stage = echo "$$(date -u '+%F %T') $(1)" >> $(STAGE_LOG)
 
-SCAN_TOP_VARS := SCAN_TOP=ldpc_top SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
-  SCAN_STITCH_LOG=build/ldpc_top/logs/$(PLATFORM_DIR)/ldpc_top/eco/5_4_eco.log \
+SCAN_TOP_VARS := SCAN_TOP=ldpc_top SCAN_ODB=$(TOP_RESULTS)/6_final.odb \
+  SCAN_STITCH_LOG=build/ldpc_top/logs/$(PLATFORM_DIR)/ldpc_top/base/3_3_place_gp.log \
   SCAN_SUBNETLISTS=build/verify/scanshift/ldpc_core.v \
   SCAN_BLOCKS=ldpc_core=build/verify/scanshift/ldpc_core/lengths.json \
   SCAN_CLOCKS="clk ring_clk" SCAN_HIGH="rst_n ring_rst_n trst_n scan_mode scan_en"
 
-.PHONY: signoff-core signoff-top-flow signoff-top signoff-top-level signoff-top-eco signoff-checks
+.PHONY: signoff-core signoff-top-flow signoff-top signoff-checks
 
 signoff:
 	mkdir -p build; $(call stage,start)
@@ -198,8 +196,7 @@ signoff:
 	$(call stage,core repaired)
 	status=0; $(MAKE) -k -j3 signoff-top signoff-checks || status=1; \
 	  $(MAKE) flat || status=1; $(call stage,flat checks ended); \
-	  $(PYTHON) scripts/verdicts.py build/signoff/ldpc_core build/signoff/ldpc_top build/signoff/ldpc_top_eco \
-	  || status=1; exit $$status
+	  $(PYTHON) scripts/verdicts.py build/signoff/ldpc_core build/signoff/ldpc_top || status=1; exit $$status
 
 # a verdict other than PASS is read at the end, so the other runs go on
 signoff-core:
@@ -212,25 +209,15 @@ signoff-core:
 signoff-top-flow:
 	$(MAKE) -j1 top-gds NUM_CORES=$(FLOW_THREADS)
 	$(call stage,top GDS)
-	$(MAKE) -j1 eco-gds eco-synth eco-src NUM_CORES=$(FLOW_THREADS)
-	$(call stage,ECO GDS)
 
-# the hand-off's models and port tables read the ECO's sign-off extraction and report
+# the hand-off's models and port tables read the top's sign-off extraction and report
 signoff-top: signoff-core signoff-top-flow
-	-$(MAKE) -k -j2 signoff-top-level signoff-top-eco
-	$(MAKE) -j1 handoff HANDOFF_TOP_TIMING_SPEF=build/signoff/ldpc_top_eco/parasitics/@CORNER@.spef HANDOFF_WRITE_DOC=1
-	$(call stage,hand-off views ended)
-
-signoff-top-level:
 	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top.toml --record --out build/signoff/ldpc_top
 	$(call stage,top sign-off ended)
-
-signoff-top-eco:
-	-$(SIGNOFF) run -j $(TOP_SIGNOFF_THREADS) signoff/ldpc_top_eco.toml --record --out build/signoff/ldpc_top_eco
-	$(call stage,ECO sign-off ended)
+	$(MAKE) -j1 handoff HANDOFF_TOP_TIMING_SPEF=build/signoff/ldpc_top/parasitics/@CORNER@.spef HANDOFF_WRITE_DOC=1
+	$(call stage,hand-off views ended)
 
 signoff-checks: signoff-top-flow
 	status=0; \
-	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; \
-	  $(MAKE) -j1 eco-bad-input eco-report || status=1; $(call stage,own checks ended); \
+	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
 	  $(MAKE) -j1 power || status=1; $(call stage,power ended); exit $$status

@@ -7,7 +7,7 @@ STA ?= sta
 FLAT_DIR := build/verify/flat
 FLAT_JOBS ?= 4
 FLAT_CORE_ODB ?= build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb
-FLAT_TOP_ODB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb
+FLAT_TOP_ODB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb
 FLAT_SDC ?= sdc/ldpc_top.sdc
 FLAT_MODES ?= func shift capture bist
 FLAT_CORNERS := slow fast
@@ -17,7 +17,7 @@ FLAT_CORNERS := slow fast
 # RC, and the top's is written before its nets are renamed, so it does not
 # match the final netlist.
 FLAT_CORE_SPEF ?= build/signoff/ldpc_core/parasitics/@CORNER@.spef
-FLAT_TOP_SPEF ?= build/signoff/ldpc_top_eco/parasitics/@CORNER@.spef
+FLAT_TOP_SPEF ?= build/signoff/ldpc_top/parasitics/@CORNER@.spef
 flat_corner_names := slow=slow_1p08V_125C fast=fast_1p32V_m40C
 flat_spef = $(subst @CORNER@,$(patsubst $(1)=%,%,$(filter $(1)=%,$(flat_corner_names))),$(2))
 

@@ -7,7 +7,7 @@ POWER_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # final databases and their parasitics
 POWER_CORE_ODB ?= build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb
 POWER_CORE_SPEF ?= $(basename $(POWER_CORE_ODB)).spef
-POWER_TOP_ODB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb
+POWER_TOP_ODB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb
 POWER_TOP_SPEF ?= $(basename $(POWER_TOP_ODB)).spef
 
 # typical corner, sign-off's power corner

@@ -98,12 +98,12 @@ fourstate-bad-input:
 # NETLIST_TOP_ODB may name earlier databases, but the top's 4_cts.odb has
 # cells and nets of the same name until the final renaming, which Icarus
 # rejects.
-# The top's netlist is release 1.2's, the ECO on release 1.1's database,
-# whose IDCODE the BIST runs expect; the RTL runs read release 1.1's RTL.
-VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco
+# The top's netlist is built from rtl/, whose IDCODE the BIST runs expect;
+# release 1.2's ECO database (flow variant eco) gives 0x2005_11D3.
+VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/base
 NETLIST_CORE_ODB ?= $(VERIFY_CORE_RESULTS)/6_final.odb
 NETLIST_TOP_ODB ?= $(VERIFY_TOP_RESULTS)/6_final.odb
-NETLIST_TOP_IDCODE ?= $(if $(findstring /eco/,$(NETLIST_TOP_ODB)),200511D3,100511D3)
+NETLIST_TOP_IDCODE ?= $(if $(findstring /eco/,$(NETLIST_TOP_ODB)),200511D3,300511D3)
 
 export_netlist = mkdir -p $(dir $(2)); rm -f $(2); \
   ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD) -exit -no_init scripts/export_netlist.tcl \

@@ -5,9 +5,13 @@ Release 1.2 metal ECO
 Release 1.2 is release 1.1 with one metal-only change at the top. It adds a
 sticky frame-discard flag to ``STATUS`` and raises the revision marks in
 ``VERSION`` and ``IDCODE`` (see :doc:`interface`). The four cores and every
-base layer of the top are unchanged. ``rtl/``, ``tb/`` and the flow still
-build release 1.1, and ``make`` builds release 1.2 from that database with
-the files in ``eco/``.
+base layer of the top are unchanged. At release 1.2's commit (3ec510f),
+``rtl/``, ``tb/`` and the flow build release 1.1, and ``make`` builds
+release 1.2 from that database with the files in ``eco/``. Later commits
+hold the patch in ``rtl/`` and ``tb/``, with ``IDCODE`` 0x3005_11D3 for the
+next mask set, so the patch no longer applies there: ``make eco-src`` stops
+with that message, and the files below are release 1.2's record, built at
+its commit.
 
 .. list-table::
    :header-rows: 1

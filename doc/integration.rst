@@ -17,7 +17,10 @@ Revisions
 Release 1.2 is release 1.1 with a metal-only change at the top
 (:doc:`eco`). The cores, the outline, the pins, the placement and every
 mask from TopVia1 up are the same, so a floorplan or package drawn for
-release 1.1 takes release 1.2 unchanged.
+release 1.1 takes release 1.2 unchanged. Release 1.3, the next mask set,
+is built on all layers from the RTL that holds release 1.2's change; it
+is not yet built, and its scan chains, and so its scan patterns, will
+differ from release 1.2's. The ``IDCODE`` version tells the three apart.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +28,27 @@ release 1.1 takes release 1.2 unchanged.
    * - item
      - release 1.1
      - release 1.2
+     - release 1.3
    * - ``VERSION`` (0x01)
      - 0x01
+     - 0x02
      - 0x02
    * - ``IDCODE``
      - 0x1005_11D3
      - 0x2005_11D3
+     - 0x3005_11D3
    * - ``STATUS`` bit 7
      - reads 0, writes ignored
      - frame-discard flag, cleared by a write to ``STATUS``
+     - as release 1.2
    * - scan chains 6 and 7
      - 2,174 flip-flops
      - 2,175 flip-flops
+     - of its own build
    * - changed masks
      -
      - Metal1 to Metal5, Via1 to Via4
+     - all
 
 Views
 =====
@@ -47,9 +56,11 @@ Views
 ``make handoff`` writes every view afresh to ``build/handoff/LEVEL/`` from
 the final databases of both levels, the repaired core
 (``build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb``) and
-release 1.2's top, the ECO on release 1.1's database
-(``build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb``), and then
-reads each view back. MODE is ``func``, ``shift``, ``capture`` or
+the top, and then reads each view back. Release 1.2's views are made at
+its commit, from the ECO on release 1.1's database
+(``build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb``); at later
+commits ``make handoff`` reads the top built from ``rtl/``
+(``build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb``). MODE is ``func``, ``shift``, ``capture`` or
 ``bist``, and CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or
 ``fast`` (1.32 V, -40 C, memories at -55 C).
 
@@ -374,7 +385,7 @@ that edge is bit ``k`` of the captured register.
    * - 2
      - data scan of 32 bits (``IDCODE``, selected by Test-Logic-Reset)
      - 32 zeros
-     - 0x2005_11D3 (release 1.1: 0x1005_11D3)
+     - 0x2005_11D3 (release 1.1: 0x1005_11D3, release 1.3: 0x3005_11D3)
    * - 3
      - instruction scan, ``BIST_SELECT``
      - 0 0 1 0

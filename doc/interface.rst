@@ -217,7 +217,7 @@ read 0 and ignore writes.
      - ``VERSION``
      - RO
      - 0x02
-     - design revision, 0x01 in releases 1.0 and 1.1
+     - design revision, 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2
    * - 0x02
      - ``CONTROL``
      - RW
@@ -326,8 +326,8 @@ significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
      - length
    * - 0001
      - ``IDCODE``
-     - device identification, captures 0x2005_11D3 (0x1005_11D3 in
-       releases 1.0 and 1.1)
+     - device identification, captures 0x3005_11D3 (see the table of
+       revisions below)
      - 32
    * - 0100
      - ``BIST_SELECT``
@@ -342,8 +342,32 @@ significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
      - captures 0
      - 1
 
-``IDCODE`` holds version 0x2 in bits 31:28, part number 0x0051 in bits
-27:12, manufacturer code 0x0E9 in bits 11:1 and 1 in bit 0.
+``IDCODE`` holds the mask set's version in bits 31:28, part number 0x0051
+in bits 27:12, manufacturer code 0x0E9 in bits 11:1 and 1 in bit 0. The
+version tells a tester the parts apart, since each mask set has scan chains
+and scan patterns of its own.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - release
+     - ``VERSION``
+     - ``IDCODE``
+     - what differs
+   * - 1.0, 1.1
+     - 0x01
+     - 0x1005_11D3
+     - ``STATUS`` bit 7 reads 0
+   * - 1.2
+     - 0x02
+     - 0x2005_11D3
+     - frame-discard flag in ``STATUS`` bit 7, by a metal-only change on
+       release 1.1's layout
+   * - 1.3
+     - 0x02
+     - 0x3005_11D3
+     - release 1.2's function and register map, built on all layers, with
+       scan chains of its own
 
 .. list-table:: ``BIST_SELECT``
    :header-rows: 1

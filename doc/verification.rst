@@ -483,9 +483,11 @@ covers them.
 Release 1.2
 -----------
 
-Release 1.2's bench is ``tb/ldpc_top_tb.sv`` with ``eco/release-1.2.patch``
+Release 1.2's bench was ``tb/ldpc_top_tb.sv`` with ``eco/release-1.2.patch``
 applied, in the copy that ``make eco-src`` writes to ``build/eco/src``
-together with the patched RTL (``designs/ldpc_top_eco.json``). Its run list
+together with the patched RTL (``designs/ldpc_top_eco.json``). The patch is
+now in ``rtl/`` and ``tb/``, and the bench differs from the patched one only
+in the ``IDCODE`` it expects, 0x3005_11D3 for the next mask set. Its run list
 is release 1.1's, because a bench has twelve runs at most. The expectations
 that the change moves are changed in the patch: the ``IDCODE`` constant
 (``tap``, ``reset_tap``), ``VERSION``'s reset value and the ``STATUS`` read
@@ -499,7 +501,8 @@ the frame-discard flag:
    * - case
      - check
    * - revision
-     - ``VERSION`` reads 0x02 and ``IDCODE`` 0x2005_11D3
+     - ``VERSION`` reads 0x02 and ``IDCODE`` 0x2005_11D3 (0x3005_11D3 in
+       ``tb/``)
    * - clearing write with no discard
      - writes of 0xFF and 0x00 leave ``STATUS`` at 0x00
    * - one discard
@@ -539,13 +542,16 @@ reads and writes to need the same number of ``clk`` edges from that start.
 That rests on the ring node's structure, not on the specification, and the
 single clean step of every series is what shows it to hold.
 
-``make ci`` applies the patch and runs the ECO configuration's lock, design
-and bench checks beside release 1.1's. ``make signoff`` runs the ECO's
-sign-off in full, coverage and mutants included, at release 1.1's bars, and
-runs the scan flush, the four-state reset, BIST with and without memory
-faults and the flat checks on the ECO's netlist (the BIST runs expect
-``IDCODE`` 0x2005_11D3 there). ``make eco-bad-input`` shows the release
-check stopping on a database with one spare moved by a site.
+At release 1.2's commit, ``make ci`` applied the patch and ran the ECO
+configuration's lock, design and bench checks beside release 1.1's, and
+``make signoff`` ran the ECO's sign-off in full, coverage and mutants
+included, at release 1.1's bars, and the scan flush, the four-state reset,
+BIST with and without memory faults and the flat checks on the ECO's
+netlist (the BIST runs expect ``IDCODE`` 0x2005_11D3 there). ``make
+eco-bad-input`` shows the release check stopping on a database with one
+spare moved by a site. With the change in ``rtl/``, ``make ci`` and ``make
+signoff`` run the top's own configuration on it and no longer apply the
+patch.
 
 Results
 =======

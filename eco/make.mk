@@ -8,12 +8,14 @@ TOP_ECO_RTL_RESULTS := $(patsubst %/base,%/eco_rtl,$(TOP_RESULTS))
 ECO_TOP_FILES := $(filter-out %/sram_1p_256x32.sv %/sram_1p_256x64.sv %/sram_1p_512x32.sv %/sram_1p_512x64.sv, \
   $(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 
-# release 1.1's RTL and testbench, patched in a copy
+# release 1.1's RTL and testbench, patched in a copy; rtl/ holds the patch
+# from release 1.2's commit on, so there it stops
 $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*/*.sv) $(wildcard tb/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -d $(ECO_SRC) --forward --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
+	  || { cat $(ECO_SRC)/patch.log; echo "$(ECO_PATCH) does not apply to rtl/ and tb/: build release 1.2 at its commit (doc/eco.rst)"; exit 1; }
 	touch $@
 
 eco-src: $(ECO_SRC)/applied

@@ -97,9 +97,10 @@ The rebuilt top is release 1.1's: the release check read 8,046 placed cells,
 141,577.632 um2 and the 112 spares of the table, the top's sign-off figures
 equal release 1.1's row for row in ``runs/signoff.csv``, and the ECO's log
 gives the same counts as trial 6 (44 nets touched; 89, 15, 12 and 0 markers
-in the router's first four passes; no antenna violation)::
+in the router's first four passes; no antenna violation; the spare table's
+path, printed in full, is given here from the repository's root)::
 
-   [INFO FLW-0974] release check: release 1.1, 8046 placed cells, 141577.632 um2, 112 spares as in /work/clean-12a/doc/spare_table.inc
+   [INFO FLW-0974] release check: release 1.1, 8046 placed cells, 141577.632 um2, 112 spares as in doc/spare_table.inc
    [INFO FLW-0978] eco: spare_1_flop_0 is in scan chain 6
    [INFO FLW-0978] eco: spare_4_flop_0 is in scan chain 7
    [INFO FLW-0987] eco: 14 wires of the clock trunk kept aside

@@ -7,7 +7,7 @@ STA ?= sta
 HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= 2
 HANDOFF_CORE_DB ?= build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb
-HANDOFF_TOP_DB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/eco/6_final.odb
+HANDOFF_TOP_DB ?= build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb
 HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_DB))6_final.gds
 
 # delivered SPEF and the timer's parasitics, @CORNER@ for a corner's full name
@@ -153,7 +153,7 @@ spare-table:
 
 # the clock and port timing tables of the integration notes, from the margins
 # of the top's constraints and sign-off's mean clock arrivals
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/ldpc_top_eco/report.json
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/ldpc_top/report.json
 
 handoff_tables = $(PYTHON) scripts/integration_tables.py --margins $(1)/ldpc_top/work --report $(HANDOFF_SIGNOFF_REPORT) --out $(2)
 

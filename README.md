@@ -25,9 +25,16 @@ rebuilt to the same figures, and the core, the top and the ECO
 project's own checks pass on release 1.2's netlists, and the hand-off views
 are built from the ECO's database. Attempt 1, on a691a4d, which lacked only
 the ECO's stop on an antenna violation, gave every figure the same. The
-figures below are release 1.2's. The RTL and bench change is
-`eco/release-1.2.patch`; `rtl/` and `tb/` are release 1.1's and still build
-it.
+figures below are release 1.2's. At its commit the RTL and bench change is
+`eco/release-1.2.patch`, and `rtl/` and `tb/` are release 1.1's; release
+1.2 is built from that commit.
+
+**Main** holds release 1.2's change in `rtl/` and `tb/` (commit bc1f5f7),
+with `IDCODE` 0x3005_11D3 for the next mask set, release 1.3, an all-layer
+build not yet made (`VERSION` stays 0x02). `make signoff` at main builds
+this RTL on release 1.1's flow until that release, and the files in `eco/`
+are release 1.2's record: the patch no longer applies to `rtl/`, and `make
+eco-src` stops with that message. No figure below comes from main's RTL.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -119,7 +126,7 @@ Open and estimated:
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `core/`, `top/`, and `common/` (SRAM wrappers, March C- engine, clock gate, synchronizers) |
-| `eco/` | release 1.2's metal ECO: the RTL and bench patch, the release check, the gate-level change and its reports |
+| `eco/` | release 1.2's metal ECO, kept as its record: the RTL and bench patch, the release check, the gate-level change and its reports |
 | `tb/` | self-checking testbenches of both levels, the memory models that take faults, and the list of open items (`tb/pending`) |
 | `model/` | bit-exact reference model, code construction, vector generator |
 | `tests/cases/` | vectors written by the model, bad inputs for the project's own checks |
@@ -139,13 +146,13 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, and lock, design and bench of release 1.2's patched copy; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
-| `make signoff` | both levels from a clean checkout to GDS, the core's repair, release 1.2's ECO on the top, the three sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
-| `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
+| `make signoff` | both levels from a clean checkout to GDS on release 1.1's flow with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
+| `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` stops, since `rtl/` holds the patch |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
 | `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
-| `make handoff` | the views for the modem's top level, from release 1.2's database, each read back (see `doc/integration.rst`) |
+| `make handoff` | the views for the modem's top level, each read back (see `doc/integration.rst`): release 1.2's from the ECO's database at its commit, and at main from the top built from `rtl/` |
 | `make clock-pictures`, `make power-table`, `make spare-table` | pictures and level tables of both levels' clock networks; power by tree level and group against release 1.0, from both sign-off runs; the spare cells' table of the integration notes |
 | `python3 model/gen_vectors.py` | writes the vectors in `tests/cases/` again |
 
