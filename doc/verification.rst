@@ -553,6 +553,18 @@ spare moved by a site. With the change in ``rtl/``, ``make ci`` and ``make
 signoff`` run the top's own configuration on it and no longer apply the
 patch.
 
+``signoff/ldpc_top.toml`` lists the flag's register,
+``u_regfile.frame_discarded``, in the qualified entry of the ring accesses,
+since the clearing write reaches it only through the register file's
+synchronized request. The ``crossings`` check was run on the top's
+synthesized netlist of that RTL (``1_synth.odb`` of ``make ci``'s build at
+146aba1, named by an uncommitted copy of the configuration): 19 of 20
+items pass, and the entry takes the flag's 16 crossings from the ring
+node's request registers in every mode. The item that fails is the scan
+lockup entry, whose latches the flow adds only after global placement.
+Without the flag in the entry, the same run fails on those 16 crossings in
+all four modes.
+
 Results
 =======
 
