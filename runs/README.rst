@@ -500,3 +500,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (kit deck with extra rules)
      - ECO: 141,578 (cells, none added); 226.64 mW; 50 nets rerouted
      - 3ec510f, make signoff from a clean checkout: release 1.2
+   * - :doc:`rtl-1.3-flow-1.1`
+     - ``ldpc_core``, ``ldpc_top``
+     - GDS, full sign-off of both: core SIGNOFF PASS, top SIGNOFF FAIL on one pin over the maximum capacitance (a 1.87 mm scan link)
+     - +0.282, +0.081
+     - 0.00
+     - +0.015, +0.035 (fast corner)
+     - 0
+     - 0 (kit deck with extra rules)
+     - top: 142,494 (cells); 227.21 mW
+     - 146aba1, make signoff from a clean checkout: the next mask set's RTL on release 1.1's flow

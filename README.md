@@ -35,6 +35,11 @@ build not yet made (`VERSION` stays 0x02). `make signoff` at main builds
 this RTL on release 1.1's flow until that release, and the files in `eco/`
 are release 1.2's record: the patch no longer applies to `rtl/`, and `make
 eco-src` stops with that message. No figure below comes from main's RTL.
+One `make signoff` of it on a fresh clone of 146aba1 (record
+`runs/rtl-1.3-flow-1.1.rst`) exited 2: the core is signed off as before,
+and the top fails only `electrical`, on one buffer driving a 1.87 mm scan
+link at 345.3 fF against 300 fF; the base-layer work of the next release
+takes that up.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -119,6 +124,7 @@ Open and estimated:
 | the bench times a ring write's effect from the ring node's structure | the edge at which the register file takes a write is not seen at the ports; the stepped reads show each series changing at one offset |
 | the top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads (the core has none); with the core's choice of cells, attempt 1 of release 1.1 spread the spine's port registers by 0.37 ns and missed setup at `s_axis_tvalid` (-0.058 ns), hold at `u_reorder`'s BIST inputs (-0.026 ns) and clock slew at four pins (161.6 ps): a balancing and leaf-sizing problem for the next base-layer build |
 | data slew is repaired only to the Liberty limit (2.51 ns at the slow corner) | the top's worst setup path passes an `sg13g2_nor3_1` at 1.38 ns of slew into 70 fF; the flow should hold 0.75 ns at both levels, which release 1.1 exceeds on 183 data nets of the top and 172 of the core (the flow's extraction, slow corner; 43 and 58 over 1 ns), about one buffer or upsize each, some 0.9% of the top's cell area and 0.2% of the core's, an estimate not yet run |
+| main's RTL on release 1.1's flow fails the top's `electrical` check | the two new register file flip-flops moved the top's scan stitching by location, and a link from `u_axis_out.m_axis_tdata[4]` at the east edge to `u_unload_arbiter.hold_data[43]` runs 1.87 mm through one `sg13g2_buf_1` (345.3 fF slow, 308.8 fF typical, limit 300 fF); setup there is +0.081 ns (`runs/rtl-1.3-flow-1.1.rst`) |
 | the top's spare groups follow the spine's cell density | the change used groups 0, 1, 2 and 4, whose gates lie 16 to 200 um from the nearest cell they join and up to 315 um from the farthest (`runs/release-1.2.rst`), and its longest spare output wire is 474.5 um at 0.391 ns; the clock and reset unit and the output stream's east registers have no group near them |
 
 ## Layout of the repository
