@@ -8,8 +8,8 @@ TOP_ECO_RTL_RESULTS := $(patsubst %/base,%/eco_rtl,$(TOP_RESULTS))
 ECO_TOP_FILES := $(filter-out %/sram_1p_256x32.sv %/sram_1p_256x64.sv %/sram_1p_512x32.sv %/sram_1p_512x64.sv, \
   $(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 
-# release 1.1's RTL and testbench, patched in a copy; rtl/ holds the patch
-# from release 1.2's commit on, so there it stops
+# release 1.1's RTL and testbench, patched in a copy; after release 1.2's
+# commit rtl/ holds the patch, so there it stops
 $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*/*.sv) $(wildcard tb/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)

@@ -84,3 +84,7 @@ BIST with and without memory faults passed on the RTL and on the
 netlists, with ``IDCODE`` 0x3005_11D3. The run rewrote
 ``doc/spare_table.inc``, ``doc/clock_ports.inc`` and the top's rows of
 ``runs/signoff.csv`` in its clone; those stay release 1.2's on main.
+
+``tb/pending`` lists the failing items (``ldpc_top:electrical:capacitance/*``)
+with these figures; ``signoff run signoff/ldpc_top.toml --only electrical``
+on this run's build then reads them as open.

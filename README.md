@@ -100,7 +100,8 @@ checks on release 1.2's netlists: scan flush of every chain, four-state
 reset, BIST with and without injected memory faults, flat timing and flat
 clock across the boundary, hold buffers, power peak. `make handoff` built
 and read back the views for the modem's top level (`doc/integration.rst`),
-from the ECO's database. `tb/pending` is empty.
+from the ECO's database. `tb/pending` lists one row, main's top's
+`electrical` capacitance items (below); release 1.2's runs had none.
 
 Open and estimated:
 
