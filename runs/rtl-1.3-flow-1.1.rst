@@ -36,6 +36,12 @@ about 66 um away. The two new flip-flops of the register file moved the
 stitching by location, and the flow repaired the long link with one small
 buffer, to its own extraction.
 
+.. image:: top-layout-rtl-1.3-trial.png
+
+The routed top of this run (``runs/top-layout-rtl-1.3-trial.png``, from
+its final DEF by ``scripts/layout_picture.py``): the spine between the
+cores' columns, as in release 1.1.
+
 .. list-table::
    :header-rows: 1
 
