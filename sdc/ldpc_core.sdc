@@ -37,6 +37,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
+# data slew, slow corner, the same at the top
+set_max_transition 0.75 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

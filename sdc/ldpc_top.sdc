@@ -29,6 +29,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# data slew, slow corner, the same in the core
+set_max_transition 0.75 [current_design]
+
 # test controls
 switch $mode {
   func -

@@ -1,6 +1,10 @@
 include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 
+[timing]
+# data slew, slow corner, as the SDC sets it
+max_slew_ns = 0.75
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_fault_models.sv"]

@@ -6,6 +6,10 @@ design = "designs/ldpc_top.json"
 # over 10 of its 180 min; the longest other check, lvs, took 27 of 90.
 patience = 1
 
+[timing]
+# data slew, slow corner, as the SDC sets it
+max_slew_ns = 0.75
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_fault_models.sv"]

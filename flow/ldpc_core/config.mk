@@ -39,7 +39,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW)/stitch.tcl
 export POST_RESIZE_TCL = $(CORE_FLOW)/place_repair.tcl
-export SLEW_MARGIN = 20
+# Repair works to 15% under the SDC's 0.75 ns: sign-off extracts 1.12 times
+# the flow's capacitance, which takes a load-bound slew 11% higher.
+export SLEW_MARGIN = 15
 export SCAN_CHAINS = 10
 
 # spare groups for metal-only fixes, added after scan stitching

@@ -62,9 +62,10 @@ export SPARE_GROUPS = 8
 export SPARE_SPACING = 50
 export HOLD_SLACK_MARGIN = 0.05
 
-# Repair works to a tighter slew, because the antenna diodes at the cores' pins
-# load long nets that read 12% over the slew limit once extracted.
-export SLEW_MARGIN = 40
+# Repair works to 20% under the SDC's 0.75 ns: sign-off extracts 1.12 times
+# the flow's capacitance, and the antenna diodes at the cores' pins come
+# after the routed repair.
+export SLEW_MARGIN = 20
 
 export SKIP_REPORT_METRICS ?= 0
 
