@@ -53,12 +53,20 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply_taps.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# The placer's own repair is not kept: at overflow 0.63 it buffered 1,284
+# nets to the data slew limit on early estimates (+15% area). Repair follows
+# placement instead.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 
-# spare groups for metal-only fixes, added after scan stitching
-export SPARE_GROUPS = 8
+# spare groups for metal-only fixes, added after scan stitching, one at the
+# median point of each unit's registers
+export SPARE_UNITS = input=u_axis_in,u_llr_expander,u_in_buf dispatcher=u_dispatcher \
+  reorder=u_reorder_buffer,u_reorder unload=u_unload_arbiter output=u_axis_out \
+  regfile=u_regfile,u_ring_node tap=u_tap bist=u_bist_ctrl clock=u_clock_reset
+export SPARE_GROUPS = 9
 export SPARE_SPACING = 50
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -86,5 +94,8 @@ export PRE_FILLCELL_TCL = $(TOP_FLOW)/trim_rows.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FINAL_REPORT_TCL = $(SHARED_FLOW)/eco_names.tcl
 
-# the core's repaired layout, merged into the GDS
-export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds
+# The core's repaired layout, as flow/ldpc_top/core_gds.py copies it for the
+# merge. Read as it is, its kit cells would be drawn a second time into the
+# kit's, and its vias into the top's of the same name. In the copy the kit
+# cells are references and the rest carry the prefix ldpc_core_.
+export ADDITIONAL_GDS += $(CORE_ABSTRACT)/ldpc_core.gds

@@ -178,6 +178,21 @@ foreach memory [$block getInsts] {
 
 source $::env(PROJECT_ROOT)/flow/scripts/split_clock_fanout.tcl
 
+# buffers sized by load and wire, and a memory's clock leaf at least
+# sg13g2_buf_4, since routing adds a quarter to the slew that sizing sees
+source $::env(PROJECT_ROOT)/flow/scripts/size_clock_leaves.tcl
+set memory_leaf [[ord::get_db] findMaster sg13g2_buf_4]
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock] || [[$memory getMaster] getName] eq "ldpc_core"} continue
+  foreach iterm [$memory getITerms] {
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$leaf getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $leaf swapMaster $memory_leaf
+    }
+  }
+}
+
 # The top's sinks are delayed to the middle of the core's internal
 # latency, so that flat skew across the hierarchy stays small. Delay cells go
 # in front of each root of the top's trees and then of each clock gate, so
@@ -203,13 +218,27 @@ source $::env(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl
 global_route
 estimate_parasitics -global_routing
 set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
-# The output slice is clocked 0.25 ns after the rest. Its inputs from the
-# spine cross the channel, m_axis_tready twice, and lose some 0.4 ns to the
-# derates on the insertion, while its outputs keep about 3 ns of slack.
-set slice_lag 0.25
-foreach {name lag} [list clock_top_feed 0 clock_slice_root $slice_lag clock_top_root 0] {
+foreach name {clock_top_feed clock_slice_root clock_port_root clock_top_root} {
   set root [$block findInst $name]
-  match_delay $root A [register_pins [[$root findITerm X] getNet]] [expr {$target + $lag}]
+  match_delay $root A [register_pins [[$root findITerm X] getNet]] $target max 1
+}
+
+# The output slice's inputs from the spine cross the channel, m_axis_tready
+# twice, while its outputs keep about 3 ns of slack. The slice is clocked
+# late by what its inputs lack of 0.1 ns setup slack here, at most 0.25 ns.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set slice_root [$block findInst clock_slice_root]
+set slice_sinks [register_pins [[$slice_root findITerm X] getNet]]
+set slice_slack 1e9
+foreach pin $slice_sinks {
+  set data [get_pins [get_full_name [get_cells -of_objects $pin]]/D]
+  set slice_slack [expr {min($slice_slack, [get_property $data slack_max])}]
+}
+set slice_lag [expr {min(0.25, max(0.0, 0.1 - $slice_slack))}]
+utl::info FLW 951 [format "output slice: setup slack %.3f ns on time, clocked %.3f ns late" $slice_slack $slice_lag]
+if {$slice_lag > 0} {
+  match_delay $slice_root A $slice_sinks [expr {$target + $slice_lag}] max 1
 }
 
 # ring_clk is matched to the top's clk sinks at the fast corner (the earliest
@@ -217,12 +246,22 @@ foreach {name lag} [list clock_top_feed 0 clock_slice_root $slice_lag clock_top_
 # ring node and the register file then bind on hold.
 set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
 set ring_root [$block findInst clock_ring_root]
-match_delay $ring_root A [register_pins [[$ring_root findITerm X] getNet]] [mean_arrival $top_sinks min] min
+match_delay $ring_root A [register_pins [[$ring_root findITerm X] getNet]] [mean_arrival $top_sinks min] min 1
 foreach gate [$block getInsts] {
   if {[$gate findITerm GCLK] ne "NULL"} {
-    match_delay $gate CLK [register_pins [[$gate findITerm GCLK] getNet]] $target
+    match_delay $gate CLK [register_pins [[$gate findITerm GCLK] getNet]] $target max 1
   }
 }
+
+# port registers of clk at the slow corner, as sign-off judges them
+set port_pins [concat [register_pins [[[$block findInst clock_port_root] findITerm X] getNet]] $slice_sinks]
+set port_mean [mean_arrival $port_pins]
+set port_skew 0
+foreach pin $port_pins {
+  set port_skew [expr {max($port_skew, abs([get_property $pin arrival_max_rise] - $port_mean))}]
+}
+utl::info FLW 952 [format "clk port registers: %d, mean %.3f ns, furthest %.3f ns from it" \
+  [llength $port_pins] $port_mean $port_skew]
 
 # Port budgets count from the mean arrival at the port registers, so the
 # constraints are read again once the tree and its delays are in place. ORFS

@@ -115,8 +115,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # Chains are ordered by their scan_in pins from west to east. Each takes a
-# column of the clk flip-flops, walked north along its west half and back
-# south along its east half, and then an equal share of the ring_clk
+# column of the spine's clk flip-flops, walked north along its west half and
+# back south along its east half, and then an equal share of the ring_clk
 # flip-flops, which lie at the south end near the cores' scan pins. A chain
 # thus changes clock once, and scan_in feeds a clk flip-flop, whose budget the
 # port carries.
@@ -127,27 +127,148 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set order [lsort -integer -index 1 $order]
 set ring_flops [lsort -integer -index 1 [lsearch -all -inline -index 3 $flops ring_clk]]
-set clk_flops [lsort -integer -index 1 [lsearch -all -inline -index 3 $flops clk]]
+
+# spine between the west and east cores
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set spine_x1 [$core_box xMin]
+set spine_x2 [$core_box xMax]
+set middle [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ldpc_core"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] + [$box xMax] < 2 * $middle} {
+    set spine_x1 [expr {max($spine_x1, [$box xMax])}]
+  } else {
+    set spine_x2 [expr {min($spine_x2, [$box xMin])}]
+  }
+}
+
+# Flip-flops outside the spine (the output slice in the east margin) form
+# groups of neighbours within 200 um. Each group is one run of the chain
+# nearest to it, the first for the west and the last for the east, so that
+# only the links into and out of the group are long.
+set spine_flops {}
+set outside {}
+foreach entry [lsearch -all -inline -index 3 $flops clk] {
+  set x [lindex $entry 1]
+  if {$x < $spine_x1 || $x > $spine_x2} {
+    lappend outside $entry
+  } else {
+    lappend spine_flops $entry
+  }
+}
+set clk_flops [lsort -integer -index 1 $spine_flops]
+set far_groups {}
+foreach entry [lsort -integer -index 2 $outside] {
+  lassign $entry inst x y
+  set joined -1
+  for {set group 0} {$group < [llength $far_groups]} {incr group} {
+    foreach member [lindex $far_groups $group] {
+      if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) < 200 * $dbu} {
+        set joined $group
+        break
+      }
+    }
+    if {$joined >= 0} break
+  }
+  if {$joined < 0} {
+    lappend far_groups [list $entry]
+  } else {
+    lset far_groups $joined [concat [lindex $far_groups $joined] [list $entry]]
+  }
+}
+set chain_groups {}
+foreach group $far_groups {
+  set rank [expr {[lindex $group 0 1] < $spine_x1 ? 0 : $chain_count - 1}]
+  dict lappend chain_groups $rank $group
+  utl::info FLW 927 [format "scan: %d flip-flops outside the spine at x %.0f um, y %.0f to %.0f um, on chain %d" \
+    [llength $group] [expr {double([lindex $group 0 1]) / $dbu}] [expr {double([lindex $group 0 2]) / $dbu}] \
+    [expr {double([lindex $group end 2]) / $dbu}] [lindex $order $rank 0]]
+}
+
+# A link over 300 um gets an sg13g2_buf_8 beside its driver, so that no
+# flip-flop or latch drives the long wire itself.
+proc repeat_link {net driver to_x to_y} {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] x y
+  if {abs($x - $to_x) + abs($y - $to_y) <= 300 * [$block getDbUnitsPerMicron]} {
+    return $net
+  }
+  set name "scan_repeater_$::scan_repeaters"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $net
+  incr ::scan_repeaters
+  return $net
+}
+
+proc link_length {from to} {
+  expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
+}
+
+# a group goes into the walk where it adds the least wire, in the direction
+# of y that suits the neighbours
+proc insert_group {walk group} {
+  set best_cost -1
+  foreach run [list $group [lreverse $group]] {
+    for {set position 0} {$position <= [llength $walk]} {incr position} {
+      set cost 0
+      if {$position > 0} {
+        incr cost [link_length [lindex $walk $position-1] [lindex $run 0]]
+      }
+      if {$position < [llength $walk]} {
+        incr cost [link_length [lindex $run end] [lindex $walk $position]]
+      }
+      if {$position > 0 && $position < [llength $walk]} {
+        incr cost [expr {-[link_length [lindex $walk $position-1] [lindex $walk $position]]}]
+      }
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $position $run]
+      }
+    }
+  }
+  lassign $best position run
+  return [linsert $walk $position {*}$run]
+}
+
 set ring_start 0
 set clk_start 0
 set latch_count 0
+set ::scan_repeaters 0
 foreach entry $order {
   set index [lindex $entry 0]
   set rank [lsearch -exact $order $entry]
   set ring_end [expr {($rank + 1) * [llength $ring_flops] / $chain_count}]
   set ring_group [lsort -integer -index 2 [lrange $ring_flops $ring_start [expr {$ring_end - 1}]]]
   set ring_start $ring_end
-  set clk_end [expr {$clk_start + [lindex $segment_lengths $index] - [llength $ring_group]}]
+  set groups {}
+  if {[dict exists $chain_groups $rank]} {
+    set groups [dict get $chain_groups $rank]
+  }
+  set outside_count 0
+  foreach group $groups {
+    incr outside_count [llength $group]
+  }
+  set clk_end [expr {$clk_start + [lindex $segment_lengths $index] - [llength $ring_group] - $outside_count}]
   set column [lrange $clk_flops $clk_start [expr {$clk_end - 1}]]
   set clk_start $clk_end
   set half [expr {[llength $column] / 2}]
   set north [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+  set walk [concat $north $south]
+  foreach group $groups {
+    set walk [insert_group $walk $group]
+  }
 
   # A synchronizer's first stage never ends a group, since a lockup latch
   # and another tree follow it.
   set path {}
-  foreach group [list [concat $north $south] $ring_group] {
+  foreach group [list $walk $ring_group] {
     set last [expr {[llength $group] - 1}]
     set swap $last
     while {$swap >= 0 && [string match $first_stage_pattern [[lindex $group $swap 0] getName]]} {
@@ -166,13 +287,18 @@ foreach entry $order {
 
   # the port buffer of scan_in[i] now feeds the segment, not u_core0
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set in_buffer [[lindex [[$scan_in getNet] getITerms] 0] getInst]
-  set net [[$in_buffer findITerm X] getNet]
   set core_in [[$block findInst u_core0] findITerm "scan_in\[$index\]"]
-  if {[$core_in getNet] ne $net} {
-    utl::error FLW 924 "scan_in\[$index\] does not reach u_core0 through one buffer"
+  set net [$scan_in getNet]
+  while {$net ne [$core_in getNet]} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] findITerm X] eq "NULL"} {
+      utl::error FLW 924 "scan_in\[$index\] does not reach u_core0 through buffers"
+    }
+    set in_buffer [[lindex $loads 0] getInst]
+    set net [[$in_buffer findITerm X] getNet]
   }
   $core_in disconnect
+  set driver $in_buffer
 
   # flip-flops in order, with a lockup latch at every change of clock and at
   # the end, each on the clock of the flip-flop before it
@@ -198,6 +324,7 @@ foreach entry $order {
       [$latch findITerm RESET_B] connect $tie_net
       set net [odb::dbNet_create $block "scan_top_${index}_lockup_$latch_count"]
       [$latch findITerm Q] connect $net
+      set driver $latch
       incr latch_count
     }
     if {$flop_entry eq "end"} {
@@ -205,7 +332,9 @@ foreach entry $order {
     }
     set previous [lindex $flop_entry 0]
     set previous_clock $clock
+    set net [repeat_link $net $driver {*}[$previous getLocation]]
     [$previous findITerm SCD] connect $net
+    set driver $previous
     set q [$previous findITerm Q]
     set net [$q getNet]
     if {$net eq "NULL"} {
@@ -214,6 +343,8 @@ foreach entry $order {
     }
     incr count
   }
+  lassign [$core_in getAvgXY] found pin_x pin_y
+  set net [repeat_link $net $driver $pin_x $pin_y]
   $core_in connect $net
 
   # u_core3's chain ends on the last flip-flop, whose Q takes over the loads
@@ -241,7 +372,7 @@ foreach entry $order {
   set length [expr {$count + $core_count * [lindex $core_lengths $index] + 1}]
   utl::info FLW 925 "scan chain $index: $count top flip-flops, $length in all, ends at [$last_flop getName]"
 }
-utl::info FLW 926 "$latch_count lockup latches in the top's segments"
+utl::info FLW 926 "$latch_count lockup latches and $::scan_repeaters link buffers in the top's segments"
 
 # supplies of the latches and ties
 global_connect

@@ -57,9 +57,11 @@ proc register_pins {net} {
   return $pins
 }
 
-# delay cells, largest first, in front of the pin until the mean arrival of
-# the sinks is within the smallest step of the target
-proc match_delay {inst pin_name sinks target {side max}} {
+# Delay cells, largest first, in front of the pin until the mean arrival of
+# the sinks is within the smallest step of the target. With short set, a cell
+# is kept only if the mean stays at or below the target, and the finer cells
+# down to sg13g2_buf_1 close the rest.
+proc match_delay {inst pin_name sinks target {side max} {short 0}} {
   set block [ord::get_db_block]
   set input [$inst findITerm $pin_name]
   set source_net [$input getNet]
@@ -68,7 +70,11 @@ proc match_delay {inst pin_name sinks target {side max}} {
   $source_net setDoNotTouch 0
   $inst setDoNotTouch 0
   set count 0
-  foreach master_name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+  set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  if {$short} {
+    set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+  }
+  foreach master_name $masters {
     set master [[ord::get_db] findMaster $master_name]
     while {[set shortfall [expr {$target - [mean_arrival $sinks $side]}]] > 0} {
       set upstream [$input getNet]
@@ -85,7 +91,8 @@ proc match_delay {inst pin_name sinks target {side max}} {
       [$cell findITerm X] connect $net
       $input connect $net
       end_change
-      if {abs($target - [mean_arrival $sinks $side]) > $shortfall} {
+      set arrival [mean_arrival $sinks $side]
+      if {($short && $arrival > $target) || (!$short && abs($target - $arrival) > $shortfall)} {
         start_change
         $input disconnect
         [$cell findITerm A] disconnect

@@ -4,10 +4,11 @@
 set block [ord::get_db_block]
 
 # Each tie drives at most 8 pins, the kit's default_max_fanout, because the tie
-# cells declare no limit of their own. Every pin lies within 30 um of its tie's
-# output (Manhattan) at global placement, so a full net holds at most about
-# 240 um of wire and eight pins of 5 fF, some 80 fF against the 300 fF
-# default_max_capacitance of every corner.
+# cells declare no limit of their own. Pins are grouped within 30 um of each
+# other (Manhattan) at global placement. A tie that finds no row site nearer
+# than that, beside a keep-out, may lie up to 60 um from a pin, so a full net
+# holds at most about 480 um of wire and eight pins of 5 fF, some 140 fF
+# against the 300 fF default_max_capacitance of every corner.
 set ::tie_fanout 8
 set ::tie_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 
@@ -181,10 +182,10 @@ proc check_ties {block pin_name tie_names load_names} {
       lassign [$iterm getAvgXY] found x y
       set pin_distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
       set widest [expr {max($widest, $pin_distance)}]
-      if {$pin_distance > $::tie_reach} {
+      if {$pin_distance > 2 * $::tie_reach} {
         set microns [expr {double($pin_distance) / [$block getDbUnitsPerMicron]}]
         utl::error FLW 982 [format "share_ties: %s is %.2f um from %s/%s, over %.0f um" $name $microns \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {double($::tie_reach) / [$block getDbUnitsPerMicron]}]]
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {2.0 * $::tie_reach / [$block getDbUnitsPerMicron]}]]
       }
     }
   }

@@ -203,8 +203,49 @@ proc spare_points {cells count} {
     [spare_points [lrange $cells $cut end] [expr {$count - $first}]]]
 }
 
+# Where SPARE_UNITS names the units (name=prefix,prefix ...), each gets one
+# group at the median point of its placed registers.
+proc unit_points {block units spacing} {
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![$inst isPlaced]
+        || ![regexp {^(u_[a-z0-9_]+)[./]} [$inst getName] -> prefix]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend registers $prefix [list $x $y]
+  }
+  set points {}
+  foreach unit $units {
+    lassign [split $unit =] name prefixes
+    set cells {}
+    foreach prefix [split $prefixes ,] {
+      if {![dict exists $registers $prefix]} {
+        utl::error FLW 993 "spare_cells: no placed register of $prefix for the group of $name"
+      }
+      lappend cells {*}[dict get $registers $prefix]
+    }
+    lassign [lindex [spare_points $cells 1] 0] x y
+    foreach point $points {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $spacing * $dbu} {
+        set y [expr {$y + round($spacing * $dbu)}]
+      }
+    }
+    lappend points [list $x $y $name]
+  }
+  return $points
+}
+
 # group centres of each region
 set points {}
+if {[info exists ::env(SPARE_UNITS)]} {
+  if {[llength $::env(SPARE_UNITS)] != $spare_groups} {
+    utl::error FLW 991 "spare_cells: [llength $::env(SPARE_UNITS)] units for $spare_groups groups"
+  }
+  set points [unit_points $block $::env(SPARE_UNITS) $spare_spacing]
+  set regions {}
+}
 dict for {name extent} $regions {
   lassign $extent x1 y1 x2 y2
   set count [dict get $region_groups $name]
@@ -249,7 +290,9 @@ dict for {name extent} $regions {
     lappend points [list {*}$point $name]
   }
 }
-set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+if {![info exists ::env(SPARE_UNITS)]} {
+  set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+}
 
 # row segments by height
 set row_segments {}
@@ -300,27 +343,49 @@ foreach point $points {
   }
   set x1 [expr {$core_x1 + round(double($x1 - $core_x1) / $site_width) * $site_width}]
   set y1 [expr {$core_y1 + round(double($y1 - $core_y1) / $row_height) * $row_height}]
-  foreach extent $obstructions {
-    lassign $extent ox1 oy1 ox2 oy2
-    if {$x1 < $ox2 && $x1 + $box_width > $ox1 && $y1 < $oy2 && $y1 + $box_height > $oy1} {
-      utl::error FLW 994 [format "spare_cells: group %d in the %s cannot leave the macro or keep-out at %.2f %.2f um" \
-        $group $region [expr {double($ox1) / $dbu}] [expr {double($oy1) / $dbu}]]
+
+  # the nearest spot within 100 um whose three rows hold the box clear of
+  # every macro and keep-out
+  set spots {}
+  set reach [expr {100 * $dbu}]
+  for {set dy [expr {-$reach / $row_height * $row_height}]} {$dy <= $reach} {incr dy $row_height} {
+    for {set dx [expr {-$reach / $site_width * $site_width}]} {$dx <= $reach} {incr dx [expr {4 * $site_width}]} {
+      lappend spots [list [expr {abs($dx) + abs($dy)}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
     }
   }
-  for {set row 0} {$row < 3} {incr row} {
-    set row_y [expr {$y1 + $row * $row_height}]
-    set covered 0
-    if {[dict exists $row_segments $row_y]} {
-      foreach segment [dict get $row_segments $row_y] {
-        if {[lindex $segment 0] <= $x1 && $x1 + $box_width <= [lindex $segment 1]} {
-          set covered 1
-        }
+  set found 0
+  foreach spot [lsort -integer -index 0 $spots] {
+    lassign $spot distance spot_x spot_y
+    set clear 1
+    foreach extent $obstructions {
+      lassign $extent ox1 oy1 ox2 oy2
+      if {$spot_x < $ox2 && $spot_x + $box_width > $ox1 && $spot_y < $oy2 && $spot_y + $box_height > $oy1} {
+        set clear 0
+        break
       }
     }
-    if {!$covered} {
-      utl::error FLW 994 [format "spare_cells: group %d in the %s has no row at %.2f %.2f um" \
-        $group $region [expr {double($x1) / $dbu}] [expr {double($row_y) / $dbu}]]
+    for {set row 0} {$clear && $row < 3} {incr row} {
+      set row_y [expr {$spot_y + $row * $row_height}]
+      set covered 0
+      if {[dict exists $row_segments $row_y]} {
+        foreach segment [dict get $row_segments $row_y] {
+          if {[lindex $segment 0] <= $spot_x && $spot_x + $box_width <= [lindex $segment 1]} {
+            set covered 1
+          }
+        }
+      }
+      set clear $covered
     }
+    if {$clear} {
+      set x1 $spot_x
+      set y1 $spot_y
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    utl::error FLW 994 [format "spare_cells: group %d in the %s has no free rows within 100 um of %.2f %.2f um" \
+      $group $region [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
   }
 
   # cells, ties and their nets
