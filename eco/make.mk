@@ -53,7 +53,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/discard_flag.tcl
 
 eco-route: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_CORE_GDS)
 	$(call orfs,ldpc_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco-gds: $(TOP_ECO_RESULTS)/6_final.gds

@@ -76,6 +76,49 @@ def check_gds(path, macros):
             sys.exit(f"{path}: ldpc_core is empty")
     fillers = sum(count for name, count in placed.items() if name.startswith("sg13g2_fill"))
     print(f"gds: ldpc_top {top.dbbox().width():.2f} by {top.dbbox().height():.2f} um, {fillers} filler cells at the top")
+    return layout
+
+
+def layer_counts(layout, cell):
+    counts = {}
+    for layer in layout.layer_indexes():
+        size = cell.shapes(layer).size()
+        if size:
+            info = layout.get_info(layer)
+            counts[(info.layer, info.datatype)] = size
+    return counts
+
+
+def describe(counts):
+    return " ".join(f"{layer}/{datatype}:{size}" for (layer, datatype), size in sorted(counts.items()))
+
+
+# The reader stops on a repeated structure, so a cell that the merge drew
+# twice shows in its shape counts. Cells inside the memories are left out:
+# the kit's memory files give cells of one name different contents, which the
+# merge adds up among the top's memories already.
+def check_kit_cells(path, layout, kit_paths):
+    compared = {}
+    for kit_path in kit_paths:
+        kit = db.Layout()
+        kit.read(kit_path)
+        for own in kit.top_cells():
+            cell = layout.cell(own.name)
+            if cell is None:
+                continue
+            found, expected = layer_counts(layout, cell), layer_counts(kit, own)
+            if found != expected:
+                sys.exit(f"{path}: {own.name} has shapes {describe(found)}, where {kit_path} has {describe(expected)}")
+            compared[own.name] = sum(expected.values())
+    standard = [name for name in compared if name.startswith("sg13g2_")]
+    if not standard:
+        sys.exit(f"{path} holds no standard cell of the kit's {' '.join(kit_paths)}")
+    for cell in layout.each_cell():
+        copies = [name for name in compared if cell.name != name and cell.name.endswith("_" + name)]
+        if copies:
+            sys.exit(f"{path}: {cell.name} holds {copies[0]} a second time, under another name")
+    print(f"gds: {len(standard)} standard cells and {len(compared) - len(standard)} memories of the kit, "
+          f"each once and with the kit's shapes per layer, {sum(compared.values())} shapes in all")
 
 
 parser = argparse.ArgumentParser()
@@ -84,8 +127,9 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--core-netlist", required=True)
 parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--macro", action="append", default=[])
+parser.add_argument("--kit", action="append", required=True)
 arguments = parser.parse_args()
-for path in (arguments.gds, arguments.lef, arguments.core_netlist, arguments.top_netlist):
+for path in [arguments.gds, arguments.lef, arguments.core_netlist, arguments.top_netlist] + arguments.kit:
     try:
         with open(path, "rb") as file:
             if not file.read(1):
@@ -94,5 +138,6 @@ for path in (arguments.gds, arguments.lef, arguments.core_netlist, arguments.top
         sys.exit(f"{path}: {error.strerror}")
 check_netlists(arguments.core_netlist, arguments.top_netlist)
 check_lef(arguments.lef)
-check_gds(arguments.gds, arguments.macro)
+layout = check_gds(arguments.gds, arguments.macro)
+check_kit_cells(arguments.gds, layout, arguments.kit)
 print("HANDOFF GDS, LEF AND NETLISTS READ")

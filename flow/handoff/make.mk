@@ -161,9 +161,13 @@ integration-tables:
 	$(call handoff_tables,$(HANDOFF_DIR),doc/clock_ports.inc)
 
 # each view read back once, by KLayout and Python, OpenROAD and OpenSTA
+HANDOFF_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
 handoff_check_views = $(PYTHON) flow/handoff/check_views.py --gds $(1)/ldpc_top/ldpc_top.gds --lef $(1)/ldpc_top/ldpc_top.lef \
   --core-netlist $(1)/ldpc_core/ldpc_core.v --top-netlist $(1)/ldpc_top/ldpc_top.v \
-  $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),--macro $(macro)) > $(1)/check_views.log 2>&1; \
+  $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),--macro $(macro)) \
+  $(foreach kit,$(HANDOFF_KIT_GDS),--kit $(kit)) > $(1)/check_views.log 2>&1; \
   status=$$?; cat $(1)/check_views.log; test $$status -eq 0
 
 handoff_check_layout = CHECK_DIR=$(1) CHECK_MACROS="$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS)" \
@@ -206,6 +210,11 @@ handoff_bad_case = rm -rf $(HANDOFF_BAD)/$(1); mkdir -p $(HANDOFF_BAD)/$(1)/ldpc
     ln -s $(CURDIR)/$$view $(HANDOFF_BAD)/$(1)/$$(basename $$(dirname $$view))/$$(basename $$view); \
   done
 
+# a kit cell drawn twice on the same shapes, as a merge into a cell of the same name leaves it
+handoff_double_cell = $(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  cell = layout.cell(sys.argv[2]); twin = layout.create_cell("twin"); twin.copy_shapes(cell); cell.copy_shapes(twin); \
+  layout.delete_cell(twin.cell_index()); layout.write(sys.argv[3])'
+
 handoff_must_fail = if ( $(1) ) > $(2).out 2>&1; then echo "$(3) passed"; exit 1; \
   elif grep -q -e "$(4)" $(2).out; then echo "$(3) fails, as it must: $$(grep -m1 -e "$(4)" $(2).out)"; \
   else echo "$(3) failed, but not with \"$(4)\""; tail -n 5 $(2).out; exit 1; fi
@@ -224,6 +233,10 @@ handoff-bad-input:
 	@$(call handoff_bad_case,gds)
 	@ln -sf $(CURDIR)/$(dir $(HANDOFF_CORE_DB))6_final.gds $(HANDOFF_BAD)/gds/ldpc_top/ldpc_top.gds
 	@$(call handoff_must_fail,$(call handoff_check_views,$(HANDOFF_BAD)/gds),$(HANDOFF_BAD)/gds,a GDS without ldpc_top,not ldpc_top alone)
+	@$(call handoff_bad_case,kit)
+	@$(handoff_double_cell) $(HANDOFF_DIR)/ldpc_top/ldpc_top.gds sg13g2_buf_1 $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.doubled.gds
+	@mv -f $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.doubled.gds $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.gds
+	@$(call handoff_must_fail,$(call handoff_check_views,$(HANDOFF_BAD)/kit),$(HANDOFF_BAD)/kit,a GDS with sg13g2_buf_1 drawn twice,sg13g2_buf_1 has shapes)
 	@$(call handoff_bad_case,netlist)
 	@{ cat $(HANDOFF_DIR)/ldpc_core/ldpc_core.v; printf 'module ldpc_top;\nendmodule\n'; } > $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra
 	@mv -f $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v

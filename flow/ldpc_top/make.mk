@@ -1,5 +1,5 @@
 .PHONY: top-abstract top-views top-synth top-floorplan top-place top-place-report top-early top-signoff top-stale
-.PHONY: top-chains top-cts top-cts-report top-grt top-route top-gds
+.PHONY: top-chains top-cts top-cts-report top-grt top-route top-core-gds top-gds
 
 TOP_RESULTS := $(call results,ldpc_top)
 TOP_REPORTS := $(call reports,ldpc_top)
@@ -102,7 +102,21 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs,ldpc_top) route
 
-top-gds: top-route
+# The merge's own list of files, which holds the copy, tells the script which
+# kit files come before it.
+TOP_CORE_GDS := $(TOP_ABSTRACT)/ldpc_core.gds
+TOP_KIT_GDS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/*.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/*.gds)
+
+$(TOP_CORE_GDS): $(CORE_ECO_RESULTS)/6_final.gds flow/ldpc_top/core_gds.py
+	mkdir -p $(TOP_ABSTRACT)
+	merge="$$($(call orfs,ldpc_top) print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	  $(PYTHON) flow/ldpc_top/core_gds.py --core $< --merge $$merge --kit $(TOP_KIT_GDS) --out $@ \
+	  > $(TOP_ABSTRACT)/core_gds.log 2>&1 || { tail -n 3 $(TOP_ABSTRACT)/core_gds.log; exit 1; }
+	@cat $(TOP_ABSTRACT)/core_gds.log
+
+top-core-gds: $(TOP_CORE_GDS)
+
+top-gds: top-route $(TOP_CORE_GDS)
 	$(call orfs,ldpc_top) finish
 
 top-early: top-synth
