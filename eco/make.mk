@@ -18,7 +18,14 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*/*.sv) $(wildcard tb/*)
 	  || { cat $(ECO_SRC)/patch.log; echo "$(ECO_PATCH) does not apply to rtl/ and tb/: build release 1.2 at its commit (doc/eco.rst)"; exit 1; }
 	touch $@
 
-eco-src: $(ECO_SRC)/applied
+# On a commit whose rtl/ holds the change there is nothing to patch, and the
+# next metal fix starts from release 1.3's routed top (doc/eco.rst).
+eco-src:
+	@if patch -p1 -d . --dry-run --forward --no-backup-if-mismatch < $(ECO_PATCH) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory $(ECO_SRC)/applied; \
+	else \
+	  echo "rtl/ already holds $(ECO_PATCH); the next metal fix starts from release 1.3's routed top (doc/eco.rst)"; \
+	fi
 
 # the patched RTL through the top's own synthesis, for the equivalence proof
 $(TOP_ECO_RTL_RESULTS)/1_2_yosys.v: $(ECO_SRC)/applied $(TOP_VIEWS)

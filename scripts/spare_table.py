@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("databases", nargs="+", help="final database of a level")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--units", help="the top's flow configuration, whose SPARE_UNITS names each group's unit")
     arguments = parser.parse_args()
 
     levels = [read_spares(path) for path in arguments.databases]
@@ -52,7 +53,15 @@ def main():
 
     # one row per group
     lines += [".. list-table:: Spare groups", "   :header-rows: 1", ""]
-    for number, heading in enumerate(("level", "group", "cells", "ties", "centre x (um)", "centre y (um)")):
+    units = []
+    if arguments.units:
+        text = open(arguments.units).read().replace("\\\n", " ")
+        match = re.search(r"^export SPARE_UNITS = (.*)$", text, re.MULTILINE)
+        if not match:
+            sys.exit(f"spare_table: no SPARE_UNITS in {arguments.units}")
+        units = [entry.split("=") for entry in match.group(1).split()]
+    for number, heading in enumerate(("level", "group", "cells", "ties", "centre x (um)", "centre y (um)",
+                                      "unit", "nearest register (um)")):
         lines.append(f"   {'*' if number == 0 else ' '} - {heading}")
     for block, spares in levels:
         groups = {}
@@ -63,7 +72,20 @@ def main():
             boxes = [inst.getBBox() for inst in insts]
             x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) // 2
             y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) // 2
-            values = (block.getName(), group, len(insts) - ties, ties, microns(block, x), microns(block, y))
+            unit, nearest = "", ""
+            if units and block.getName() == "ldpc_top":
+                if group >= len(units):
+                    sys.exit(f"spare_table: group {group} of ldpc_top has no unit")
+                unit, prefixes = units[group]
+                distances = [abs(x - reg.getLocation()[0]) + abs(y - reg.getLocation()[1])
+                             for reg in block.getInsts()
+                             if reg.getMaster().isSequential() and not reg.getName().startswith("spare_")
+                             and reg.getName().split(".")[0] in prefixes.split(",")]
+                if not distances:
+                    sys.exit(f"spare_table: no register of {prefixes} in {block.getName()}")
+                nearest = microns(block, min(distances))
+            values = (block.getName(), group, len(insts) - ties, ties, microns(block, x), microns(block, y),
+                      unit, nearest)
             lines.append(f"   * - ``{values[0]}``")
             lines += [f"     - {value}" for value in values[1:]]
     lines.append("")

@@ -140,7 +140,7 @@ pin-table:
 	@tail -n 1 $(HANDOFF_DIR)/work/pin_table.log
 
 # the spare cells of both levels, from the final databases
-spare_table = $(PYTHON) scripts/spare_table.py $(HANDOFF_CORE_DB) $(HANDOFF_TOP_DB) --out $(1) > $(2) 2>&1 \
+spare_table = $(PYTHON) scripts/spare_table.py $(HANDOFF_CORE_DB) $(HANDOFF_TOP_DB) --units flow/ldpc_top/config.mk --out $(1) > $(2) 2>&1 \
   || { tail -n 3 $(2); exit 1; }
 
 $(HANDOFF_DIR)/ldpc_top/spare_table.inc:

@@ -177,36 +177,6 @@ foreach iterm [$clock_net getITerms] {
 }
 utl::info FLW 934 "$top_sinks top sinks below the split, $memory_pins memory clock pins held back"
 
-# The spine's port registers get a tree of their own from a second fixed
-# root beside the first, so that the tree builder balances them against each
-# other. On the shared tree they spread by 0.37 ns.
-set test_ports {clk ring_clk tck rst_n ring_rst_n trst_n scan_en scan_mode}
-set port_inputs [lmap port [get_ports -quiet *] {
-  if {[get_property $port direction] ne "input" || [get_full_name $port] in $test_ports} continue
-  set port
-}]
-set port_registers {}
-foreach cell [concat [get_cells -quiet [all_fanout -from $port_inputs -endpoints_only -only_cells]] \
-                     [get_cells -quiet [all_fanin -to [all_outputs] -startpoints_only -only_cells]]] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $top_net} {
-    dict set port_registers [$inst getName] $inst
-  }
-}
-set port_root [odb::dbInst_create $block $root_master clock_port_root]
-place_at $port_root [expr {$centre_x + 20 * $dbu}] $split_y
-$port_root setPlacementStatus FIRM
-[$port_root findITerm A] connect $feed_net
-set port_net [odb::dbNet_create $block clock_ports]
-$port_net setSigType CLOCK
-[$port_root findITerm X] connect $port_net
-foreach inst [dict values $port_registers] {
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect $port_net
-}
-utl::info FLW 936 "[dict size $port_registers] port registers of the spine on their own tree"
-
 # ring_clk gets a root of its own beside its pin, where its tree is later
 # delayed to the latency of clk, since the two are in phase in shift.
 set ring_net [port_clock_net ring_clk]
@@ -236,7 +206,7 @@ foreach net [concat $trunk_nets $branch_nets] {
 }
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]]
-      || [$inst getName] in {clock_top_feed clock_top_root clock_port_root clock_slice_root clock_ring_root}} {
+      || [$inst getName] in {clock_top_feed clock_top_root clock_slice_root clock_ring_root}} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
@@ -256,4 +226,4 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter 60 -sink_clustering_buffer sg13g2_buf_2 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
-  -dont_use_dummy_load -clk_nets [concat $tree_nets clock_ports]]
+  -dont_use_dummy_load -clk_nets $tree_nets]

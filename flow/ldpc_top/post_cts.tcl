@@ -218,7 +218,7 @@ source $::env(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl
 global_route
 estimate_parasitics -global_routing
 set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
-foreach name {clock_top_feed clock_slice_root clock_port_root clock_top_root} {
+foreach name {clock_top_feed clock_slice_root clock_top_root} {
   set root [$block findInst $name]
   match_delay $root A [register_pins [[$root findITerm X] getNet]] $target max 1
 }
@@ -252,16 +252,6 @@ foreach gate [$block getInsts] {
     match_delay $gate CLK [register_pins [[$gate findITerm GCLK] getNet]] $target max 1
   }
 }
-
-# port registers of clk at the slow corner, as sign-off judges them
-set port_pins [concat [register_pins [[[$block findInst clock_port_root] findITerm X] getNet]] $slice_sinks]
-set port_mean [mean_arrival $port_pins]
-set port_skew 0
-foreach pin $port_pins {
-  set port_skew [expr {max($port_skew, abs([get_property $pin arrival_max_rise] - $port_mean))}]
-}
-utl::info FLW 952 [format "clk port registers: %d, mean %.3f ns, furthest %.3f ns from it" \
-  [llength $port_pins] $port_mean $port_skew]
 
 # Port budgets count from the mean arrival at the port registers, so the
 # constraints are read again once the tree and its delays are in place. ORFS

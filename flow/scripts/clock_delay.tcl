@@ -78,7 +78,11 @@ proc match_delay {inst pin_name sinks target {side max} {short 0}} {
     set master [[ord::get_db] findMaster $master_name]
     while {[set shortfall [expr {$target - [mean_arrival $sinks $side]}]] > 0} {
       set upstream [$input getNet]
-      set name "clock_delay_[string map {/ _ . _ [ _ ] _} [$inst getName]]_$count"
+      set serial $count
+      while {[$block findInst "clock_delay_[string map {/ _ . _ [ _ ] _} [$inst getName]]_$serial"] ne "NULL"} {
+        incr serial
+      }
+      set name "clock_delay_[string map {/ _ . _ [ _ ] _} [$inst getName]]_$serial"
       start_change
       set cell [odb::dbInst_create $block $master $name]
       lassign [$inst getLocation] x y

@@ -204,7 +204,8 @@ proc spare_points {cells count} {
 }
 
 # Where SPARE_UNITS names the units (name=prefix,prefix ...), each gets one
-# group at the median point of its placed registers.
+# group at its placed register nearest the median point of them all, since
+# the median of a unit split in two places lies beside neither.
 proc unit_points {block units spacing} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
@@ -226,7 +227,15 @@ proc unit_points {block units spacing} {
       }
       lappend cells {*}[dict get $registers $prefix]
     }
-    lassign [lindex [spare_points $cells 1] 0] x y
+    lassign [lindex [spare_points $cells 1] 0] median_x median_y
+    set nearest -1
+    foreach cell $cells {
+      set distance [expr {abs([lindex $cell 0] - $median_x) + abs([lindex $cell 1] - $median_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        lassign $cell x y
+      }
+    }
     foreach point $points {
       if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $spacing * $dbu} {
         set y [expr {$y + round($spacing * $dbu)}]
