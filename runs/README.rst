@@ -510,3 +510,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (kit deck with extra rules)
      - top: 142,494 (cells); 227.21 mW
      - 146aba1, make signoff from a clean checkout: the next mask set's RTL on release 1.1's flow
+   * - :doc:`rtl-1.3-base-layer-1` (core)
+     - ``ldpc_core``
+     - routed and repaired, sign-off: every check but ``record`` (setup better than recorded)
+     - +0.611
+     - 0.00
+     - +0.013
+     - 0
+     - 0 (kit deck with extra rules)
+     - 601,870 (cells); 55.18 mW
+     - eb50f65, the 0.75 ns data slew limit
+   * - :doc:`rtl-1.3-base-layer-1` (top)
+     - ``ldpc_top``
+     - clock tree and repair, placement parasitics
+     - +0.035
+     - 0.00
+     - +0.050 after 290 hold buffers (-0.726 before, at ``u_in_buf``'s data inputs)
+     - not routed
+     - not routed
+     - not measured
+     - 51a100d, release 1.3's stitching, spare groups and tree

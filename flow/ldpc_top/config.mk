@@ -67,7 +67,7 @@ export SPARE_UNITS = input=u_axis_in,u_llr_expander,u_in_buf dispatcher=u_dispat
   reorder=u_reorder_buffer,u_reorder unload=u_unload_arbiter output=u_axis_out \
   regfile=u_regfile,u_ring_node tap=u_tap bist=u_bist_ctrl clock=u_clock_reset
 export SPARE_GROUPS = 9
-export SPARE_SPACING = 50
+export SPARE_SPACING = 30
 export HOLD_SLACK_MARGIN = 0.05
 
 # Repair works to 20% under the SDC's 0.75 ns: sign-off extracts 1.12 times

@@ -31,15 +31,19 @@ figures below are release 1.2's. At its commit the RTL and bench change is
 
 **Main** holds release 1.2's change in `rtl/` and `tb/` (commit bc1f5f7),
 with `IDCODE` 0x3005_11D3 for the next mask set, release 1.3, an all-layer
-build not yet made (`VERSION` stays 0x02). `make signoff` at main builds
-this RTL on release 1.1's flow until that release, and the files in `eco/`
-are release 1.2's record: the patch no longer applies to `rtl/`, and `make
-eco-src` stops with that message. No figure below comes from main's RTL.
-One `make signoff` of it on a fresh clone of 146aba1 (record
-`runs/rtl-1.3-flow-1.1.rst`) exited 2: the core is signed off as before,
-and the top fails only `electrical`, on one buffer driving a 1.87 mm scan
-link at 345.3 fF against 300 fF; the base-layer work of the next release
-takes that up.
+build (`VERSION` stays 0x02). Its flow is release 1.3's, partly run: a data
+slew limit of 0.75 ns at both levels, scan links of bounded length and spare
+groups beside each unit at the top, a top clock tree sized from its loads,
+and a top GDS that holds each kit cell once (`runs/rtl-1.3-base-layer-1.rst`).
+The core on this flow passes every sign-off check but `record`, whose
+setup figure improved from +0.282 to +0.611 ns; the top has been built to
+its clock tree, and no `make signoff` of release 1.3 has been run. No
+figure below comes from main. The files in `eco/` are release 1.2's
+record, and `make eco-src` says that the next metal fix starts from
+release 1.3's routed top. One `make signoff` of main's RTL on release 1.1's
+flow (146aba1, `runs/rtl-1.3-flow-1.1.rst`) failed the top's `electrical`
+check on a 1.87 mm scan link at 345.3 fF against 300 fF, which the new
+stitching addresses.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -110,22 +114,22 @@ Open and estimated:
 | glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); the top's 0.198% drop leaves a wide margin to its 1.0% |
 | the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
 | `make power` propagates the activity of the combinational logic from the RTL's pins | on release 1.1's layout it reads 82.7 to 83.6 mW a core where sign-off's gate-level activity gives 54.2 mW; sign-off's figure is the peak (`doc/power_peak.rst`) |
-| the top's GDS merges the core's GDS into cells of the kit's names | every kit cell that both hold is drawn twice, on the same shapes |
+| the top's GDS merged the core's GDS into cells of the kit's names | every kit cell that both held was drawn twice; the merge now reads a copy whose kit cells are references (`flow/ldpc_top/core_gds.py`), shown on a trial merge with the core of this flow, not yet on a routed top; the kit's memory GDS files share inner cell names with different contents, which the merge still stacks |
 | three core mutants survive | each is shown in `doc/verification.rst` to change nothing that a port can observe |
 | the top bench turns every assertion off until the second reset fall | an assertion added to the bench later is also off for the first 290 ns |
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's eight spare groups lie at the medians of the spine's cells | the clock and reset unit has none within 410 um and the output stream's east registers none within 1,000 um; groups beside each unit (attempt 8 of the release 1.1 record) moved the output slice's clock by a delay step and failed the port skew limit, and were taken back |
+| the top's spare groups of releases 1.1 and 1.2 lie at the medians of the spine's cells | main's flow puts one group at each of nine units' registers, placed before the tree; at placement they lie 1.7 to 12.9 um from their units' nearest registers |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives |
 | the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
 | the detailed router redraws the top's clock trunk wherever it runs | the trunk's non-default rule reads as broken spacing beside the routed repair's wires; the ECO sets the rule to the technology's spacing and keeps the trunk's own wires aside (`doc/eco.rst`) |
 | the ECO's stop on an antenna violation has not been seen to fail | it stops on a nonzero count from `check_antennas`, which read 0 in both attempts; no bad input with an antenna fault was made, and sign-off's antenna check judges the result |
 | the ECO changes Metal5 and Via4 | `frames_dropped[0]`, which gains three loads, crossed on Metal5 and is routed again on lower layers; TopVia1 to TopMetal2 are unchanged |
 | the bench times a ring write's effect from the ring node's structure | the edge at which the register file takes a write is not seen at the ports; the stepped reads show each series changing at one offset |
-| the top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads (the core has none); with the core's choice of cells, attempt 1 of release 1.1 spread the spine's port registers by 0.37 ns and missed setup at `s_axis_tvalid` (-0.058 ns), hold at `u_reorder`'s BIST inputs (-0.026 ns) and clock slew at four pins (161.6 ps): a balancing and leaf-sizing problem for the next base-layer build |
-| data slew is repaired only to the Liberty limit (2.51 ns at the slow corner) | the top's worst setup path passes an `sg13g2_nor3_1` at 1.38 ns of slew into 70 fF; the flow should hold 0.75 ns at both levels, which release 1.1 exceeds on 183 data nets of the top and 172 of the core (the flow's extraction, slow corner; 43 and 58 over 1 ns), about one buffer or upsize each, some 0.9% of the top's cell area and 0.2% of the core's, an estimate not yet run |
-| main's RTL on release 1.1's flow fails the top's `electrical` check | the two new register file flip-flops moved the top's scan stitching by location, and a link from `u_axis_out.m_axis_tdata[4]` at the east edge to `u_unload_arbiter.hold_data[43]` runs 1.87 mm through one `sg13g2_buf_1` (345.3 fF slow, 308.8 fF typical, limit 300 fF); setup there is +0.081 ns (`runs/rtl-1.3-flow-1.1.rst`) |
+| the released top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads; main's flow builds 306 clock cells in 4,648 um2 after the tree (release 1.1: 391 in 13,886 um2), no dummy load and no `sg13g2_buf_16` at a leaf, with balances that stop short of their targets; its clock power, port skew and flat figures are not yet measured on a routed top, and the slice's lag stays at its 0.25 ns cap |
+| the released levels repair data slew only to the Liberty limit (2.51 ns at the slow corner) | main's flow holds 0.75 ns at both levels; the core then reads 0.738 ns at worst at sign-off, for +1.9% of cell area and +0.96 mW; the top's cost is not yet measured |
+| main's RTL on release 1.1's flow fails the top's `electrical` check | the two new register file flip-flops moved the top's scan stitching by location, and a link from `u_axis_out.m_axis_tdata[4]` at the east edge to `u_unload_arbiter.hold_data[43]` runs 1.87 mm through one `sg13g2_buf_1` (345.3 fF slow, 308.8 fF typical, limit 300 fF) (`runs/rtl-1.3-flow-1.1.rst`); main's stitching makes the output slice one run of chain 9 and buffers the 58 links over 300 um, and stays in `tb/pending` until a routed top is judged |
 | the top's spare groups follow the spine's cell density | the change used groups 0, 1, 2 and 4, whose gates lie 16 to 200 um from the nearest cell they join and up to 315 um from the farthest (`runs/release-1.2.rst`), and its longest spare output wire is 474.5 um at 0.391 ns; the clock and reset unit and the output stream's east registers have no group near them |
 
 ## Layout of the repository
@@ -154,8 +158,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
-| `make signoff` | both levels from a clean checkout to GDS on release 1.1's flow with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
-| `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` stops, since `rtl/` holds the patch |
+| `make signoff` | both levels from a clean checkout to GDS on release 1.3's flow (not yet run in full) with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
+| `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` only says that `rtl/` holds the patch and that the next metal fix starts from release 1.3's routed top |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
 | `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
