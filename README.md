@@ -120,8 +120,8 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's spare groups of releases 1.1 and 1.2 lie at the medians of the spine's cells | main's flow puts one group at each of nine units' registers, placed before the tree; at placement they lie 1.7 to 12.9 um from their units' nearest registers |
-| shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives |
+| the top's spare groups of releases 1.1 and 1.2 lie at the medians of the spine's cells | main's flow puts one group at each of nine units' registers, placed before the tree; at placement they lie 1.7 to 12.9 um from their units' nearest registers; the dispatcher's and BIST control's groups lie 44 um apart, so the top's least group spacing was lowered from 50 to 30 um |
+| shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives; main's flow stopped on one at 43.47 um beside `u_in_buf`'s keep-out, and its check was loosened from 30 to 60 um (about 140 fF for a full tie net, against 300 fF) |
 | the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
 | the detailed router redraws the top's clock trunk wherever it runs | the trunk's non-default rule reads as broken spacing beside the routed repair's wires; the ECO sets the rule to the technology's spacing and keeps the trunk's own wires aside (`doc/eco.rst`) |
 | the ECO's stop on an antenna violation has not been seen to fail | it stops on a nonzero count from `check_antennas`, which read 0 in both attempts; no bad input with an antenna fault was made, and sign-off's antenna check judges the result |
