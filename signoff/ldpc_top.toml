@@ -156,3 +156,40 @@ from = ["scan_lockup_top_*"]
 to = ["u_core0.scan_in"]
 modes = ["func", "capture", "bist"]
 reason = "The cores read scan_in only while scan_en is high, in shift, where the tester runs clk and ring_clk in phase. The lockup latch that ends each top segment holds its bit across that change of clock."
+
+# the top's own clock network, typical corner: half of release 1.1's 5.45 mW
+[[goal]]
+figure = "clock_power_mw"
+max = 2.7
+
+# mean port-register arrival, held within 0.05 ns of release 1.2's
+# (clk 3.0718, 1.9866, 1.3789; ring_clk 3.5010, 2.2180, 1.5216 ns)
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+min = 3.0218
+max = 3.1218
+
+[[goal]]
+figure = "clock_arrival_clk_func_typ_1p20V_25C_ns"
+min = 1.9366
+max = 2.0366
+
+[[goal]]
+figure = "clock_arrival_clk_func_fast_1p32V_m40C_ns"
+min = 1.3289
+max = 1.4289
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_slow_1p08V_125C_ns"
+min = 3.4510
+max = 3.5510
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_typ_1p20V_25C_ns"
+min = 2.1680
+max = 2.2680
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_fast_1p32V_m40C_ns"
+min = 1.4716
+max = 1.5716
