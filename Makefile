@@ -216,6 +216,8 @@ signoff-top: signoff-core signoff-top-flow
 	$(call stage,top sign-off ended)
 	$(MAKE) -j1 handoff HANDOFF_TOP_TIMING_SPEF=build/signoff/ldpc_top/parasitics/@CORNER@.spef HANDOFF_WRITE_DOC=1
 	$(call stage,hand-off views ended)
+	$(MAKE) -j1 top-scan-links
+	$(call stage,scan links listed)
 
 signoff-checks: signoff-top-flow
 	status=0; \

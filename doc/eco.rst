@@ -9,9 +9,10 @@ base layer of the top are unchanged. At release 1.2's commit (3ec510f),
 ``rtl/``, ``tb/`` and the flow build release 1.1, and ``make`` builds
 release 1.2 from that database with the files in ``eco/``. Later commits
 hold the patch in ``rtl/`` and ``tb/``, with ``IDCODE`` 0x3005_11D3 for the
-next mask set, so the patch no longer applies there: ``make eco-src`` stops
-with that message, and the files below are release 1.2's record, built at
-its commit.
+next mask set, so the patch no longer applies there: ``make eco-src`` says
+so and that the next metal fix starts from release 1.3's routed top
+("The next fix"), and the files below are release 1.2's record, built at its
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ flow variant ``eco`` and runs ``eco/discard_flag.tcl`` in it:
    reported are written to the log with the two chains that gained a
    flip-flop, for the scan flush.
 #. The 44 nets whose pins changed lose their wires and are routed again,
-   globally and then in detail.
+   globally and then in detail (``eco/route_step.tcl``).
 #. The antenna check must pass without repair, since a diode would be a new
    cell, and the router must leave no marker.
 
@@ -226,3 +227,31 @@ special wires of their own was tried and left: with every untouched net held,
 the router could not clear 12 markers where neighbours lie over the spares'
 pins, and with the trunk's nets held it read spacing faults at the trunk and
 moved 92 nets.
+
+The next fix
+============
+
+The next metal fix starts from release 1.3's routed top
+(``base/6_final.odb`` of a ``make`` at release 1.3's commit) with the same
+steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - on release 1.3
+   * - release check
+     - ``check_release $block doc/spare_table.inc 1.3`` holds the database
+       to release 1.3's placed cells and cell area (``eco/release_check.tcl``)
+       and to the committed spare table, which is release 1.3's;
+       ``make eco-release-check`` runs it on the rebuilt top, and
+       ``make eco-bad-input`` requires it to stop on a spare moved by a site
+   * - routing
+     - ``eco_route $block $before 0`` (``eco/route_step.tcl``): the touched
+       nets are routed again while the trunk's nets keep their wires aside,
+       and the trunk's rule keeps its doubled spacing, since release 1.3's
+       final top meets it (``make top-trunk-check``)
+   * - accounting
+     - ``nets_rerouted`` in the fix's own sign-off configuration, bounded by
+       the nets that the change touches and the neighbours whose wires cross
+       the used spares' pins, as in ``signoff/ldpc_top_eco.toml``

@@ -238,75 +238,10 @@ foreach net [$block getNets] {
   }
 }
 
-# every touched net: its pins as they are now
-set touched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    lappend touched $name
-  }
-}
-utl::info FLW 985 "eco: [llength $touched] nets touched: [lsort $touched]"
-
-# the touched nets lose their wires and are routed again
-unroute_changed $block $before
-global_route -end_incremental
-
-# The clock trunk's nets carry a non-default rule, whose doubled spacing the
-# detailed router finds broken next to wires that the top's routed repair
-# drew, so that it rips up and redraws the trunk wherever it runs. Release
-# 1.1 is checked against the technology's spacing, so the rule takes that
-# spacing while the router runs. The router also writes every net of the rule
-# back, with other widths at its tapers and without the clock port's first
-# segment, so each of those nets keeps its own wire aside, detached, while
-# the router works on a copy, and gets it back afterwards.
-set tech [[ord::get_db] getTech]
-set rule_spacing {}
-foreach rule [$block getNonDefaultRules] {
-  foreach layer [$tech getLayers] {
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
-      lappend rule_spacing $layer_rule [$layer_rule getSpacing]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
-set kept_wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
-    continue
-  }
-  $wire detach
-  [odb::dbWire_create $net] append $wire
-  lappend kept_wires $net $wire
-}
-utl::info FLW 987 "eco: [expr {[llength $kept_wires] / 2}] wires of the clock trunk kept aside"
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-foreach {net wire} $kept_wires {
-  odb::dbWire_destroy [$net getWire]
-  $wire attach $net
-}
-foreach {layer_rule spacing} $rule_spacing {
-  $layer_rule setSpacing $spacing
-}
-set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set markers [regexp -all {violation type} [read $handle]]
-close $handle
-if {$markers > 0} {
-  utl::error FLW 989 "eco: the router leaves $markers markers"
-}
-if {![design_is_routed]} {
-  utl::error FLW 986 "eco: nets are left unrouted"
-}
-# a diode would be a new cell, so the change must route clean of antennas
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt]
-if {$antenna_nets > 0} {
-  utl::error FLW 979 "eco: $antenna_nets nets break an antenna rule, and the change may add no diode"
-}
+# the touched nets routed again, with the trunk's rule at the technology's
+# spacing, as release 1.1 needs
+source $::env(PROJECT_ROOT)/eco/route_step.tcl
+eco_route $block $before 1
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

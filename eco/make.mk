@@ -51,7 +51,7 @@ eco-bad-input: $(TOP_RESULTS)/6_final.odb
 # the change on release 1.1's routed top, as flow variant eco
 # The spare table is read by the release check, which stops the ECO on any
 # difference, and is not a prerequisite: the hand-off writes it again.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/discard_flag.tcl eco/release_check.tcl flow/scripts/routed_repair.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb eco/discard_flag.tcl eco/release_check.tcl eco/route_step.tcl flow/scripts/routed_repair.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc

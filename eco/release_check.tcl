@@ -1,11 +1,17 @@
-# The ECO is drawn for release 1.1's routed top, and [frozen] compares only
-# with the database that it is given, so a rebuild that differs from release
-# 1.1 stops the ECO. Placed cells and cell area are the figures of release
-# 1.1's sign-off (every cell but fill and blocks), and each spare is held to
-# the committed spare table.
-proc check_release {block spare_table} {
-  set expected_cells 8046
-  set expected_area 141577.632
+# The ECO is drawn for a release's routed top, and [frozen] compares only
+# with the database that it is given, so a rebuild that differs from that
+# release stops the ECO. Placed cells and cell area are the figures of the
+# release's sign-off (every cell but fill and blocks), and each spare is held
+# to the committed spare table, which is the newest release's.
+set ::eco_releases {
+  1.1 {cells 8046 area 141577.632}
+}
+proc check_release {block spare_table {release 1.1}} {
+  if {![dict exists $::eco_releases $release]} {
+    utl::error FLW 975 "release check: no figures of release $release"
+  }
+  set expected_cells [dict get $::eco_releases $release cells]
+  set expected_area [dict get $::eco_releases $release area]
   set dbu [$block getDbUnitsPerMicron]
   set faults {}
 
@@ -24,10 +30,10 @@ proc check_release {block spare_table} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   if {$cells != $expected_cells} {
-    lappend faults "placed cells: $cells, release 1.1 has $expected_cells"
+    lappend faults "placed cells: $cells, release $release has $expected_cells"
   }
   if {abs($area - $expected_area) > 0.001} {
-    lappend faults [format "cell area: %.3f um2, release 1.1 has %.3f um2" $area $expected_area]
+    lappend faults [format "cell area: %.3f um2, release %s has %.3f um2" $area $release $expected_area]
   }
 
   # spares against the table
@@ -74,8 +80,8 @@ proc check_release {block spare_table} {
     utl::warn FLW 972 "release check: $fault"
   }
   if {[llength $faults] > 0} {
-    utl::error FLW 973 "release check: the database is not release 1.1's ([llength $faults] differences)"
+    utl::error FLW 973 "release check: the database is not release $release's ([llength $faults] differences)"
   }
-  utl::info FLW 974 [format "release check: release 1.1, %d placed cells, %.3f um2, %d spares as in %s" \
-    $cells $area $spares $spare_table]
+  utl::info FLW 974 [format "release check: release %s, %d placed cells, %.3f um2, %d spares as in %s" \
+    $release $cells $area $spares $spare_table]
 }

@@ -124,3 +124,31 @@ top-early: top-synth
 
 top-signoff: top-gds
 	$(SIGNOFF) run signoff/ldpc_top.toml --out build/signoff/ldpc_top
+
+# the detailed router's check of the final top's clock trunk, an unchanged
+# route as a metal fix would run it, and once with the rule's spacing widened
+# to 2 um, where it must fail
+.PHONY: top-trunk-check top-trunk-check-bad-input top-scan-links
+top_trunk_check = ODB_FILE=$(TOP_RESULTS)/6_final.odb PROJECT_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+  $(OPENROAD) -exit -no_init -threads 4 flow/ldpc_top/check_trunk.tcl
+
+top-trunk-check:
+	REPORT_FILE=$(TOP_REPORTS)/6_trunk_drc.rpt $(top_trunk_check) > $(TOP_REPORTS)/6_trunk_drc.log 2>&1 \
+	  || { tail -n 5 $(TOP_REPORTS)/6_trunk_drc.log; exit 1; }
+	@tail -n 1 $(TOP_REPORTS)/6_trunk_drc.rpt
+
+top-trunk-check-bad-input:
+	if TRUNK_PROBE=1 REPORT_FILE=$(TOP_REPORTS)/6_trunk_drc_probe.rpt $(top_trunk_check) \
+	  > $(TOP_REPORTS)/6_trunk_drc_probe.log 2>&1; then \
+	  echo "the trunk check passed a wire inside the trunk's spacing"; exit 1; fi
+	grep -q "rule not met" $(TOP_REPORTS)/6_trunk_drc_probe.rpt
+	! grep -q "total: [0-9]* markers, 0 on trunk nets" $(TOP_REPORTS)/6_trunk_drc_probe.rpt
+	@echo "trunk check failed on the probe, as it must: $$(tail -n 1 $(TOP_REPORTS)/6_trunk_drc_probe.rpt)"
+
+# the ten longest scan links of the top's segments, with sign-off's slow extraction
+top-scan-links:
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb ABSTRACT_DIR=$(CURDIR)/$(TOP_ABSTRACT) PROJECT_ROOT=$(CURDIR) \
+	  SPEF_FILE=build/signoff/ldpc_top/parasitics/slow_1p08V_125C.spef REPORT_FILE=$(TOP_REPORTS)/6_scan_links.rpt \
+	  $(OPENROAD) -exit -no_init -threads 4 flow/ldpc_top/scan_links.tcl > $(TOP_REPORTS)/6_scan_links.log 2>&1 \
+	  || { tail -n 5 $(TOP_REPORTS)/6_scan_links.log; exit 1; }
+	@cat $(TOP_REPORTS)/6_scan_links.rpt

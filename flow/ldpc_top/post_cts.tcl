@@ -180,6 +180,20 @@ source $::env(PROJECT_ROOT)/flow/scripts/split_clock_fanout.tcl
 
 # buffers sized by load and wire, and a memory's clock leaf at least
 # sg13g2_buf_4, since routing adds a quarter to the slew that sizing sees
+# The tree builder puts sg13g2_buf_8 at every level above the leaves; in
+# release 1.3's first run 51 of them took 0.87 mW of the clock network's
+# 2.74 mW. They start at sg13g2_buf_4 here and are sized up by slew like
+# the leaves.
+set tree_start [[ord::get_db] findMaster sg13g2_buf_4]
+set started 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_8"
+      && ![$inst isDoNotTouch]} {
+    $inst swapMaster $tree_start
+    incr started
+  }
+}
+utl::info FLW 953 "$started tree buffers start at sg13g2_buf_4"
 source $::env(PROJECT_ROOT)/flow/scripts/size_clock_leaves.tcl
 set memory_leaf [[ord::get_db] findMaster sg13g2_buf_4]
 foreach memory [$block getInsts] {
@@ -218,6 +232,23 @@ source $::env(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl
 global_route
 estimate_parasitics -global_routing
 set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
+
+# Global routes make the top's own tree slower than the extraction does: in
+# release 1.3's first run (runs/release-1.3.rst, attempt 1) the top's
+# registers read 0.38 ns and the cores' clk pins 0.19 ns earlier extracted
+# than here, and the port registers' mean arrival at sign-off came 0.23 ns
+# (slow) and 0.16 ns (fast) short of release 1.2's, from which the
+# neighbours' budgets count. The top's sinks are matched later, which also
+# centres them on the cores' sinks. Matched 0.25 ns later (attempt 2), the
+# mean came 0.311 ns later at the slow corner and 0.126 ns at the fast one,
+# whose ratio leaves a window of about 0.02 ns at the slow corner in which
+# both lie within 0.05 ns of release 1.2's: 0.22 ns aims at its middle.
+# ring_clk, matched at the fast corner, came 0.17 ns (fast) and 0.36 ns
+# (slow) short in attempt 1 and follows clk's shift; it is matched 0.04 ns
+# later than clk's sinks.
+set top_offset 0.22
+set ring_offset 0.04
+set target [expr {$target + $top_offset}]
 foreach name {clock_top_feed clock_slice_root clock_top_root} {
   set root [$block findInst $name]
   match_delay $root A [register_pins [[$root findITerm X] getNet]] $target max 1
@@ -246,12 +277,24 @@ if {$slice_lag > 0} {
 # ring node and the register file then bind on hold.
 set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
 set ring_root [$block findInst clock_ring_root]
-match_delay $ring_root A [register_pins [[$ring_root findITerm X] getNet]] [mean_arrival $top_sinks min] min 1
+match_delay $ring_root A [register_pins [[$ring_root findITerm X] getNet]] [expr {[mean_arrival $top_sinks min] + $ring_offset}] min 1
 foreach gate [$block getInsts] {
   if {[$gate findITerm GCLK] ne "NULL"} {
     match_delay $gate CLK [register_pins [[$gate findITerm GCLK] getNet]] $target max 1
   }
 }
+
+# A net that bears an instance's name reads in an extraction as that
+# instance's pin (STA-1652), so that its parasitics are lost: the scan link
+# buffers' and delay cells' output nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 952 "$renamed nets renamed apart from their drivers"
 
 # Port budgets count from the mean arrival at the port registers, so the
 # constraints are read again once the tree and its delays are in place. ORFS

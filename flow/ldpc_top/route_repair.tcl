@@ -29,3 +29,64 @@ swap_memory_drivers $block $before
 detailed_placement
 check_placement -verbose
 route_changed $block $before
+
+# A buffer that repair puts on a routed net has no extraction yet, so repair
+# sizes it as if its net had no wire: in release 1.3's first run, five
+# sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
+# 3.4 ns of slew. The routed top is therefore extracted again, and each
+# buffer or inverter that drives a slew or capacitance violation (with the
+# margin) is made stronger and its nets routed again, in up to three rounds.
+set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
+  sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
+  sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set_max_transition [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }
+  source $::env(LEVEL_SDC_FILE)
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  if {[llength $drivers] == 0} {
+    utl::info FLW 963 "routed check $round: no slew or capacitance violation within the margin"
+    break
+  }
+  set before [pin_snapshot $block]
+  global_route -start_incremental
+  set stronger 0
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $ladder $master] && ![$inst isFixed]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $ladder $master]]
+      incr stronger
+    } else {
+      utl::warn FLW 964 "routed check $round: [$inst getName] ($master) drives a violation and is not sized here"
+    }
+  }
+  utl::info FLW 965 "routed check $round: [llength $drivers] drivers of violations, $stronger made stronger"
+  if {$stronger == 0} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  route_changed $block $before
+}

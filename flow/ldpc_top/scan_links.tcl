@@ -57,7 +57,7 @@ set report [open $::env(REPORT_FILE) w]
 puts $report [format "%-5s %9s %9s  %-50s %s" chain "length um" "cap fF" driver load]
 foreach link [lrange [lsort -real -decreasing -index 0 $links] 0 9] {
   lassign $link length index net_name driver load
-  set text [sta::with_output_to_variable text {report_net -digits 2 [get_nets $net_name]}]
+  sta::with_output_to_variable text [list report_net -digits 4 $net_name]
   if {![regexp {Total capacitance:\s*([0-9.]+)-?([0-9.]*)} $text -> low high]} {
     error "no capacitance for net $net_name"
   }
