@@ -182,18 +182,32 @@ source $::env(PROJECT_ROOT)/flow/scripts/split_clock_fanout.tcl
 # sg13g2_buf_4, since routing adds a quarter to the slew that sizing sees
 # The tree builder puts sg13g2_buf_8 at every level above the leaves; in
 # release 1.3's first run 51 of them took 0.87 mW of the clock network's
-# 2.74 mW. They start at sg13g2_buf_4 here and are sized up by slew like
-# the leaves.
+# 2.74 mW. Those that drive only leaf buffers start at sg13g2_buf_4 and are
+# sized up by slew like the leaves. All of them at sg13g2_buf_4 made the
+# top's sinks 0.22 ns later than their target on global routes (attempt 3),
+# with no delay cell left to take out.
 set tree_start [[ord::get_db] findMaster sg13g2_buf_4]
 set started 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_8"
-      && ![$inst isDoNotTouch]} {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]
+      || [[$inst getMaster] getName] ne "sg13g2_buf_8" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set leaves_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set leaves_only 0
+    }
+  }
+  if {$leaves_only} {
     $inst swapMaster $tree_start
     incr started
   }
 }
-utl::info FLW 953 "$started tree buffers start at sg13g2_buf_4"
+utl::info FLW 953 "$started tree buffers that drive leaf buffers only start at sg13g2_buf_4"
 source $::env(PROJECT_ROOT)/flow/scripts/size_clock_leaves.tcl
 set memory_leaf [[ord::get_db] findMaster sg13g2_buf_4]
 foreach memory [$block getInsts] {
@@ -242,12 +256,16 @@ set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
 # centres them on the cores' sinks. Matched 0.25 ns later (attempt 2), the
 # mean came 0.311 ns later at the slow corner and 0.126 ns at the fast one,
 # whose ratio leaves a window of about 0.02 ns at the slow corner in which
-# both lie within 0.05 ns of release 1.2's: 0.22 ns aims at its middle.
-# ring_clk, matched at the fast corner, came 0.17 ns (fast) and 0.36 ns
-# (slow) short in attempt 1 and follows clk's shift; it is matched 0.04 ns
-# later than clk's sinks.
-set top_offset 0.22
-set ring_offset 0.04
+# both lie within 0.05 ns of release 1.2's. With the lowest upper level at
+# sg13g2_buf_4 and 0.22 ns (attempt 4), clk read 3.062, 1.936 and 1.305 ns
+# (slow, typical, fast): this tree's delays scale 2.4 times from fast to
+# slow, release 1.2's 2.2 times, so that no match puts both the slow and the
+# fast mean within 0.05 ns. 0.24 ns centres slow and typical; the fast
+# corner stays about 0.06 ns early (listed as open). ring_clk, matched at the
+# fast corner, read 3.442, 2.163 and 1.470 ns and follows clk's shift; it
+# is matched 0.06 ns later than clk's sinks.
+set top_offset 0.24
+set ring_offset 0.06
 set target [expr {$target + $top_offset}]
 foreach name {clock_top_feed clock_slice_root clock_top_root} {
   set root [$block findInst $name]

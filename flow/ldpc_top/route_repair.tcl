@@ -35,17 +35,21 @@ route_changed $block $before
 # sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
 # 3.4 ns of slew. The routed top is therefore extracted again, and each
 # buffer or inverter that drives a slew or capacitance violation (with the
-# margin) is made stronger and its nets routed again, in up to three rounds.
+# margin) is made stronger and its nets routed again, in up to five rounds.
+# So is one that drives more than 350 fF of data net: at sign-off the
+# crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 505 to 524 fF, and
+# sg13g2_buf_16 0.63 to 0.67 ns.
 set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
   sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
   set_max_transition [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+  set_max_capacitance 0.35 [current_design]
   sta::with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators -digits 3
   }
@@ -60,7 +64,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     foreach driver $pin {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst ne "NULL" && $inst ni $drivers} {
+      if {$inst eq "NULL"} continue
+      set output [$inst findITerm [get_property $driver lib_pin_name]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+      if {$inst ni $drivers} {
         lappend drivers $inst
       }
     }
