@@ -690,22 +690,29 @@ otherwise clones a root for distant groups of sinks. The tree builder then
 runs only on the nets below the roots, with clusters of 8 and a buffer at
 least every 200 um, and without clock net repair, which would buffer the held
 branch through the channel. ring_clk gets a root of its own beside its pin,
-and tck a tree from its pin. The top keeps the tree builder's
-``sg13g2_buf_16``. With the core's choice of cells (``sg13g2_buf_2`` leaves,
-``sg13g2_buf_8`` above them) the top's own clock network drew about half of
-its 6 mW, but the spine's port registers spread by 0.37 ns, and at sign-off
-``s_axis_tvalid`` missed setup by 0.058 ns and the BIST inputs of
-``u_reorder`` missed hold by 0.026 ns (release 1.1, attempt 1). The top's
-clock network is 2% of its power, and the cores' trees carry the saving.
+and tck a tree from its pin. Releases 1.1 and 1.2 kept the tree builder's
+``sg13g2_buf_16`` below the roots. From release 1.3 the top's tree is built
+as the core's: clusters of at most 8 registers within 60 um on
+``sg13g2_buf_2`` leaves, no dummy load, every buffer sized up by the slew at
+its pins, a memory's clock leaf at least ``sg13g2_buf_4``, and the upper
+level that drives only leaf buffers started at ``sg13g2_buf_4`` (all upper
+levels at ``sg13g2_buf_4`` made the sinks 0.22 ns later than their target).
+Its clock network draws 2.57 mW against release 1.1's 5.45 mW
+(``runs/release-1.3.rst``).
 
 After the tree, ``flow/ldpc_top/post_cts.tcl`` brings the top's sinks to the
 cores' latency. The core's own latency at each corner is measured on its
 database (``flow/ldpc_top/core_clock.tcl``), and delay cells are added in
 front of the feed, then of each root and each clock gate, until the mean
 arrival of the sinks below is within the smallest step of the mean arrival
-at the cores' ``clk`` pins plus the middle of the core's range. The match
-works on a global route made for it, because placement parasitics take the
-trunk's wide wire for a thin one and put the cores' pins about 0.8 ns late.
+at the cores' ``clk`` pins plus the middle of the core's range, plus
+0.24 ns. The match works on a global route made for it, because placement
+parasitics take the trunk's wide wire for a thin one and put the cores' pins
+about 0.8 ns late; global routes in turn make the top's tree 0.38 ns and the
+trunk 0.19 ns slower than the extraction does, and the 0.24 ns bring the
+port registers' mean arrival to release 1.2's at the slow and typical
+corners. Each match stops at or short of its target and finishes with the
+smaller delay cells, buffers included.
 Delay sits on the common path, so the derates between the top's registers
 cost little. The output slice is set 0.25 ns later than the rest, because
 its inputs cross the channel (``m_axis_tready`` twice) while its outputs
@@ -827,7 +834,8 @@ to a fourth and hung on one clock pin until Metal3. After detailed routing,
 at the widest gap between its loads: the far group gets a copy of the leaf
 buffer on the same input net, each buffer moves to its group's centre, and
 the three nets are routed again (FLW 970, 972; FLW 973 names a net left
-over). The GDS holds the core's own GDS as the cell ``ldpc_core``.
+over). The GDS holds the core's own GDS as the cell ``ldpc_core``, with
+the kit's cells as references to the kit's own (``core_gds.py``).
 
 Before that split, ``flow/ldpc_top/route_repair.tcl`` repairs the routed top
 in the same way as the core's routed repair (procedures shared in
@@ -836,7 +844,14 @@ in the same way as the core's routed repair (procedures shared in
 parasitics at every corner, repairs slew and fanout, repairs hold at a
 margin of 0.05 ns in ``func`` and then in ``shift`` (``shift_hold.tcl``, as
 after the tree), and routes again only the nets whose pins changed or moved,
-with antenna repair after. In release 1.1's first clean run without it, the
+with antenna repair after. It then extracts the routed top again and makes
+each buffer or inverter that drives a slew violation (with the margin), a
+capacitance violation or more than 350 fF of data net two sizes stronger
+(``sg13g2_buf_8`` and up to ``sg13g2_buf_16``), and routes its nets again,
+in up to five rounds, because a buffer that repair puts on a routed net is
+sized as if its new net had no wire (release 1.3, attempt 1: five
+``sg13g2_buf_1`` on the 1.7 mm channel crossings at 524 fF and 3.4 ns). In
+release 1.1's first clean run without it, the
 repair at global route had left a wire buffer on ``u_core2``'s
 ``unload_valid`` driving 12 mux selects and a buffer (13 against the kit's
 fanout limit of 8), and hold at ``u_reorder``'s data inputs read +0.019 ns in

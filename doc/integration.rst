@@ -89,9 +89,14 @@ Layout
 
 The GDS is the flow's final stream of the top, with the four cores merged
 from the core's own GDS as the cell ``ldpc_core``, placed four times. The
-six memory macros are the kit's cells, merged from the kit's GDS under their
-own names (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and so on), so the stream
-holds their full layout. Every empty row holds
+six memory macros and the standard cells are the kit's cells, merged from
+the kit's GDS under their own names (``RM_IHPSG13_1P_256x64_c2_bm_bist``
+and so on), so the stream holds their full layout. From release 1.3 each
+kit cell is drawn once: the core's GDS is merged through a copy in which
+the kit's cells are references to the kit's own and the core's other cells
+carry the prefix ``ldpc_core_`` (``flow/ldpc_top/core_gds.py``), and the
+read-back compares one kit cell's shapes, layer by layer, with the kit's
+GDS. Every empty row holds
 filler cells. The layout has no metal density fill, because the flow does
 not run the fill step (``USE_FILL`` is not set).
 

@@ -19,35 +19,23 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set before [pin_snapshot $block]
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-source $::env(PROJECT_ROOT)/flow/ldpc_top/shift_hold.tcl
-swap_memory_drivers $block $before
-detailed_placement
-check_placement -verbose
-route_changed $block $before
-
-# A buffer that repair puts on a routed net has no extraction yet, so repair
-# sizes it as if its net had no wire: in release 1.3's first run, five
-# sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
-# 3.4 ns of slew. The routed top is therefore extracted again, and each
-# buffer or inverter that drives a slew or capacitance violation (with the
-# margin) is made stronger and its nets routed again, in up to five rounds.
-# So is one that drives more than 350 fF of data net: at sign-off the
-# crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 505 to 524 fF, and
-# sg13g2_buf_16 0.63 to 0.67 ns.
+# Drivers that the extraction shows weak are made stronger before repair,
+# because a buffer that repair puts on a routed net is sized as if its new
+# net had no wire: in release 1.3's first run, repair put five sg13g2_buf_1
+# on the spine's 1.7 mm channel crossings (524 fF, 3.4 ns of slew). Each
+# buffer or inverter that drives a slew violation (with the margin) goes up
+# two sizes, and one that drives more than 350 fF of data net becomes
+# sg13g2_buf_16 or sg13g2_inv_16 (the crossings' sg13g2_buf_8 read 0.76 to
+# 0.80 ns at sign-off, sg13g2_buf_16 0.63 to 0.67 ns). Every change is
+# routed in the one pass below: a loop of sizing and routing rounds left
+# 7,277 Metal2 areas under the minimum (release 1.3, trial 5).
 set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
   sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
-for {set round 1} {$round <= 5} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+
+# data drivers of violations within the margin: instance, 1 where it drives
+# over 350 fF
+proc weak_drivers {block} {
   set_max_transition [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
   set_max_capacitance 0.35 [current_design]
   sta::with_output_to_variable text {
@@ -55,7 +43,13 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   source $::env(LEVEL_SDC_FILE)
   set drivers {}
+  set heavy 0
   foreach line [split $text "\n"] {
+    if {[string match "max slew*" $line]} {
+      set heavy 0
+    } elseif {[string match "max capacitance*" $line]} {
+      set heavy 1
+    }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
@@ -66,34 +60,45 @@ for {set round 1} {$round <= 5} {incr round} {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
       if {$inst eq "NULL"} continue
       set output [$inst findITerm [get_property $driver lib_pin_name]]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
-      if {$inst ni $drivers} {
-        lappend drivers $inst
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      if {![dict exists $drivers $inst] || $heavy} {
+        dict set drivers $inst $heavy
       }
     }
   }
-  if {[llength $drivers] == 0} {
-    utl::info FLW 963 "routed check $round: no slew or capacitance violation within the margin"
-    break
-  }
-  set before [pin_snapshot $block]
-  global_route -start_incremental
-  set stronger 0
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $ladder $master] && ![$inst isFixed]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $ladder $master]]
-      incr stronger
-    } else {
-      utl::warn FLW 964 "routed check $round: [$inst getName] ($master) drives a violation and is not sized here"
-    }
-  }
-  utl::info FLW 965 "routed check $round: [llength $drivers] drivers of violations, $stronger made stronger"
-  if {$stronger == 0} {
-    global_route -end_incremental
-    break
-  }
-  detailed_placement
-  check_placement -verbose
-  route_changed $block $before
+  return $drivers
 }
+
+set before [pin_snapshot $block]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set stronger 0
+dict for {inst heavy} [weak_drivers $block] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isFixed] || ![dict exists $ladder $master]} {
+    utl::warn FLW 964 "routed check: [$inst getName] ($master) drives a violation and is not sized here"
+    continue
+  }
+  set target [expr {$heavy ? [regsub {_\d+$} $master {_16}] : [dict get $ladder $master]}]
+  if {$target ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr stronger
+  }
+}
+utl::info FLW 965 "routed check: $stronger drivers made stronger before repair"
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(PROJECT_ROOT)/flow/ldpc_top/shift_hold.tcl
+swap_memory_drivers $block $before
+detailed_placement
+check_placement -verbose
+route_changed $block $before
+
+# what is left, on a fresh extraction, for the log
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set left [lmap inst [dict keys [weak_drivers $block]] {$inst getName}]
+utl::info FLW 963 "routed check after repair: [llength $left] drivers of a violation within the margin or of over 350 fF: $left"
