@@ -28,7 +28,9 @@ foreach corner $::env(CORNERS) {
 # sg13g2_buf_16 or sg13g2_inv_16 (the crossings' sg13g2_buf_8 read 0.76 to
 # 0.80 ns at sign-off, sg13g2_buf_16 0.63 to 0.67 ns). Every change is
 # routed in the one pass below: a loop of sizing and routing rounds left
-# 7,277 Metal2 areas under the minimum (release 1.3, trial 5).
+# 7,277 Metal2 areas under the minimum (release 1.3, trial 5). Repair leaves
+# the nets of over 350 fF alone, since on them it put sg13g2_buf_1 again
+# (trial 6: 2.58 ns of slew).
 set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
   sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
@@ -73,8 +75,17 @@ set before [pin_snapshot $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set stronger 0
+set held {}
 dict for {inst heavy} [weak_drivers $block] {
   set master [[$inst getMaster] getName]
+  if {$heavy} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend held [$iterm getNet]
+      }
+    }
+  }
   if {[$inst isFixed] || ![dict exists $ladder $master]} {
     utl::warn FLW 964 "routed check: [$inst getName] ($master) drives a violation and is not sized here"
     continue
@@ -85,10 +96,13 @@ dict for {inst heavy} [weak_drivers $block] {
     incr stronger
   }
 }
-utl::info FLW 965 "routed check: $stronger drivers made stronger before repair"
+utl::info FLW 965 "routed check: $stronger drivers made stronger before repair, [llength $held] nets of over 350 fF held"
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(PROJECT_ROOT)/flow/ldpc_top/shift_hold.tcl
+foreach net $held {
+  $net setDoNotTouch 0
+}
 swap_memory_drivers $block $before
 detailed_placement
 check_placement -verbose
