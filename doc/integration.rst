@@ -18,9 +18,11 @@ Release 1.2 is release 1.1 with a metal-only change at the top
 (:doc:`eco`). The cores, the outline, the pins, the placement and every
 mask from TopVia1 up are the same, so a floorplan or package drawn for
 release 1.1 takes release 1.2 unchanged. Release 1.3, the next mask set,
-is built on all layers from the RTL that holds release 1.2's change; it
-is not yet built, and its scan chains, and so its scan patterns, will
-differ from release 1.2's. The ``IDCODE`` version tells the three apart.
+is built on all layers from the RTL that holds release 1.2's change, with
+the same outline, pins and floorplan; its scan chains, and so its scan
+patterns, differ from release 1.2's, and its clock latencies are release
+1.2's within 0.05 ns but for ``clk`` at the fast corner, 0.057 ns early
+(below). The ``IDCODE`` version tells the three apart.
 
 .. list-table::
    :header-rows: 1
@@ -41,14 +43,32 @@ differ from release 1.2's. The ``IDCODE`` version tells the three apart.
      - reads 0, writes ignored
      - frame-discard flag, cleared by a write to ``STATUS``
      - as release 1.2
-   * - scan chains 6 and 7
-     - 2,174 flip-flops
-     - 2,175 flip-flops
-     - of its own build
+   * - scan chains
+     - 2,174 flip-flops each
+     - 2,175 in chains 6 and 7, 2,174 in the others
+     - 2,175 in chains 0 and 1, 2,174 in the others; the output slice is
+       one run of chain 9
+   * - mean port-register arrival of ``clk``, slow, typical, fast
+     - 3.07, 1.99, 1.38 ns
+     - 3.07, 1.99, 1.38 ns
+     - 3.11, 1.96, 1.32 ns
+   * - mean port-register arrival of ``ring_clk``, slow, typical, fast
+     - 3.50, 2.22, 1.52 ns
+     - 3.50, 2.22, 1.52 ns
+     - 3.52, 2.21, 1.50 ns
+   * - spare groups of the top
+     - 8, at the medians of the spine's cells
+     - 8 (15 cells used)
+     - 9, one beside each unit's registers
    * - changed masks
      -
      - Metal1 to Metal5, Via1 to Via4
      - all
+
+A neighbour that keeps release 1.2's latency clocks 0.057 ns later than
+release 1.3's ``clk`` port registers at the fast corner. The second table
+under "Clocks and port timing" gives, from release 1.3's layout, how much
+later and earlier each port group allows.
 
 Views
 =====

@@ -72,6 +72,10 @@ proc weak_drivers {block} {
 }
 
 set before [pin_snapshot $block]
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set stronger 0
@@ -104,6 +108,22 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 swap_memory_drivers $block $before
+
+# The buffers that repair added have no extraction yet: they are sized
+# again on placement parasitics, as above, before the one routing pass
+# (trial 7: a new sg13g2_buf_1 fanout buffer gave its eight loads 1.05 ns).
+estimate_parasitics -placement
+set resized 0
+dict for {inst heavy} [weak_drivers $block] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $old_insts [$inst getName]] || ![dict exists $ladder $master]} continue
+  set target [expr {$heavy ? [regsub {_\d+$} $master {_16}] : [dict get $ladder $master]}]
+  if {$target ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr resized
+  }
+}
+utl::info FLW 966 "routed check: $resized buffers that repair added made stronger"
 detailed_placement
 check_placement -verbose
 route_changed $block $before
