@@ -59,12 +59,35 @@ Attempts and trials
        (0.63 to 0.67 ns on those nets), in up to five rounds; top sinks
        0.24 ns and ``ring_clk`` 0.06 ns later
    * - trial 5
-     - ea42daf in main's build folder
-     - every check run passes (``electrical``, ``slack``, ``clocks``,
-       ``power``) but the goal of ``clk``'s fast mean arrival, 1.3215 ns
-       against at least 1.3289, listed as open in ``tb/pending``
-     - see "Port-register arrivals"
+     - ea42daf in main's build folder; a loop of sizing and routing rounds
+       (up to five) after the routed repair
+     - ``electrical``, ``slack``, ``clocks`` and ``power`` pass; ``clk``'s
+       fast mean arrival 1.3215 ns against at least 1.3289 (listed as open
+       in ``tb/pending``); but ``drc`` and ``routing`` fail on 7,277 Metal2,
+       836 Metal3 and 158 Metal4 areas under the minimum, on nets all over
+       the top, and the detailed router stops on 25 non-orthogonal wires
+       when it reads the final database
+     - every change of the routed repair is routed in one pass again, the
+       weak drivers made stronger before the repair
+   * - trial 6
+     - drivers sized before the repair, one routing pass
+     - ``slack`` and ``electrical`` fail: repair put ``sg13g2_buf_1`` on
+       the crossings again after their drivers had become
+       ``sg13g2_buf_16`` (2.58 ns)
+     - the nets of over 350 fF are held against repair
+   * - trial 7
+     - 70a5f91 in main's build folder
+     - ``electrical`` fails on 11 pins: a new ``sg13g2_buf_1`` fanout buffer
+       gives its eight loads 1.05 ns
+     - the buffers that repair added are sized on placement parasitics
+       before the routing pass
+   * - trial 8
+     - b58d2a5 in main's build folder
+     - see below
+     -
    * - attempt 2
-     - ea42daf, make signoff from a clean checkout
+     - b58d2a5, make signoff from a clean checkout (two earlier starts, on
+       ea42daf and 70a5f91, were stopped once trials 5 and 6 had shown
+       their faults)
      - see below
      -

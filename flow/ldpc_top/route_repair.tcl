@@ -109,21 +109,20 @@ foreach net $held {
 }
 swap_memory_drivers $block $before
 
-# The buffers that repair added have no extraction yet: they are sized
-# again on placement parasitics, as above, before the one routing pass
-# (trial 7: a new sg13g2_buf_1 fanout buffer gave its eight loads 1.05 ns).
-estimate_parasitics -placement
+# The buffers that repair_design added have no extraction yet, and a new
+# sg13g2_buf_1 fanout buffer gave its eight loads 1.05 ns, 340 um away
+# (trial 7): each starts at sg13g2_buf_4, before the one routing pass.
+# Hold buffers keep their size.
 set resized 0
-dict for {inst heavy} [weak_drivers $block] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $old_insts [$inst getName]] || ![dict exists $ladder $master]} continue
-  set target [expr {$heavy ? [regsub {_\d+$} $master {_16}] : [dict get $ladder $master]}]
-  if {$target ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $target]
+set least [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]] || ![regexp {^(wire|fanout|load_slew|split|rebuffer)\d+$} [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster $least
     incr resized
   }
 }
-utl::info FLW 966 "routed check: $resized buffers that repair added made stronger"
+utl::info FLW 966 "routed check: $resized buffers that repair added start at sg13g2_buf_4"
 detailed_placement
 check_placement -verbose
 route_changed $block $before
