@@ -530,3 +530,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - not routed
      - not measured
      - 51a100d, release 1.3's stitching, spare groups and tree
+   * - :doc:`release-1.3` (attempt 1)
+     - ``ldpc_core``, ``ldpc_top``
+     - GDS, full sign-off of both: core SIGNOFF PASS; top SIGNOFF FAIL on slack, electrical (routed repair's ``sg13g2_buf_1`` on the channel crossings) and goals (clock power 2.740 mW, mean arrivals 0.16 to 0.36 ns early)
+     - +0.549, -3.790
+     - not compared
+     - +0.008, +0.014
+     - 0
+     - 0 (kit deck with extra rules)
+     - core: 600,380 (cells), 54.93 mW; top: 155,512 (cells), 226.91 mW
+     - 476da02, make signoff from a clean checkout
+   * - :doc:`release-1.3` (trials 2 to 8)
+     - ``ldpc_top``
+     - routed from the tree stage on a copy of attempt 1's build, ``signoff run --only``
+     - see the record
+     - not compared
+     - see the record
+     - 0
+     - trial 5: 7,277 Metal2 areas under the minimum
+     - trial 5: clock network 2.569 mW
+     - ea42daf to 6c3ef80

@@ -109,20 +109,46 @@ foreach net $held {
 }
 swap_memory_drivers $block $before
 
-# The buffers that repair_design added have no extraction yet, and a new
+# The buffers that repair_design added have no extraction yet: a new
 # sg13g2_buf_1 fanout buffer gave its eight loads 1.05 ns, 340 um away
-# (trial 7): each starts at sg13g2_buf_4, before the one routing pass.
-# Hold buffers keep their size.
+# (trial 7), and two new sg13g2_buf_8 drove 1.7 mm crossings at 0.82 ns
+# (trial 8). Each starts at sg13g2_buf_4, and one whose net spans over
+# 1 mm (half-perimeter of its pins) becomes sg13g2_buf_16, before the one
+# routing pass. Hold buffers keep their size.
 set resized 0
 set least [[ord::get_db] findMaster sg13g2_buf_4]
+set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $old_insts [$inst getName]] || ![regexp {^(wire|fanout|load_slew|split|rebuffer)\d+$} [$inst getName]]} continue
+  lappend added $inst
   if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
     $inst swapMaster $least
     incr resized
   }
 }
-utl::info FLW 966 "routed check: $resized buffers that repair added start at sg13g2_buf_4"
+set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $added {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span > 1000} {
+    $inst swapMaster $strongest
+    incr resized
+  }
+}
+utl::info FLW 966 "routed check: $resized of [llength $added] buffers that repair added made stronger"
 detailed_placement
 check_placement -verbose
 route_changed $block $before
