@@ -71,6 +71,38 @@ proc weak_drivers {block} {
   return $drivers
 }
 
+# data buffers whose net spans over 1 mm (half-perimeter of its pins): the
+# channel crossings, about 1.7 mm. A buffer's net can lengthen when routed
+# again, as two sg13g2_buf_8 did to 464 fF and 0.82 ns (trial 9), so these
+# are sg13g2_buf_16 before and after repair, whatever the extraction reads.
+proc long_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] placed x y
+      if {!$placed} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span > 1000} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 set before [pin_snapshot $block]
 set old_insts {}
 foreach inst [$block getInsts] {
@@ -100,7 +132,19 @@ dict for {inst heavy} [weak_drivers $block] {
     incr stronger
   }
 }
-utl::info FLW 965 "routed check: $stronger drivers made stronger before repair, [llength $held] nets of over 350 fF held"
+set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [long_buffers $block] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    $inst swapMaster $strongest
+    incr stronger
+  }
+  set net [[$inst findITerm X] getNet]
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 965 "routed check: $stronger drivers made stronger before repair, [llength $held] nets of over 350 fF or 1 mm held"
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(PROJECT_ROOT)/flow/ldpc_top/shift_hold.tcl
@@ -111,10 +155,10 @@ swap_memory_drivers $block $before
 
 # The buffers that repair_design added have no extraction yet: a new
 # sg13g2_buf_1 fanout buffer gave its eight loads 1.05 ns, 340 um away
-# (trial 7), and two new sg13g2_buf_8 drove 1.7 mm crossings at 0.82 ns
-# (trial 8). Each starts at sg13g2_buf_4, and one whose net spans over
-# 1 mm (half-perimeter of its pins) becomes sg13g2_buf_16, before the one
-# routing pass. Hold buffers keep their size.
+# (trial 7), and two sg13g2_buf_8 drove 1.7 mm crossings at 0.82 ns once
+# routed again (trial 9). Each starts at sg13g2_buf_4, and every buffer on a net of over
+# 1 mm becomes sg13g2_buf_16 again, before the one routing pass. Hold
+# buffers keep their size.
 set resized 0
 set least [[ord::get_db] findMaster sg13g2_buf_4]
 set added {}
@@ -126,29 +170,13 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set strongest [[ord::get_db] findMaster sg13g2_buf_16]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst $added {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {$span > 1000} {
+foreach inst [long_buffers $block] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
     $inst swapMaster $strongest
     incr resized
   }
 }
-utl::info FLW 966 "routed check: $resized of [llength $added] buffers that repair added made stronger"
+utl::info FLW 966 "routed check: $resized buffers made stronger after repair ([llength $added] added by it)"
 detailed_placement
 check_placement -verbose
 route_changed $block $before
