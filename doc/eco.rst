@@ -242,7 +242,8 @@ steps:
      - on release 1.3
    * - release check
      - ``check_release $block doc/spare_table.inc 1.3`` holds the database
-       to release 1.3's placed cells and cell area (``eco/release_check.tcl``)
+       to release 1.3's 8,956 placed cells and 155,327.155 um2 of cell area,
+       as its sign-off counts them (``eco/release_check.tcl``)
        and to the committed spare table, which is release 1.3's;
        ``make eco-release-check`` runs it on the rebuilt top, and
        ``make eco-bad-input`` requires it to stop on a spare moved by a site

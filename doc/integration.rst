@@ -21,7 +21,7 @@ release 1.1 takes release 1.2 unchanged. Release 1.3, the next mask set,
 is built on all layers from the RTL that holds release 1.2's change, with
 the same outline, pins and floorplan; its scan chains, and so its scan
 patterns, differ from release 1.2's, and its clock latencies are release
-1.2's within 0.05 ns but for ``clk`` at the fast corner, 0.057 ns early
+1.2's within 0.05 ns but for ``clk`` at the fast corner, 0.052 ns early
 (below). The ``IDCODE`` version tells the three apart.
 
 .. list-table::
@@ -51,7 +51,7 @@ patterns, differ from release 1.2's, and its clock latencies are release
    * - mean port-register arrival of ``clk``, slow, typical, fast
      - 3.07, 1.99, 1.38 ns
      - 3.07, 1.99, 1.38 ns
-     - 3.11, 1.96, 1.32 ns
+     - 3.12, 1.97, 1.33 ns
    * - mean port-register arrival of ``ring_clk``, slow, typical, fast
      - 3.50, 2.22, 1.52 ns
      - 3.50, 2.22, 1.52 ns
@@ -65,7 +65,7 @@ patterns, differ from release 1.2's, and its clock latencies are release
      - Metal1 to Metal5, Via1 to Via4
      - all
 
-A neighbour that keeps release 1.2's latency clocks 0.057 ns later than
+A neighbour that keeps release 1.2's latency clocks 0.052 ns later than
 release 1.3's ``clk`` port registers at the fast corner. The second table
 under "Clocks and port timing" gives, from release 1.3's layout, how much
 later and earlier each port group allows.

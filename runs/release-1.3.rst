@@ -59,35 +59,175 @@ Attempts and trials
        (0.63 to 0.67 ns on those nets), in up to five rounds; top sinks
        0.24 ns and ``ring_clk`` 0.06 ns later
    * - trial 5
-     - ea42daf in main's build folder; a loop of sizing and routing rounds
-       (up to five) after the routed repair
+     - ea42daf; a loop of sizing and routing rounds (up to five) after the
+       routed repair, a driver of over 350 fF of data net made
+       ``sg13g2_buf_16``
      - ``electrical``, ``slack``, ``clocks`` and ``power`` pass; ``clk``'s
        fast mean arrival 1.3215 ns against at least 1.3289 (listed as open
        in ``tb/pending``); but ``drc`` and ``routing`` fail on 7,277 Metal2,
-       836 Metal3 and 158 Metal4 areas under the minimum, on nets all over
+       836 Metal3 and 158 Metal4 areas under the minimum on nets all over
        the top, and the detailed router stops on 25 non-orthogonal wires
        when it reads the final database
-     - every change of the routed repair is routed in one pass again, the
-       weak drivers made stronger before the repair
+     - the loop's last round extracted and changed nothing, and the
+       extraction rewrites the routed wires without the router's patches;
+       trials 6 to 11 tried one routing pass instead
    * - trial 6
-     - drivers sized before the repair, one routing pass
+     - 36f1622: weak drivers sized before the repair, one routing pass
      - ``slack`` and ``electrical`` fail: repair put ``sg13g2_buf_1`` on
        the crossings again after their drivers had become
        ``sg13g2_buf_16`` (2.58 ns)
-     - the nets of over 350 fF are held against repair
-   * - trial 7
-     - 70a5f91 in main's build folder
+     - nets of over 350 fF held against repair
+   * - trials 7, 8
+     - 70a5f91, b58d2a5: held nets; the buffers that repair added sized on
+       placement parasitics
      - ``electrical`` fails on 11 pins: a new ``sg13g2_buf_1`` fanout buffer
-       gives its eight loads 1.05 ns
-     - the buffers that repair added are sized on placement parasitics
-       before the routing pass
-   * - trial 8
-     - b58d2a5 in main's build folder
-     - see below
+       gives its eight loads 1.05 ns, 340 um away; placement parasitics did
+       not flag it
+     - new buffers start at ``sg13g2_buf_4``
+   * - trial 9
+     - 6c3ef80
+     - ``electrical`` fails on 4 pins: two ``sg13g2_buf_8`` on crossings
+       read 0.82 ns once their nets were routed again (464 fF)
+     - every buffer on a net of over 1 mm made ``sg13g2_buf_16`` and held
+   * - trial 10
+     - f4c5737
+     - ``electrical`` fails on 12 pins (2.03 ns at ``wire7257/A``, on held
+       nets that repair could not mend) and ``port_skew`` reads 0.504 ns
+     - back to trial 5's rounds, with the router run once more after a last
+       round that only extracted
+   * - trial 11
+     - 62c875b in main's build folder
+     - every check run passes (``electrical``, ``slack``, ``clocks``,
+       ``power``, ``drc``, ``routing``, ``antenna``) but ``clk``'s fast
+       mean arrival, 1.3215 ns (open)
      -
    * - attempt 2
-     - b58d2a5, make signoff from a clean checkout (two earlier starts, on
-       ea42daf and 70a5f91, were stopped once trials 5 and 6 had shown
-       their faults)
-     - see below
+     - 62c875b, make signoff from a clean checkout; starts on ea42daf,
+       36f1622, 70a5f91, b58d2a5, 6c3ef80, 5819393 and f4c5737 were each
+       stopped before the top's sign-off once a trial had shown the fault
+     - core SIGNOFF PASS; top SIGNOFF FAIL on one pin of ``electrical``,
+       ``wire8802/A`` at 0.782 ns of slew against 0.75, with ``clk``'s
+       fast mean arrival open (1.3271 ns against at least 1.3289)
+     - the top built from a clean checkout differs from trial 11's, whose
+       stages before the tree came from attempt 1's build; not fixed in
+       this release's time
+
+Attempt 2 (62c875b)
+-------------------
+
+``make signoff`` on a fresh clone of 62c875b with an empty build folder, in
+one invocation from 01:37:13 (8 flow threads, 6 for each sign-off, beside
+trial 11 for its first 40 minutes). Verdicts::
+
+   SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL ldpc_top (not signed off): 28 passed; failed: electrical; open: goals; not applicable: frozen, rebuilt, faults, record
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst wire8802/A 0.7821 ns (at most 0.75)
+           fail clock_arrival_clk_func_fast_1p32V_m40C_ns/min: 1.3271 (at least 1.3289) [open: ...]
+
+The core equals attempt 1's. The top's one slew miss is at the input of a
+channel-crossing buffer, the pin that trials 4 and 9 also named; the
+routed repair's last rounds read it within the margin on the flow's
+extraction, which is about 12% lighter than sign-off's. It is left open:
+a further full run did not fit in this release's time. The figures below
+are attempt 2's.
+
+.. list-table:: Against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - ``ldpc_core`` 1.3 (1.2)
+     - ``ldpc_top`` 1.3 (1.2, the ECO)
+   * - setup, hold
+     - +0.549 ns, +0.008 ns (+0.282, +0.015)
+     - +0.303 ns, +0.051 ns (+0.176, +0.031)
+   * - worst data slew, slow corner (limit 0.75 ns)
+     - 0.551 ns at a memory's ``A_BIST_ADDR[1]`` (limit 0.5952 there)
+     - 0.782 ns at ``wire8802/A`` (over)
+   * - clock skew, port skew (slow), clock slew (typical)
+     - 0.594 ns, 0.210 ns, 105.9 ps (0.470, 0.199, 107.3)
+     - 0.756 ns, 0.431 ns, 118.9 ps (0.220, 0.049, 36.0)
+   * - clock network power (goal at the top 2.7 mW)
+     - 6.90 mW (6.46)
+     - 2.57 mW (5.45)
+   * - power, workload, typical
+     - 54.93 mW (54.22)
+     - 226.74 mW (226.64)
+   * - static drop
+     - 0.025% (0.025%)
+     - 0.198% (0.198%)
+   * - placed cells, cell area
+     - 34,336, 600,380 um2 (33,494, 590,447)
+     - 8,956, 155,327 um2 (8,046, 141,578)
+   * - wire length
+     - 1,610,838 um (1,590,630)
+     - 1,158,044 um (1,173,215)
+   * - mean port-register arrival, ``clk``, slow, typical, fast
      -
+     - 3.116, 1.966, 1.327 ns (3.072, 1.987, 1.379)
+   * - mean port-register arrival, ``ring_clk``
+     -
+     - 3.524, 2.213, 1.504 ns (3.501, 2.218, 1.522)
+
+Cost of the slew limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core's RTL and floorplan are release 1.2's, so its change is the
+limit's: +842 placed cells (+2.5%), +9,933 um2 of cell area (+1.7%) and
++0.71 mW (+1.3%); its worst data slew is 0.551 ns, at a memory pin whose
+own limit is 0.5952 ns, and no memory output needed an entry. At the top,
+combinational cells grew from 6,552 to about 7,560 cells and from 59,619
+to about 82,300 um2 (power 0.39 to 0.64 mW, attempt 1's table); that sum
+holds the limit's repair buffers, the 58 scan link buffers, the stronger
+drivers of the routed repair and the hold buffers of the new tree, which
+this run does not separate.
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+Power by tree level and group: ``runs/release-1.3-power.inc`` (release 1.1's
+tree is release 1.2's). The top's clock network has no ``sg13g2_buf_16``
+leaf and no dummy load. Flat ``clk`` from the corner pin at the slow corner
+on the flow's extraction (trial 11's layout, ``flow/ldpc_top/report_clock.tcl``):
+cores' sinks 2.821 to 3.459 ns, top registers 2.883 to 3.596 ns, flat 2.821
+to 3.596 ns, skew 0.775 ns (limit 0.8 ns; release 1.2 0.507 ns). Each of the
+top's nine spare groups lies beside its unit: the distance from the group's
+centre to the unit's nearest register (integration notes' spare table) is
+6.39 um (input stream), 5.01 (dispatcher), 2.40 (reorder buffer), 0.72
+(unload arbiter), 27.48 (output stream, at the east edge), 1.20 (register
+file), 2.37 (TAP), 2.88 (BIST control) and 3.33 um (clock and reset),
+against 410 um and more in release 1.2.
+
+Scan links
+~~~~~~~~~~
+
+The ten longest of the 1,252 links of the top's segments (``make top-scan-links``
+in attempt 2, sign-off's slow extraction; limit 300 fF)::
+
+   chain length um    cap fF  driver                                             load
+   9        1345.1     172.7  wire9100 (sg13g2_buf_8)                            wire8135/A
+   9        1273.2     161.6  wire8139 (sg13g2_buf_8)                            wire9118/A
+   9        1245.4     146.4  scan_repeater_47 (sg13g2_buf_8)                    u_dispatcher.core_max_iter\[10\]$_DFFE_PN1P_/SCD
+   9        1166.5     126.9  wire9352 (sg13g2_buf_8)                            wire8138/A
+   9        1116.7     129.9  wire9356 (sg13g2_buf_8)                            wire9100/A
+   0        1107.2     117.4  scan_repeater_5 (sg13g2_buf_8)                     u_clock_reset.u_ring_reset.first_stage$_DFF_PN0_/SCD
+   7        1067.6     108.2  scan_repeater_36 (sg13g2_buf_8)                    u_regfile.response_data\[2\]$_DFFE_PP_/SCD
+   7        1040.9     109.8  scan_repeater_40 (sg13g2_buf_8)                    u_core0/scan_in[7]
+   8        1035.4     117.2  wire8140 (sg13g2_buf_8)                            u_llr_expander.read_core\[3\]$_DFF_PN0_/SCD
+   5        1029.7     109.7  scan_repeater_30 (sg13g2_buf_8)                    u_core0/scan_in[5]
+   1252 links in the top's segments
+
+Clock trunk rule
+~~~~~~~~~~~~~~~~
+
+``make top-trunk-check`` on trial 11's layout: the router's first report on
+the unchanged database holds 31 markers, all same-net spacing on trunk nets
+(via enclosures one track apart on the 1 um wire, and at ``u_core0``'s
+clock pin), and the router redraws all 14 trunk nets. The rule is not met as
+the router reads it; a metal fix keeps the trunk's wires aside
+(``doc/eco.rst``).
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup and hold path of each level, mode and corner, with the
+largest slew on its data path: ``runs/release-1.3-paths.inc``.

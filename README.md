@@ -10,7 +10,7 @@ frames in arrival order. Each core (`ldpc_core`) is hardened once and placed
 four times. Registers are reached over the modem's register ring at 20 MHz,
 and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
-![ldpc_top, routed, release 1.1 (9d221ea, attempt 7 of runs/release-1.1.rst)](runs/top-layout-1.1.png)
+![ldpc_top, routed, release 1.3 (62c875b, attempt 2 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
 
 **Release 1.2** stands on commit 3ec510f: release 1.1 with a metal-only
 change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
@@ -29,21 +29,21 @@ figures below are release 1.2's. At its commit the RTL and bench change is
 `eco/release-1.2.patch`, and `rtl/` and `tb/` are release 1.1's; release
 1.2 is built from that commit.
 
-**Main** holds release 1.2's change in `rtl/` and `tb/` (commit bc1f5f7),
-with `IDCODE` 0x3005_11D3 for the next mask set, release 1.3, an all-layer
-build (`VERSION` stays 0x02). Its flow is release 1.3's, partly run: a data
-slew limit of 0.75 ns at both levels, scan links of bounded length and spare
-groups beside each unit at the top, a top clock tree sized from its loads,
-and a top GDS that holds each kit cell once (`runs/rtl-1.3-base-layer-1.rst`).
-The core on this flow passes every sign-off check but `record`, whose
-setup figure improved from +0.282 to +0.611 ns; the top has been built to
-its clock tree, and no `make signoff` of release 1.3 has been run. No
-figure below comes from main. The files in `eco/` are release 1.2's
-record, and `make eco-src` says that the next metal fix starts from
-release 1.3's routed top. One `make signoff` of main's RTL on release 1.1's
-flow (146aba1, `runs/rtl-1.3-flow-1.1.rst`) failed the top's `electrical`
-check on a 1.87 mm scan link at 345.3 fF against 300 fF, which the new
-stitching addresses.
+**Release 1.3** stands on commit 62c875b: the next mask set, built on all
+layers from the RTL that holds release 1.2's change (`IDCODE` 0x3005_11D3,
+`VERSION` 0x02), with a data slew limit of 0.75 ns at both levels, scan
+links of bounded length, one spare group beside each of the top's nine
+units, a top clock tree sized from its loads (2.57 mW against release
+1.1's 5.45 mW) and a top GDS that holds each kit cell once. Its
+`make signoff`, started on a fresh clone with an empty build folder, ran to
+its end in one invocation (record `runs/release-1.3.rst`, attempt 2):
+@VERDICT@ One goal is open and listed in `tb/pending`: the mean arrival of
+`clk` at the top's port registers is 0.052 ns earlier than release 1.2's at
+the fast corner (1.3271 against at least 1.3289 ns), because this tree's
+delays scale 2.4 times from the fast corner to the slow one and release
+1.2's 2.2 times; at the slow and typical corners, and for `ring_clk` at all
+three, the means lie within 0.05 ns of release 1.2's. The figures below are
+release 1.3's.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -57,55 +57,47 @@ release 1.1 record.
 
 ## Targets
 
-Figures are from release 1.2's run (3ec510f, attempt 2 of
-`runs/release-1.2.rst`; attempt 1 on a691a4d gave the same): sign-off (`signoff run`, every configuration in
-full) and the project's own checks on the same final netlists. The `ldpc_top`
-column is release 1.1's top as the run rebuilt it, the ECO column release
-1.2's top, where the two differ.
+Figures are from release 1.3's run (62c875b, attempt 2 of
+`runs/release-1.3.rst`): sign-off (`signoff run`, every configuration in
+full) and the project's own checks on the same final netlists; release
+1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
+from its ECO.
 
-| target | limit | `ldpc_core` | `ldpc_top` (1.1) | `ldpc_top_eco` (1.2) |
-|---|---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.282 ns | +0.190 ns | +0.176 ns |
-| hold slack, every mode, all corners | at least 0 | +0.015 ns | +0.030 ns | +0.031 ns |
-| flat timing of both levels' netlists, across the boundary, every mode and corner | at least 0 | | | setup +0.822 ns, hold +0.273 ns (all paths: +0.123 ns, +0.005 ns) |
-| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | | 2.823 to 3.331 ns, 0.507 ns, over 21,712 sinks |
-| port registers from the mean clock arrival, slow | 0.5 ns | 0.199 ns | 0.050 ns | 0.049 ns |
-| clock slew, typical corner | 150 ps | 107.3 ps | 36.0 ps | 36.0 ps |
-| hold buffers | under 10% of cell area | 1.65% | 2.47% | 2.47% |
-| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% (VDD), 0.020% (VSS) | 0.198% (VDD), 0.165% (VSS) | 0.198% (VDD), 0.166% (VSS), the cores' power included |
-| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.22 mW (release 1.0: 67.22) | 226.63 mW (release 1.0: 279.19) | 226.64 mW; BIST of all 18 memories is lower |
-| DRC (kit deck with extra rules) and LVS | clean | clean | clean | clean (DRC 13 min) |
-| antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean | clean, with no repair |
-| metal ECO: cells added, removed, moved, resized | 0 each | | | 0, 0, 0, 0 |
-| metal ECO: nets rerouted | at most 54 (44 touched, 10 neighbours) | | | 50 |
-| metal ECO: `[frozen]` ports, pins, pin order, outline, placement, base layers, TopVia1 to TopMetal2 | unchanged | | | unchanged (10 of 10) |
-| frame, load and unload included | 8,600 cycles | 7,598 | | |
-| iteration | 1,100 cycles | 1,026 | | |
-| coded throughput, four cores | 54.0 Mb/s | | 61.94 | 61.94 |
-| BIST of all memories, bench and final netlists | under 12,000 cycles | 5,128 (bench), 5,129 (netlist) | 5,129 | 5,129 (bench and netlists) |
-| BIST with injected stuck-at and coupling faults | exactly the faulty memories fail | pass (bench and netlist) | pass (bench) | pass (bench and netlists) |
-| line and branch coverage | 90% each | 98.9%, 98.4% | 98.9%, 98.4% | 98.9%, 98.4% (patched RTL) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 95% | 100%, 100% | 100%, 100% (patched RTL) |
-| placed cells, final | | 33,494 (release 1.0: 38,075) | 8,046 (release 1.0: 8,605) | 8,046 |
-| tie cells | | 855 (release 1.0: 5,330) | 156 (release 1.0: 875) | 156 |
-| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 8 groups, 80 cells and 32 ties | 15 cells of groups 0, 1, 2 and 4 used, 65 free |
-| outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um | the same |
-| scan chains, flushed on the final netlists | ten, within 2% | 519 to 520 | 2,174 each | 2,174, and 2,175 in chains 6 and 7 |
-| four-state reset, final netlists | no control output unknown | pass | | pass, 600 cycles |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | `ldpc_core` | `ldpc_top` |
+|---|---|---|---|
+| setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.303 ns (+0.176) |
+| hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.051 ns (+0.031) |
+| data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | **0.782 ns at one pin, `wire8802/A` (open)** |
+| flat timing of both levels' netlists, across the boundary | at least 0 | | @FLAT@ |
+| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.821 to 3.596 ns, 0.775 ns (2.823 to 3.331, 0.507; trial 11's layout, flow's extraction) |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.431 ns (0.049) |
+| mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.116, 1.966, **1.327** ns (3.072, 1.987, 1.379; fast open) |
+| mean port-register arrival of `ring_clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.524, 2.213, 1.504 ns (3.501, 2.218, 1.522) |
+| clock slew, typical corner | 150 ps | 105.9 ps (107.3) | 118.9 ps (36.0) |
+| clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.57 mW (5.45) |
+| static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% | 0.198%, the cores' power included |
+| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.74 mW (226.64) |
+| DRC (kit deck with extra rules) and LVS | clean | clean | clean |
+| antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean |
+| frame, load and unload included | 8,600 cycles | 7,598 | |
+| iteration | 1,100 cycles | 1,026 | |
+| coded throughput, four cores | 54.0 Mb/s | | 61.94 |
+| BIST of all memories | under 12,000 cycles | 5,128 | 5,129 |
+| placed cells, cell area | | 34,336, 600,380 um2 (33,494, 590,447) | 8,956, 155,327 um2 (8,046, 141,578) |
+| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 9 groups, 90 cells and 36 ties, 0.72 to 27.48 um from their units' nearest registers |
+| outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um |
+| scan chains | ten, within 2% | 519 to 520 | 2,174, and 2,175 in chains 0 and 1 |
+| scan links, slow | 300 fF | | 172.7 fF at most, the longest 1,345 um |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the one slew pin, with the fast `clk` arrival open |
 
 ## Signed off and open
 
-Signed off: the core, release 1.1's top and release 1.2's ECO in full
-(`signoff run`, all checks, lock included), with the kit's DRC deck and its
-extra rules clean. The ECO's sign-off holds the change to release 1.1's
-database in `[frozen]` and to no added, removed, moved or resized cell. Own
-checks on release 1.2's netlists: scan flush of every chain, four-state
-reset, BIST with and without injected memory faults, flat timing and flat
-clock across the boundary, hold buffers, power peak. `make handoff` built
-and read back the views for the modem's top level (`doc/integration.rst`),
-from the ECO's database. `tb/pending` lists one row, main's top's
-`electrical` capacitance items (below); release 1.2's runs had none.
+Release 1.3 (attempt 2 of `runs/release-1.3.rst`): @SIGNED@
+
+Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
+were signed off in full, with the kit's DRC deck and its extra rules clean;
+the ECO's sign-off held the change to release 1.1's database in `[frozen]`
+and to no added, removed, moved or resized cell.
 
 Open and estimated:
 
@@ -114,23 +106,22 @@ Open and estimated:
 | glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); the top's 0.198% drop leaves a wide margin to its 1.0% |
 | the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
 | `make power` propagates the activity of the combinational logic from the RTL's pins | on release 1.1's layout it reads 82.7 to 83.6 mW a core where sign-off's gate-level activity gives 54.2 mW; sign-off's figure is the peak (`doc/power_peak.rst`) |
-| the top's GDS merged the core's GDS into cells of the kit's names | every kit cell that both held was drawn twice; the merge now reads a copy whose kit cells are references (`flow/ldpc_top/core_gds.py`), shown on a trial merge with the core of this flow, not yet on a routed top; the kit's memory GDS files share inner cell names with different contents, which the merge still stacks |
 | three core mutants survive | each is shown in `doc/verification.rst` to change nothing that a port can observe |
 | the top bench turns every assertion off until the second reset fall | an assertion added to the bench later is also off for the first 290 ns |
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's spare groups of releases 1.1 and 1.2 lie at the medians of the spine's cells | main's flow puts one group at each of nine units' registers, placed before the tree; at placement they lie 1.7 to 12.9 um from their units' nearest registers; the dispatcher's and BIST control's groups lie 44 um apart, so the top's least group spacing was lowered from 50 to 30 um |
+| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`) | 1.3215 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.4 times from fast to slow, release 1.2's 2.2 times, so no match holds slow and fast within 0.05 ns of release 1.2's; slow 3.107 and typical 1.959 ns are within (`runs/release-1.3.rst`) |
+| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of the final top: the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`) |
+| flat `clk` skew from the corner pin | 0.775 ns at the slow corner on the flow's extraction (limit 0.8; release 1.2: 0.507): the top's registers run 2.883 to 3.596 ns, the output slice 0.25 ns late, against the cores' 2.821 to 3.459 ns |
+| port skew at the tree stage | sign-off reads 0.392 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
+| the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
+| the kit's memory GDS files share inner cell names with different contents | a merge of two memory GDS files stacks those inner cells; the top's GDS holds each kit cell once otherwise, checked on one cell against the kit |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives; main's flow stopped on one at 43.47 um beside `u_in_buf`'s keep-out, and its check was loosened from 30 to 60 um (about 140 fF for a full tie net, against 300 fF) |
 | the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
-| the detailed router redraws the top's clock trunk wherever it runs | the trunk's non-default rule reads as broken spacing beside the routed repair's wires; the ECO sets the rule to the technology's spacing and keeps the trunk's own wires aside (`doc/eco.rst`) |
 | the ECO's stop on an antenna violation has not been seen to fail | it stops on a nonzero count from `check_antennas`, which read 0 in both attempts; no bad input with an antenna fault was made, and sign-off's antenna check judges the result |
 | the ECO changes Metal5 and Via4 | `frames_dropped[0]`, which gains three loads, crossed on Metal5 and is routed again on lower layers; TopVia1 to TopMetal2 are unchanged |
 | the bench times a ring write's effect from the ring node's structure | the edge at which the register file takes a write is not seen at the ports; the stepped reads show each series changing at one offset |
-| the released top's tree below its fixed roots is the tree builder's stock choice | 63 of 65 trunk buffers and all 195 leaves are `sg13g2_buf_16`, with 106 dummy loads; main's flow builds 306 clock cells in 4,648 um2 after the tree (release 1.1: 391 in 13,886 um2), no dummy load and no `sg13g2_buf_16` at a leaf, with balances that stop short of their targets; its clock power, port skew and flat figures are not yet measured on a routed top, and the slice's lag stays at its 0.25 ns cap |
-| the released levels repair data slew only to the Liberty limit (2.51 ns at the slow corner) | main's flow holds 0.75 ns at both levels; the core then reads 0.738 ns at worst at sign-off, for +1.9% of cell area and +0.96 mW; the top's cost is not yet measured |
-| main's RTL on release 1.1's flow fails the top's `electrical` check | the two new register file flip-flops moved the top's scan stitching by location, and a link from `u_axis_out.m_axis_tdata[4]` at the east edge to `u_unload_arbiter.hold_data[43]` runs 1.87 mm through one `sg13g2_buf_1` (345.3 fF slow, 308.8 fF typical, limit 300 fF) (`runs/rtl-1.3-flow-1.1.rst`); main's stitching makes the output slice one run of chain 9 and buffers the 58 links over 300 um, and stays in `tb/pending` until a routed top is judged |
-| the top's spare groups follow the spine's cell density | the change used groups 0, 1, 2 and 4, whose gates lie 16 to 200 um from the nearest cell they join and up to 315 um from the farthest (`runs/release-1.2.rst`), and its longest spare output wire is 474.5 um at 0.391 ns; the clock and reset unit and the output stream's east registers have no group near them |
 
 ## Layout of the repository
 
@@ -158,13 +149,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
-| `make signoff` | both levels from a clean checkout to GDS on release 1.3's flow (not yet run in full) with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views and every own check; stage ends in `build/signoff-stages.txt` |
+| `make signoff` | both levels from a clean checkout to GDS with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views, the ten longest scan links (`make top-scan-links`) and every own check; stage ends in `build/signoff-stages.txt` |
+| `make top-trunk-check`, `make top-trunk-check-bad-input` | the detailed router on an unchanged copy of the final top: its markers on the clock trunk and the nets it redraws; and the same with the trunk's rule widened, where it must fail |
 | `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` only says that `rtl/` holds the patch and that the next metal fix starts from release 1.3's routed top |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
 | `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
 | `make handoff` | the views for the modem's top level, each read back (see `doc/integration.rst`): release 1.2's from the ECO's database at its commit, and at main from the top built from `rtl/` |
-| `make clock-pictures`, `make power-table`, `make spare-table` | pictures and level tables of both levels' clock networks; power by tree level and group against release 1.0, from both sign-off runs; the spare cells' table of the integration notes |
+| `make clock-pictures`, `make power-table`, `make spare-table` | pictures and level tables of both levels' clock networks; power by tree level and group against releases 1.0 and 1.1, from both sign-off runs (`runs/release-1.3-power.inc`); the spare cells' table of the integration notes |
 | `python3 model/gen_vectors.py` | writes the vectors in `tests/cases/` again |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
