@@ -252,6 +252,12 @@ steps:
        nets are routed again while the trunk's nets keep their wires aside,
        and the trunk's rule keeps its doubled spacing, since release 1.3's
        final top meets it (``make top-trunk-check``)
+   * - shown on release 1.3
+     - on attempt 2's top (``runs/release-1.3.rst``) the check passed
+       (``release 1.3, 8956 placed cells, 155327.155 um2, 126 spares``) and
+       stopped on the copy with ``spare_1_nand2_0`` moved by a site; the
+       routing step and ``nets_rerouted`` have not been run on release 1.3,
+       since no fix is made
    * - accounting
      - ``nets_rerouted`` in the fix's own sign-off configuration, bounded by
        the nets that the change touches and the neighbours whose wires cross

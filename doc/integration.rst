@@ -289,43 +289,27 @@ Scan
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, for ``i`` from 0 to
 9. It passes the top's own segment, then chain ``i`` of ``u_core0``,
 ``u_core1``, ``u_core2`` and ``u_core3`` in that order, and ends on a top
-flip-flop next to the south pins. Chains 6 and 7 are 2,175 flip-flops long
-and the others 2,174, as the scan flush of release 1.2's netlists measures
-them (``make scanshift`` with the top's settings, see "Scan shift" in
-:doc:`verification`). The ECO put the frame-discard flag into chain 6 and
-the copy of the counter bit into chain 7, one flip-flop each, so the
-longest chain is 0.05% over the shortest. The same flush
-(``scripts/scan_shift.py``) run on the hand-off netlists ``ldpc_top.v`` and
-``ldpc_core.v`` shifts every chain through in 2,175 cycles.
+flip-flop next to the south pins. In release 1.3, chains 0 and 1 are
+2,175 flip-flops long and the others 2,174, as the scan flush of its final
+netlists measures them; the output slice's 17 flip-flops
+are one run of chain 9, and 58 links over 300 um have an ``sg13g2_buf_8``
+beside their driver. Release 1.2's chains 6 and 7 were 2,175 long and the
+others 2,174. The scan flush (``make scanshift`` with the top's settings,
+see "Scan shift" in :doc:`verification`) shifts every chain of the final
+netlists through.
 
-.. list-table::
+.. list-table:: Release 1.3
    :header-rows: 1
 
-   * - chains
-     - top flip-flops
+   * - chain
+     - length (flush of the final netlists)
      - flip-flops in each core
-     - lockup latches
-     - length
-   * - 0, 2, 5
-     - 94
-     - 520
-     - 2 at the top, 1 in each core
-     - 2,174
-   * - 7
-     - 95
-     - 520
-     - 2 at the top, 1 in each core
-     - 2,175
-   * - 1, 3, 4, 8, 9
-     - 98
-     - 519
-     - 2 at the top, 1 in each core
-     - 2,174
-   * - 6
-     - 99
-     - 519
-     - 2 at the top, 1 in each core
-     - 2,175
+   * - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9
+     - 2,175, 2,175, then 2,174 each
+     - 520, 519, 520, 519, 519, 520, 519, 520, 519, 519
+
+The top's segments hold 966 flip-flops in all, with two lockup latches in
+each chain.
 
 A lockup latch (``sg13g2_dllrq_1``) ends every segment that leaves a clock
 tree: the top's segment where it changes from ``clk`` to ``ring_clk`` and

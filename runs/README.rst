@@ -550,3 +550,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - trial 5: 7,277 Metal2 areas under the minimum
      - trial 5: clock network 2.569 mW
      - ea42daf to 6c3ef80
+   * - :doc:`release-1.3` (attempt 2)
+     - ``ldpc_core``, ``ldpc_top``
+     - GDS, full sign-off of both: core SIGNOFF PASS; top SIGNOFF FAIL on one slew pin (0.782 ns at ``wire8802/A``), ``clk``'s fast mean arrival open
+     - +0.549, +0.303
+     - not compared
+     - +0.008, +0.051
+     - 0
+     - 0 (kit deck with extra rules)
+     - core: 600,380 (cells), 54.93 mW; top: 155,327 (cells), 226.74 mW, clock network 2.57 mW
+     - 62c875b, make signoff from a clean checkout: release 1.3

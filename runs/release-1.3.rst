@@ -116,8 +116,14 @@ Attempt 2 (62c875b)
 -------------------
 
 ``make signoff`` on a fresh clone of 62c875b with an empty build folder, in
-one invocation from 01:37:13 (8 flow threads, 6 for each sign-off, beside
-trial 11 for its first 40 minutes). Verdicts::
+one invocation from 01:37:13 to 03:36:07 (1 h 59 min; 8 flow threads, 6
+for each sign-off, beside trial 11 for its first 40 minutes); it exited 2
+for the top's verdict. Own checks on its netlists passed: scan flush
+(2,175, 2,175 and 2,174 in the other chains; 966 top flip-flops), four-state
+reset, BIST with and without faults, flat timing (boundary setup +1.082 ns,
+hold +0.255 ns; all paths +0.180 ns, +0.004 ns), flat clock (slow 2.838 to
+3.546 ns, 0.708 ns; fast 1.217 to 1.566 ns), hold buffers 2.36% of the
+top's cell area and 1.70% of the core's. Verdicts::
 
    SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL ldpc_top (not signed off): 28 passed; failed: electrical; open: goals; not applicable: frozen, rebuilt, faults, record
@@ -187,9 +193,11 @@ Clock tree and spares
 Power by tree level and group: ``runs/release-1.3-power.inc`` (release 1.1's
 tree is release 1.2's). The top's clock network has no ``sg13g2_buf_16``
 leaf and no dummy load. Flat ``clk`` from the corner pin at the slow corner
-on the flow's extraction (trial 11's layout, ``flow/ldpc_top/report_clock.tcl``):
-cores' sinks 2.821 to 3.459 ns, top registers 2.883 to 3.596 ns, flat 2.821
-to 3.596 ns, skew 0.775 ns (limit 0.8 ns; release 1.2 0.507 ns). Each of the
+on trial 11's layout and the flow's extraction
+(``flow/ldpc_top/report_clock.tcl``): cores' sinks 2.821 to 3.459 ns, top
+registers 2.883 to 3.596 ns, flat skew 0.775 ns; attempt 2's own flat check
+on sign-off's extraction: 2.838 to 3.546 ns, 0.708 ns (limit 0.8 ns;
+release 1.2 0.507 ns). Each of the
 top's nine spare groups lies beside its unit: the distance from the group's
 centre to the unit's nearest register (integration notes' spare table) is
 6.39 um (input stream), 5.01 (dispatcher), 2.40 (reorder buffer), 0.72
@@ -224,7 +232,9 @@ the unchanged database holds 31 markers, all same-net spacing on trunk nets
 (via enclosures one track apart on the 1 um wire, and at ``u_core0``'s
 clock pin), and the router redraws all 14 trunk nets. The rule is not met as
 the router reads it; a metal fix keeps the trunk's wires aside
-(``doc/eco.rst``).
+(``doc/eco.rst``). The bad input, the same run with the rule widened to
+2 um, was stopped by its 30 min time-out while the router was still in its
+16th pass; it is not counted as a fail seen.
 
 Worst paths
 ~~~~~~~~~~~

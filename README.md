@@ -37,7 +37,7 @@ units, a top clock tree sized from its loads (2.57 mW against release
 1.1's 5.45 mW) and a top GDS that holds each kit cell once. Its
 `make signoff`, started on a fresh clone with an empty build folder, ran to
 its end in one invocation (record `runs/release-1.3.rst`, attempt 2):
-@VERDICT@ One goal is open and listed in `tb/pending`: the mean arrival of
+the core is signed off (SIGNOFF PASS) and the top is not: SIGNOFF FAIL on one pin of `electrical`, `wire8802/A` at the far end of a 1.7 mm channel crossing, 0.782 ns of slew at the slow corner against 0.75 ns; every other check of the top passes, and the project's own checks (scan flush, four-state reset, BIST with and without faults, flat timing and flat clock) pass on its netlists. `make signoff` exited 2 for that verdict, after 1 h 59 min. One goal is open and listed in `tb/pending`: the mean arrival of
 `clk` at the top's port registers is 0.052 ns earlier than release 1.2's at
 the fast corner (1.3271 against at least 1.3289 ns), because this tree's
 delays scale 2.4 times from the fast corner to the slow one and release
@@ -68,8 +68,8 @@ from its ECO.
 | setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.303 ns (+0.176) |
 | hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.051 ns (+0.031) |
 | data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | **0.782 ns at one pin, `wire8802/A` (open)** |
-| flat timing of both levels' netlists, across the boundary | at least 0 | | @FLAT@ |
-| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.821 to 3.596 ns, 0.775 ns (2.823 to 3.331, 0.507; trial 11's layout, flow's extraction) |
+| flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.082 ns, hold +0.255 ns (all paths: +0.180 ns, +0.004 ns); release 1.2: +0.822, +0.273 |
+| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.838 to 3.546 ns, 0.708 ns (2.823 to 3.331, 0.507) |
 | port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.431 ns (0.049) |
 | mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.116, 1.966, **1.327** ns (3.072, 1.987, 1.379; fast open) |
 | mean port-register arrival of `ring_clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.524, 2.213, 1.504 ns (3.501, 2.218, 1.522) |
@@ -92,7 +92,7 @@ from its ECO.
 
 ## Signed off and open
 
-Release 1.3 (attempt 2 of `runs/release-1.3.rst`): @SIGNED@
+Release 1.3 (attempt 2 of `runs/release-1.3.rst`): the core in full (SIGNOFF PASS); the top passes every sign-off check but `electrical` (one pin over the slew limit) and the open `clk` fast-arrival goal, so it is not signed off. Own checks pass on release 1.3's netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state reset, BIST with and without injected memory faults, flat timing (boundary +1.082 ns setup, +0.255 ns hold) and flat clock (0.708 ns skew at the slow corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's), power peak. `make handoff` built and read back the views from release 1.3's databases. `tb/pending` lists one row, the `clk` fast arrival.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -111,10 +111,11 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`) | 1.3215 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.4 times from fast to slow, release 1.2's 2.2 times, so no match holds slow and fast within 0.05 ns of release 1.2's; slow 3.107 and typical 1.959 ns are within (`runs/release-1.3.rst`) |
-| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of the final top: the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`) |
-| flat `clk` skew from the corner pin | 0.775 ns at the slow corner on the flow's extraction (limit 0.8; release 1.2: 0.507): the top's registers run 2.883 to 3.596 ns, the output slice 0.25 ns late, against the cores' 2.821 to 3.459 ns |
-| port skew at the tree stage | sign-off reads 0.392 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
+| the top's data slew at one pin (`electrical`, not signed off) | `wire8802/A`, the far end of a 1.7 mm channel crossing, reads 0.782 ns at sign-off against 0.75 ns; the routed repair's rounds read it within their 20% margin on the flow's extraction, and trial 11 on the same commit, whose stages before the tree came from attempt 1's build, passed; the next step is a scripted ECO on the routed top that makes that crossing's driver `sg13g2_buf_16` (`runs/release-1.3.rst`) |
+| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`) | 1.3271 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.4 times from fast to slow, release 1.2's 2.2 times, so no match holds slow and fast within 0.05 ns of release 1.2's; slow 3.116 and typical 1.966 ns are within (`runs/release-1.3.rst`) |
+| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of the final top: the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
+| flat `clk` skew from the corner pin | 0.708 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
+| port skew at the tree stage | sign-off reads 0.431 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
 | the kit's memory GDS files share inner cell names with different contents | a merge of two memory GDS files stacks those inner cells; the top's GDS holds each kit cell once otherwise, checked on one cell against the kit |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives; main's flow stopped on one at 43.47 um beside `u_in_buf`'s keep-out, and its check was loosened from 30 to 60 um (about 140 fF for a full tie net, against 300 fF) |
