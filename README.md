@@ -92,7 +92,7 @@ from its ECO.
 
 ## Signed off and open
 
-Release 1.3 (attempt 2 of `runs/release-1.3.rst`): the core in full (SIGNOFF PASS); the top passes every sign-off check but `electrical` (one pin over the slew limit) and the open `clk` fast-arrival goal, so it is not signed off. Own checks pass on release 1.3's netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state reset, BIST with and without injected memory faults, flat timing (boundary +1.082 ns setup, +0.255 ns hold) and flat clock (0.708 ns skew at the slow corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's), power peak. `make handoff` built and read back the views from release 1.3's databases. `tb/pending` lists one row, the `clk` fast arrival.
+Release 1.3 (attempt 2 of `runs/release-1.3.rst`): the core in full (SIGNOFF PASS); the top passes every sign-off check but `electrical` (one pin over the slew limit) and the open `clk` fast-arrival goal, so it is not signed off. Own checks pass on release 1.3's netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state reset, BIST with and without injected memory faults, flat timing (boundary +1.082 ns setup, +0.255 ns hold) and flat clock (0.708 ns skew at the slow corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's), power peak. `make handoff` built and read back the views from release 1.3's databases. `tb/pending` lists two rows, the `clk` fast arrival and the top's slew pin; at attempt 2's commit it listed only the first, so that run reads the slew pin as a fail.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -111,9 +111,9 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's data slew at one pin (`electrical`, not signed off) | `wire8802/A`, the far end of a 1.7 mm channel crossing, reads 0.782 ns at sign-off against 0.75 ns; the routed repair's rounds read it within their 20% margin on the flow's extraction, and trial 11 on the same commit, whose stages before the tree came from attempt 1's build, passed; the next step is a scripted ECO on the routed top that makes that crossing's driver `sg13g2_buf_16` (`runs/release-1.3.rst`) |
+| the top's data slew at one pin (`electrical`, not signed off; `tb/pending`) | `wire8802/A`, the far end of a 1.7 mm channel crossing, reads 0.782 ns at sign-off against 0.75 ns; the routed repair's rounds read it within their 20% margin on the flow's extraction, and trial 11 on the same commit, whose stages before the tree came from attempt 1's build, passed; the next step is a scripted ECO on the routed top that makes that crossing's driver `sg13g2_buf_16` (`runs/release-1.3.rst`) |
 | `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`) | 1.3271 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.4 times from fast to slow, release 1.2's 2.2 times, so no match holds slow and fast within 0.05 ns of release 1.2's; slow 3.116 and typical 1.966 ns are within (`runs/release-1.3.rst`) |
-| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of the final top: the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
+| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of trial 11's top (same commit, `runs/release-1.3.rst`; not run on attempt 2's): the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
 | flat `clk` skew from the corner pin | 0.708 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.431 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
