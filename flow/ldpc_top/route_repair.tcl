@@ -35,14 +35,27 @@ route_changed $block $before
 # sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
 # 3.4 ns of slew. The routed top is therefore extracted again, and each
 # buffer or inverter that drives a slew or capacitance violation (with the
-# margin) is made stronger and its nets routed again, in up to five rounds.
-# So is one that drives more than 350 fF of data net: at sign-off the
-# crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 505 to 524 fF, and
-# sg13g2_buf_16 0.63 to 0.67 ns.
+# margin) is made stronger and its nets routed again, in up to eight rounds
+# (five were too few in attempt 2 of release 1.3: its last round sized and
+# routed, and nothing checked the result).
+# One that drives more than 210 fF of data net becomes the 16 size at once:
+# at sign-off the crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 440 to
+# 524 fF, and sg13g2_buf_16 0.63 to 0.69 ns, and in attempt 2 of release 1.3
+# seven crossings gained 0.11 to 0.14 pF of coupling after the last check,
+# when a neighbour was routed again beside them (0.35 less 0.14). A port's
+# input buffer only steps up the ladder, to keep the port's load small.
 set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
   sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
-for {set round 1} {$round <= 5} {incr round} {
+proc from_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set round 1} {$round <= 8} {incr round} {
   set routed_last 0
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -50,13 +63,16 @@ for {set round 1} {$round <= 5} {incr round} {
     read_spef -corner $corner $spef
   }
   set_max_transition [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
-  set_max_capacitance 0.35 [current_design]
+  set_max_capacitance 0.21 [current_design]
   sta::with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators -digits 3
   }
   source $::env(LEVEL_SDC_FILE)
   set drivers {}
+  set loaded {}
+  set section slew
   foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
@@ -71,6 +87,9 @@ for {set round 1} {$round <= 5} {incr round} {
       if {$inst ni $drivers} {
         lappend drivers $inst
       }
+      if {$section eq "capacitance" && $inst ni $loaded} {
+        lappend loaded $inst
+      }
     }
   }
   if {[llength $drivers] == 0} {
@@ -83,7 +102,11 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach inst $drivers {
     set master [[$inst getMaster] getName]
     if {[dict exists $ladder $master] && ![$inst isFixed]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $ladder $master]]
+      set target [dict get $ladder $master]
+      if {$inst in $loaded && ![from_port $inst]} {
+        regsub {_[0-9]+$} $master _16 target
+      }
+      $inst swapMaster [[ord::get_db] findMaster $target]
       incr stronger
     } else {
       utl::warn FLW 964 "routed check $round: [$inst getName] ($master) drives a violation and is not sized here"
