@@ -248,10 +248,12 @@ steps:
        ``make eco-release-check`` runs it on the rebuilt top, and
        ``make eco-bad-input`` requires it to stop on a spare moved by a site
    * - routing
-     - ``eco_route $block $before 0`` (``eco/route_step.tcl``): the touched
+     - ``eco_route $block $before 1`` (``eco/route_step.tcl``): the touched
        nets are routed again while the trunk's nets keep their wires aside,
-       and the trunk's rule keeps its doubled spacing, since release 1.3's
-       final top meets it (``make top-trunk-check``)
+       and the trunk's rule takes the technology's spacing while the router
+       runs, as on release 1.1, since the router reads release 1.3's trunk
+       as broken too (``make top-trunk-check``: markers on trunk nets and
+       every trunk net redrawn; README, open items)
    * - shown on release 1.3
      - on attempt 2's top (``runs/release-1.3.rst``) the check passed
        (``release 1.3, 8956 placed cells, 155327.155 um2, 126 spares``) and
