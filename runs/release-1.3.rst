@@ -108,9 +108,22 @@ Attempts and trials
      - core SIGNOFF PASS; top SIGNOFF FAIL on one pin of ``electrical``,
        ``wire8802/A`` at 0.782 ns of slew against 0.75, with ``clk``'s
        fast mean arrival open (1.3271 ns against at least 1.3289)
-     - the top built from a clean checkout differs from trial 11's, whose
-       stages before the tree came from attempt 1's build; not fixed in
-       this release's time
+     - the routed repair's fifth and last round made three drivers
+       stronger and routed them again with no check after; seven channel
+       crossings then gained 0.11 to 0.14 pF of coupling from rerouted
+       neighbours (``net9361``: 0.334 pF at the last check, 0.442 pF at
+       sign-off, on the same wire), and its ``sg13g2_buf_8`` read 0.782 ns.
+       A data buffer that drives over 210 fF (0.35 pF less that coupling)
+       now becomes the 16 size at once, and the rounds go up to eight
+   * - trial 12
+     - 5c899f2 on attempt 2's build from its global route (its stages
+       before were unchanged)
+     - ``electrical``, ``slack``, ``clocks``, ``routing`` and ``antenna``
+       pass: worst data slew 0.686 ns at ``wire8792/A``, setup +0.304 ns,
+       hold +0.051 ns; the routed check sized 22, 10 and 3 drivers in its
+       first three rounds and none in the fourth; ``clk``'s fast mean
+       arrival 1.3272 ns (open)
+     -
 
 Attempt 2 (62c875b)
 -------------------
@@ -131,11 +144,10 @@ top's cell area and 1.70% of the core's. Verdicts::
            fail clock_arrival_clk_func_fast_1p32V_m40C_ns/min: 1.3271 (at least 1.3289) [open: ...]
 
 The core equals attempt 1's. The top's one slew miss is at the input of a
-channel-crossing buffer, the pin that trials 4 and 9 also named; the
-routed repair's last rounds read it within the margin on the flow's
-extraction, which is about 12% lighter than sign-off's. It is left open:
-a further full run did not fit in this release's time. The figures below
-are attempt 2's.
+channel-crossing buffer, the pin that trials 4 and 9 also named. The
+flow's final extraction and sign-off's give its net the same 0.442 pF; the
+routed repair's last check had read 0.334 pF, before its fifth round routed
+three neighbours again beside it (trial 12 carries the fix).
 
 .. list-table:: Against release 1.2
    :header-rows: 1
@@ -235,6 +247,15 @@ the router reads it; a metal fix keeps the trunk's wires aside
 (``doc/eco.rst``). The bad input, the same run with the rule widened to
 2 um, was stopped by its 30 min time-out while the router was still in its
 16th pass; it is not counted as a fail seen.
+
+On trial 12's layout the check reads 28 markers, all on trunk nets, and 13
+of the 14 trunk nets redrawn. The router's rule check alone
+(``drt::check_drc``) on the same final database reads one marker, same-net
+spacing at ``u_core2``'s clock pin on Metal3, so most of the first report's
+markers come from the router's own first pass, which rips up and redraws the
+trunk. That rule check was tried as the check's first part and left: it
+named neither a VSS wire drawn 0.1 um beside a trunk wire nor one drawn
+across it, nor any neighbour with the rule's spacing widened to 2 um.
 
 Worst paths
 ~~~~~~~~~~~
