@@ -124,6 +124,58 @@ Attempts and trials
        first three rounds and none in the fourth; ``clk``'s fast mean
        arrival 1.3272 ns (open)
      -
+   * - attempt 3
+     - 0680953 (5c899f2 with ``tb/pending`` holding only the fast
+       arrival), make signoff from a clean checkout
+     - core SIGNOFF PASS; top SIGNOFF OPEN: every check passes but the
+       goal of ``clk``'s fast mean arrival, listed in ``tb/pending``
+       (1.3272 ns against at least 1.3289); the top's final DEF equals
+       trial 12's byte for byte
+     - the fast arrival is left open (below)
+
+Attempt 3 (0680953)
+-------------------
+
+``make signoff`` on a fresh clone of 0680953 with an empty build folder, in
+one invocation from 04:02:29 to 05:57:09 (1 h 55 min; 8 flow threads, 6
+for each sign-off, beside trial 12 for its first 25 minutes); it exited 2,
+since the top's verdict is OPEN rather than PASS. Own checks on its
+netlists passed: scan flush (2,175 in chains 0 and 1, 2,174 in the others;
+966 top flip-flops; the core's chains 519 and 520), four-state reset, BIST
+with and without faults, flat timing (boundary setup +1.080 ns, hold
++0.254 ns; all paths +0.180 ns, +0.004 ns), flat clock (slow 2.839 to
+3.527 ns, 0.688 ns; fast 1.217 to 1.560 ns), hold buffers 2.36% of the
+top's cell area and 1.70% of the core's. ``make handoff`` built and read
+back the views. Verdicts::
+
+   SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN ldpc_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+           fail clock_arrival_clk_func_fast_1p32V_m40C_ns/min: 1.3272 (at least 1.3289) [open: ...]
+
+The core equals attempts 1 and 2. The routed repair's check sized 22, 10
+and 3 drivers and none in its fourth round; the top's worst data slew is
+0.686 ns at ``wire8792/A``, a channel crossing's far end (limit 0.75 ns).
+The figures below are attempt 3's.
+
+The fast arrival
+~~~~~~~~~~~~~~~~
+
+``clk``'s mean port-register arrival at the fast corner is 1.7 ps short of
+its goal (release 1.2's 1.3789 ns less 0.05). Three matches of the top's
+sinks were run to it: 0.25 ns later than the cores' middle (trial 2: fast
+1.348 ns, in; slow 3.148 ns, 0.026 ns over), 0.22 ns (trial 4: slow 3.062,
+typical 1.936, fast 1.305 ns; typical and fast out) and 0.24 ns (trials 5
+and 11, attempts 2 and 3: slow 3.116, typical 1.966, fast 1.327 ns; fast
+out). The tree's delay scales 2.35 times from the fast corner to the slow
+one (release 1.2's 2.23), so the window in which slow and fast both hold is
+a few picoseconds wide. Stage by stage on attempt 3's path into
+``u_axis_in.s_axis_tready``: the buffers that drive the tree's heavy
+nets scale 2.7 to 2.9 times (``clock_top_root``, ``sg13g2_buf_8`` into
+164 fF: 0.150 against 0.051 ns), the trunk's ``sg13g2_buf_16`` 2.2 times and
+the balancing cells 2.4 times. A neighbour that keeps release 1.2's
+latency clocks 0.052 ns later than release 1.3's ``clk`` port registers at
+the fast corner; the integration notes' port table gives release 1.3's
+allowances from its own layout.
 
 Attempt 2 (62c875b)
 -------------------
@@ -149,6 +201,9 @@ flow's final extraction and sign-off's give its net the same 0.442 pF; the
 routed repair's last check had read 0.334 pF, before its fifth round routed
 three neighbours again beside it (trial 12 carries the fix).
 
+Figures of attempt 3
+--------------------
+
 .. list-table:: Against release 1.2
    :header-rows: 1
 
@@ -157,28 +212,28 @@ three neighbours again beside it (trial 12 carries the fix).
      - ``ldpc_top`` 1.3 (1.2, the ECO)
    * - setup, hold
      - +0.549 ns, +0.008 ns (+0.282, +0.015)
-     - +0.303 ns, +0.051 ns (+0.176, +0.031)
+     - +0.304 ns, +0.051 ns (+0.176, +0.031)
    * - worst data slew, slow corner (limit 0.75 ns)
      - 0.551 ns at a memory's ``A_BIST_ADDR[1]`` (limit 0.5952 there)
-     - 0.782 ns at ``wire8802/A`` (over)
+     - 0.686 ns at ``wire8792/A``, a channel crossing's far end
    * - clock skew, port skew (slow), clock slew (typical)
      - 0.594 ns, 0.210 ns, 105.9 ps (0.470, 0.199, 107.3)
-     - 0.756 ns, 0.431 ns, 118.9 ps (0.220, 0.049, 36.0)
+     - 0.730 ns, 0.410 ns, 118.9 ps (0.220, 0.049, 36.0)
    * - clock network power (goal at the top 2.7 mW)
      - 6.90 mW (6.46)
-     - 2.57 mW (5.45)
+     - 2.56 mW (5.45)
    * - power, workload, typical
      - 54.93 mW (54.22)
-     - 226.74 mW (226.64)
+     - 226.73 mW (226.64)
    * - static drop
      - 0.025% (0.025%)
      - 0.198% (0.198%)
    * - placed cells, cell area
      - 34,336, 600,380 um2 (33,494, 590,447)
-     - 8,956, 155,327 um2 (8,046, 141,578)
+     - 8,958, 155,695 um2 (8,046, 141,578)
    * - wire length
      - 1,610,838 um (1,590,630)
-     - 1,158,044 um (1,173,215)
+     - 1,161,672 um (1,173,215)
    * - mean port-register arrival, ``clk``, slow, typical, fast
      -
      - 3.116, 1.966, 1.327 ns (3.072, 1.987, 1.379)
@@ -193,8 +248,8 @@ The core's RTL and floorplan are release 1.2's, so its change is the
 limit's: +842 placed cells (+2.5%), +9,933 um2 of cell area (+1.7%) and
 +0.71 mW (+1.3%); its worst data slew is 0.551 ns, at a memory pin whose
 own limit is 0.5952 ns, and no memory output needed an entry. At the top,
-combinational cells grew from 6,552 to about 7,560 cells and from 59,619
-to about 82,300 um2 (power 0.39 to 0.64 mW, attempt 1's table); that sum
+combinational cells grew from 6,552 to 7,543 cells and from 59,619 to
+82,836 um2 (power 0.39 to 0.63 mW, attempt 3's table); that sum
 holds the limit's repair buffers, the 58 scan link buffers, the stronger
 drivers of the routed repair and the hold buffers of the new tree, which
 this run does not separate.
@@ -207,21 +262,23 @@ tree is release 1.2's). The top's clock network has no ``sg13g2_buf_16``
 leaf and no dummy load. Flat ``clk`` from the corner pin at the slow corner
 on trial 11's layout and the flow's extraction
 (``flow/ldpc_top/report_clock.tcl``): cores' sinks 2.821 to 3.459 ns, top
-registers 2.883 to 3.596 ns, flat skew 0.775 ns; attempt 2's own flat check
-on sign-off's extraction: 2.838 to 3.546 ns, 0.708 ns (limit 0.8 ns;
+registers 2.883 to 3.596 ns, flat skew 0.775 ns; attempt 3's own flat check
+on sign-off's extraction: 2.839 to 3.527 ns, 0.688 ns (limit 0.8 ns;
 release 1.2 0.507 ns). Each of the
 top's nine spare groups lies beside its unit: the distance from the group's
 centre to the unit's nearest register (integration notes' spare table) is
 6.39 um (input stream), 5.01 (dispatcher), 2.40 (reorder buffer), 0.72
-(unload arbiter), 27.48 (output stream, at the east edge), 1.20 (register
-file), 2.37 (TAP), 2.88 (BIST control) and 3.33 um (clock and reset),
-against 410 um and more in release 1.2.
+(unload arbiter), 29.61 (output stream, at the east edge; 27.48 in
+attempt 2: the routed repair's legalization beside the channel crossings,
+whose drivers grew, moved 11 of its 14 cells), 1.20 (register file), 2.37 (TAP), 2.88 (BIST control) and 3.33 um
+(clock and reset), against 410 um and more in release 1.2.
 
 Scan links
 ~~~~~~~~~~
 
 The ten longest of the 1,252 links of the top's segments (``make top-scan-links``
-in attempt 2, sign-off's slow extraction; limit 300 fF)::
+in attempts 2 and 3, the same figures; sign-off's slow extraction; limit
+300 fF)::
 
    chain length um    cap fF  driver                                             load
    9        1345.1     172.7  wire9100 (sg13g2_buf_8)                            wire8135/A
@@ -248,8 +305,8 @@ the router reads it; a metal fix keeps the trunk's wires aside
 2 um, was stopped by its 30 min time-out while the router was still in its
 16th pass; it is not counted as a fail seen.
 
-On trial 12's layout the check reads 28 markers, all on trunk nets, and 13
-of the 14 trunk nets redrawn. The router's rule check alone
+On trial 12's layout, which is attempt 3's, the check reads 28 markers, all
+on trunk nets, and 13 of the 14 trunk nets redrawn (rule not met). The router's rule check alone
 (``drt::check_drc``) on the same final database reads one marker, same-net
 spacing at ``u_core2``'s clock pin on Metal3, so most of the first report's
 markers come from the router's own first pass, which rips up and redraws the
