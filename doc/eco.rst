@@ -242,7 +242,7 @@ steps:
      - on release 1.3
    * - release check
      - ``check_release $block doc/spare_table.inc 1.3`` holds the database
-       to release 1.3's 8,956 placed cells and 155,327.155 um2 of cell area,
+       to release 1.3's 8,958 placed cells and 155,695.478 um2 of cell area,
        as its sign-off counts them (``eco/release_check.tcl``)
        and to the committed spare table, which is release 1.3's;
        ``make eco-release-check`` runs it on the rebuilt top, and
@@ -253,10 +253,10 @@ steps:
        and the trunk's rule takes the technology's spacing while the router
        runs, as on release 1.1, since the router reads release 1.3's trunk
        as broken too (``make top-trunk-check``: markers on trunk nets and
-       every trunk net redrawn; README, open items)
+       13 of its 14 nets redrawn; README, open items)
    * - shown on release 1.3
-     - on attempt 2's top (``runs/release-1.3.rst``) the check passed
-       (``release 1.3, 8956 placed cells, 155327.155 um2, 126 spares``) and
+     - on attempt 3's top (``runs/release-1.3.rst``) the check passed
+       (``release 1.3, 8958 placed cells, 155695.478 um2, 126 spares``) and
        stopped on the copy with ``spare_1_nand2_0`` moved by a site; the
        routing step and ``nets_rerouted`` have not been run on release 1.3,
        since no fix is made

@@ -697,8 +697,8 @@ as the core's: clusters of at most 8 registers within 60 um on
 its pins, a memory's clock leaf at least ``sg13g2_buf_4``, and the upper
 level that drives only leaf buffers started at ``sg13g2_buf_4`` (all upper
 levels at ``sg13g2_buf_4`` made the sinks 0.22 ns later than their target).
-Its clock network draws 2.57 mW against release 1.1's 5.45 mW
-(``runs/release-1.3.rst``).
+Its clock network draws 2.56 mW against release 1.1's 5.45 mW
+(``runs/release-1.3.rst``, attempt 3).
 
 After the tree, ``flow/ldpc_top/post_cts.tcl`` brings the top's sinks to the
 cores' latency. The core's own latency at each corner is measured on its
@@ -845,12 +845,17 @@ parasitics at every corner, repairs slew and fanout, repairs hold at a
 margin of 0.05 ns in ``func`` and then in ``shift`` (``shift_hold.tcl``, as
 after the tree), and routes again only the nets whose pins changed or moved,
 with antenna repair after. It then extracts the routed top again and makes
-each buffer or inverter that drives a slew violation (with the margin), a
-capacitance violation or more than 350 fF of data net two sizes stronger
-(``sg13g2_buf_8`` and up to ``sg13g2_buf_16``), and routes its nets again,
-in up to five rounds, because a buffer that repair puts on a routed net is
-sized as if its new net had no wire (release 1.3, attempt 1: five
-``sg13g2_buf_1`` on the 1.7 mm channel crossings at 524 fF and 3.4 ns). In
+each buffer or inverter that drives a slew violation (with the margin) two
+sizes stronger (up to ``sg13g2_buf_16``), and one that drives more than
+210 fF of data net the 16 size at once (a port's input buffer two sizes),
+and routes their nets again, in up to eight rounds that end on a check that
+sizes nothing, because a buffer that repair puts on a
+routed net is sized as if its new net had no wire (release 1.3, attempt 1:
+five ``sg13g2_buf_1`` on the 1.7 mm channel crossings at 524 fF and
+3.4 ns). The 210 fF leave room for the coupling that a rerouted neighbour
+adds to a crossing (0.11 to 0.14 pF in attempt 2, whose last round sized
+and routed with no check after, so that an ``sg13g2_buf_8`` read 0.782 ns
+at sign-off). In
 release 1.1's first clean run without it, the
 repair at global route had left a wire buffer on ``u_core2``'s
 ``unload_valid`` driving 12 mux selects and a buffer (13 against the kit's

@@ -6,7 +6,7 @@
 # release 1.1 the trunk's rule read as broken spacing beside the routed
 # repair's wires, so there (relax 1) the rule takes the technology's spacing
 # while the router runs. The router reads release 1.3's trunk the same way
-# (make top-trunk-check: markers on trunk nets, every trunk net redrawn), so
+# (make top-trunk-check: markers on trunk nets, trunk nets redrawn), so
 # a fix on it routes with relax 1 too; relax 0 keeps the rule as drawn.
 # global_route -start_incremental must have been called before the edits.
 proc eco_route {block before relax} {
