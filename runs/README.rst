@@ -560,3 +560,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (kit deck with extra rules)
      - core: 600,380 (cells), 54.93 mW; top: 155,327 (cells), 226.74 mW, clock network 2.57 mW
      - 62c875b, make signoff from a clean checkout: release 1.3
+   * - :doc:`release-1.3` (trial 12)
+     - ``ldpc_top``
+     - GDS from attempt 2's global route; ``electrical``, ``slack``, ``clocks``, ``routing``, ``antenna`` run
+     - +0.304
+     - not compared
+     - +0.051
+     - 0
+     - 0 (router); deck not run
+     - worst data slew 0.686 ns
+     - 5c899f2
+   * - :doc:`release-1.3` (attempt 3)
+     - ``ldpc_core``, ``ldpc_top``
+     - GDS, full sign-off of both: core SIGNOFF PASS; top SIGNOFF OPEN on ``clk``'s listed fast mean arrival (1.3272 ns against 1.3289), every check passed
+     - +0.549, +0.304
+     - not compared
+     - +0.008, +0.051
+     - 0
+     - 0 (kit deck with extra rules)
+     - core: 600,380 (cells), 54.93 mW; top: 155,695 (cells), 226.73 mW, clock network 2.56 mW
+     - 0680953, make signoff from a clean checkout: release 1.3

@@ -10,7 +10,7 @@ frames in arrival order. Each core (`ldpc_core`) is hardened once and placed
 four times. Registers are reached over the modem's register ring at 20 MHz,
 and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
-![ldpc_top, routed, release 1.3 (62c875b, attempt 2 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
+![ldpc_top, routed, release 1.3 (0680953, attempt 3 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
 
 **Release 1.2** stands on commit 3ec510f: release 1.1 with a metal-only
 change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
@@ -29,21 +29,24 @@ figures below are release 1.2's. At its commit the RTL and bench change is
 `eco/release-1.2.patch`, and `rtl/` and `tb/` are release 1.1's; release
 1.2 is built from that commit.
 
-**Release 1.3** stands on commit 62c875b: the next mask set, built on all
+**Release 1.3** stands on commit 0680953: the next mask set, built on all
 layers from the RTL that holds release 1.2's change (`IDCODE` 0x3005_11D3,
 `VERSION` 0x02), with a data slew limit of 0.75 ns at both levels, scan
 links of bounded length, one spare group beside each of the top's nine
-units, a top clock tree sized from its loads (2.57 mW against release
+units, a top clock tree sized from its loads (2.56 mW against release
 1.1's 5.45 mW) and a top GDS that holds each kit cell once. Its
 `make signoff`, started on a fresh clone with an empty build folder, ran to
-its end in one invocation (record `runs/release-1.3.rst`, attempt 2):
-the core is signed off (SIGNOFF PASS) and the top is not: SIGNOFF FAIL on one pin of `electrical`, `wire8802/A` at the far end of a 1.7 mm channel crossing, 0.782 ns of slew at the slow corner against 0.75 ns; every other check of the top passes, and the project's own checks (scan flush, four-state reset, BIST with and without faults, flat timing and flat clock) pass on its netlists. `make signoff` exited 2 for that verdict, after 1 h 59 min. One goal is open and listed in `tb/pending`: the mean arrival of
-`clk` at the top's port registers is 0.052 ns earlier than release 1.2's at
-the fast corner (1.3271 against at least 1.3289 ns), because this tree's
-delays scale 2.4 times from the fast corner to the slow one and release
-1.2's 2.2 times; at the slow and typical corners, and for `ring_clk` at all
-three, the means lie within 0.05 ns of release 1.2's. The figures below are
-release 1.3's.
+its end in one invocation in 1 h 55 min (record `runs/release-1.3.rst`,
+attempt 3): the core is signed off (SIGNOFF PASS); the top passes every
+sign-off check but one goal, which `tb/pending` lists, so its verdict is
+SIGNOFF OPEN, not signed off, and `make signoff` exited 2. That goal is the
+mean arrival of `clk` at the top's port registers at the fast corner:
+1.3272 ns against at least 1.3289 (release 1.2's less 0.05 ns), because
+this tree's delays scale 2.35 times from the fast corner to the slow one
+and release 1.2's 2.23 times; three matches of the tree were run to it. At
+the slow and typical corners, and for `ring_clk` at all three, the means
+lie within 0.05 ns of release 1.2's. The project's own checks pass on its
+netlists. The figures below are release 1.3's.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -57,7 +60,7 @@ release 1.1 record.
 
 ## Targets
 
-Figures are from release 1.3's run (62c875b, attempt 2 of
+Figures are from release 1.3's run (0680953, attempt 3 of
 `runs/release-1.3.rst`): sign-off (`signoff run`, every configuration in
 full) and the project's own checks on the same final netlists; release
 1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
@@ -65,34 +68,43 @@ from its ECO.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.303 ns (+0.176) |
+| setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.304 ns (+0.176) |
 | hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.051 ns (+0.031) |
-| data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | **0.782 ns at one pin, `wire8802/A` (open)** |
-| flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.082 ns, hold +0.255 ns (all paths: +0.180 ns, +0.004 ns); release 1.2: +0.822, +0.273 |
-| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.838 to 3.546 ns, 0.708 ns (2.823 to 3.331, 0.507) |
-| port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.431 ns (0.049) |
+| data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | 0.686 ns at worst |
+| flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.080 ns, hold +0.254 ns (all paths: +0.180 ns, +0.004 ns); release 1.2: +0.822, +0.273 |
+| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.839 to 3.527 ns, 0.688 ns (2.823 to 3.331, 0.507) |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.410 ns (0.049) |
 | mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.116, 1.966, **1.327** ns (3.072, 1.987, 1.379; fast open) |
 | mean port-register arrival of `ring_clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.524, 2.213, 1.504 ns (3.501, 2.218, 1.522) |
 | clock slew, typical corner | 150 ps | 105.9 ps (107.3) | 118.9 ps (36.0) |
-| clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.57 mW (5.45) |
+| clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.56 mW (5.45) |
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% | 0.198%, the cores' power included |
-| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.74 mW (226.64) |
+| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.73 mW (226.64) |
 | DRC (kit deck with extra rules) and LVS | clean | clean | clean |
 | antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
 | BIST of all memories | under 12,000 cycles | 5,128 | 5,129 |
-| placed cells, cell area | | 34,336, 600,380 um2 (33,494, 590,447) | 8,956, 155,327 um2 (8,046, 141,578) |
-| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 9 groups, 90 cells and 36 ties, 0.72 to 27.48 um from their units' nearest registers |
+| placed cells, cell area | | 34,336, 600,380 um2 (33,494, 590,447) | 8,958, 155,695 um2 (8,046, 141,578) |
+| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 9 groups, 90 cells and 36 ties, 0.72 to 29.61 um from their units' nearest registers |
 | outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um |
 | scan chains | ten, within 2% | 519 to 520 | 2,174, and 2,175 in chains 0 and 1 |
 | scan links, slow | 300 fF | | 172.7 fF at most, the longest 1,345 um |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the one slew pin, with the fast `clk` arrival open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the fast `clk` arrival goal, listed in `tb/pending` |
 
 ## Signed off and open
 
-Release 1.3 (attempt 2 of `runs/release-1.3.rst`): the core in full (SIGNOFF PASS); the top passes every sign-off check but `electrical` (one pin over the slew limit) and the open `clk` fast-arrival goal, so it is not signed off. Own checks pass on release 1.3's netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state reset, BIST with and without injected memory faults, flat timing (boundary +1.082 ns setup, +0.255 ns hold) and flat clock (0.708 ns skew at the slow corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's), power peak. `make handoff` built and read back the views from release 1.3's databases. `tb/pending` lists two rows, the `clk` fast arrival and the top's slew pin; at attempt 2's commit it listed only the first, so that run reads the slew pin as a fail.
+Release 1.3 (0680953, attempt 3 of `runs/release-1.3.rst`): the core in
+full (SIGNOFF PASS); the top passes every sign-off check, and its verdict is
+SIGNOFF OPEN on the one goal listed in `tb/pending`, `clk`'s fast mean
+arrival, so it is not signed off. Own checks pass on release 1.3's
+netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state
+reset, BIST with and without injected memory faults, flat timing (boundary
++1.080 ns setup, +0.254 ns hold) and flat clock (0.688 ns skew at the slow
+corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's),
+power peak. `make handoff` built and read back the views from release 1.3's
+databases.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -111,11 +123,10 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the top's data slew at one pin (`electrical`, not signed off; `tb/pending`) | `wire8802/A`, the far end of a 1.7 mm channel crossing, reads 0.782 ns at sign-off against 0.75 ns; the routed repair's rounds read it within their 20% margin on the flow's extraction, and trial 11 on the same commit, whose stages before the tree came from attempt 1's build, passed; the next step is a scripted ECO on the routed top that makes that crossing's driver `sg13g2_buf_16` (`runs/release-1.3.rst`) |
-| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`) | 1.3271 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.4 times from fast to slow, release 1.2's 2.2 times, so no match holds slow and fast within 0.05 ns of release 1.2's; slow 3.116 and typical 1.966 ns are within (`runs/release-1.3.rst`) |
-| the top's clock trunk is redrawn by the detailed router wherever it runs | `make top-trunk-check` routes an unchanged copy of trial 11's top (same commit, `runs/release-1.3.rst`; not run on attempt 2's): the router's first report holds 31 same-net spacing markers on trunk nets, between via enclosures one track apart on the 1 um wide wire and at the cores' clock pins, and it redraws all 14 trunk nets; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
-| flat `clk` skew from the corner pin | 0.708 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
-| port skew at the tree stage | sign-off reads 0.431 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
+| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within (`runs/release-1.3.rst`, the fast arrival) |
+| the top's clock trunk is redrawn by the detailed router wherever it runs (the trunk's rule not met) | `make top-trunk-check` on attempt 3's top (not in `make signoff`): the router's first report holds 28 markers, all on trunk nets, and it redraws 13 of the 14 trunk nets; the router's rule check alone reads one marker on the unchanged database (same-net spacing at `u_core2`'s clock pin), so most markers come from the router's own first pass; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside and relaxes the rule as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
+| flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
+| port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
 | the kit's memory GDS files share inner cell names with different contents | a merge of two memory GDS files stacks those inner cells; the top's GDS holds each kit cell once otherwise, checked on one cell against the kit |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives; main's flow stopped on one at 43.47 um beside `u_in_buf`'s keep-out, and its check was loosened from 30 to 60 um (about 140 fF for a full tie net, against 300 fF) |
