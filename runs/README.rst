@@ -559,7 +559,7 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0
      - 0 (kit deck with extra rules)
      - core: 600,380 (cells), 54.93 mW; top: 155,327 (cells), 226.74 mW, clock network 2.57 mW
-     - 62c875b, make signoff from a clean checkout: release 1.3
+     - 62c875b, make signoff from a clean checkout (release 1.3 is attempt 3's)
    * - :doc:`release-1.3` (trial 12)
      - ``ldpc_top``
      - GDS from attempt 2's global route; ``electrical``, ``slack``, ``clocks``, ``routing``, ``antenna`` run
