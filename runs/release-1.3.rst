@@ -8,8 +8,8 @@ units, a designed top clock tree, a data slew limit of 0.75 ns at both
 levels and a top GDS that holds each kit cell once. Attempts are runs of
 ``make signoff`` on fresh clones with empty build folders (8 flow threads,
 6 for each sign-off); trials are runs of the top from its tree stage on a
-copy of attempt 1's build, judged by ``signoff run --only`` in folders of
-their own.
+copy of attempt 1's build (trial 12: from the global route of attempt 2's
+build), judged by ``signoff run --only`` in folders of their own.
 
 Attempts and trials
 -------------------
@@ -155,7 +155,7 @@ back the views. Verdicts::
 The core equals attempts 1 and 2. The routed repair's check sized 22, 10
 and 3 drivers and none in its fourth round; the top's worst data slew is
 0.686 ns at ``wire8792/A``, a channel crossing's far end (limit 0.75 ns).
-The figures below are attempt 3's.
+Its figures are under "Figures of attempt 3".
 
 The fast arrival
 ~~~~~~~~~~~~~~~~
@@ -167,8 +167,11 @@ sinks were run to it: 0.25 ns later than the cores' middle (trial 2: fast
 typical 1.936, fast 1.305 ns; typical and fast out) and 0.24 ns (trials 5
 and 11, attempts 2 and 3: slow 3.116, typical 1.966, fast 1.327 ns; fast
 out). The tree's delay scales 2.35 times from the fast corner to the slow
-one (release 1.2's 2.23), so the window in which slow and fast both hold is
-a few picoseconds wide. Stage by stage on attempt 3's path into
+one (release 1.2's 2.23), and a later match moves the slow mean about 2.5
+times as far as the fast one, so that both hold only for a slow mean
+between 3.1204 and 3.1218 ns: a window of about 1.5 ps, far finer than the
+step of the smallest balancing cell (``sg13g2_buf_1``, over 0.1 ns at the
+slow corner). Stage by stage on attempt 3's path into
 ``u_axis_in.s_axis_tready``: the buffers that drive the tree's heavy
 nets scale 2.7 to 2.9 times (``clock_top_root``, ``sg13g2_buf_8`` into
 164 fF: 0.150 against 0.051 ns), the trunk's ``sg13g2_buf_16`` 2.2 times and
