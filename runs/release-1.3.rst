@@ -315,7 +315,10 @@ spacing at ``u_core2``'s clock pin on Metal3, so most of the first report's
 markers come from the router's own first pass, which rips up and redraws the
 trunk. That rule check was tried as the check's first part and left: it
 named neither a VSS wire drawn 0.1 um beside a trunk wire nor one drawn
-across it, nor any neighbour with the rule's spacing widened to 2 um.
+across it, nor any neighbour with the rule's spacing widened to 2 um. The
+same check with the incremental global route left out (the router on the
+database's own guides) gave the same result, 28 markers and 13 trunk nets
+redrawn, so the global route is not the cause.
 
 Worst paths
 ~~~~~~~~~~~
