@@ -38,12 +38,13 @@ route_changed $block $before
 # margin) is made stronger and its nets routed again, in up to eight rounds
 # (five were too few in attempt 2 of release 1.3: its last round sized and
 # routed, and nothing checked the result).
-# One that drives more than 210 fF of data net becomes the 16 size at once:
-# at sign-off the crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 440 to
-# 524 fF, and sg13g2_buf_16 0.63 to 0.69 ns, and in attempt 2 of release 1.3
+# One that drives more than 210 fF of data net becomes the 16 size at once.
+# At sign-off the crossings' sg13g2_buf_8 gave 0.76 to 0.80 ns into 440 to
+# 524 fF and sg13g2_buf_16 0.63 to 0.69 ns; in attempt 2 of release 1.3
 # seven crossings gained 0.11 to 0.14 pF of coupling after the last check,
-# when a neighbour was routed again beside them (0.35 less 0.14). A port's
-# input buffer only steps up the ladder, to keep the port's load small.
+# when a neighbour was routed again beside them, so the 350 fF bound of an
+# sg13g2_buf_8 is checked 0.14 pF lower. A port's input buffer only steps
+# up the ladder, to keep the port's load small.
 set ladder {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16
   sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_8
   sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
@@ -121,6 +122,10 @@ for {set round 1} {$round <= 8} {incr round} {
   check_placement -verbose
   route_changed $block $before
   set routed_last 1
+}
+
+if {$routed_last} {
+  utl::warn FLW 966 "routed check: the last of [expr {$round - 1}] rounds sized drivers, and no check read the result"
 }
 
 # The extraction rewrites the routed wires without the router's patches:
