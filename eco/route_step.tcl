@@ -1,13 +1,14 @@
 # The routing step of a metal fix on a routed top: the nets whose pins
-# changed lose their wires and are routed again, globally and then in detail,
-# while each net of the clock trunk keeps its own wire aside, detached, and
-# gets it back afterwards (the router writes those nets back with other
-# widths at their tapers and without the clock port's first segment). On
-# release 1.1 the trunk's rule read as broken spacing beside the routed
-# repair's wires, so there (relax 1) the rule takes the technology's spacing
-# while the router runs. The router reads release 1.3's trunk the same way
-# (make top-trunk-check: markers on trunk nets, trunk nets redrawn), so
-# a fix on it routes with relax 1 too; relax 0 keeps the rule as drawn.
+# changed lose their wires and are routed again, globally and then in detail.
+# On release 1.1 (relax 1 or 0) each net of the clock trunk keeps its own wire
+# aside, detached, and gets it back afterwards (the router writes those nets
+# back with other widths at their tapers and without the clock port's first
+# segment); with relax 1 the trunk's rule takes the technology's spacing
+# while the router runs, since it read as broken spacing beside the routed
+# repair's wires. On release 1.3 (relax hold) the trunk is held off the
+# router and blocked at its drawn outline grown by its rule's spacing
+# (flow/ldpc_top/trunk_hold.tcl), which make top-trunk-check runs on the
+# unchanged top.
 # global_route -start_incremental must have been called before the edits.
 proc eco_route {block before relax} {
   set touched {}
@@ -22,6 +23,16 @@ proc eco_route {block before relax} {
   unroute_changed $block $before
   global_route -end_incremental
 
+  if {$relax eq "hold"} {
+    source $::env(PROJECT_ROOT)/flow/ldpc_top/trunk_hold.tcl
+    set held [hold_trunk $block clock_trunk]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+    release_trunk $held
+    eco_route_checks
+    return
+  }
   set tech [[ord::get_db] getTech]
   set rule_spacing {}
   if {$relax} {
@@ -57,6 +68,11 @@ proc eco_route {block before relax} {
   foreach {layer_rule spacing} $rule_spacing {
     $layer_rule setSpacing $spacing
   }
+  eco_route_checks
+}
+
+# the router's markers, unrouted nets and antenna violations stop the fix
+proc eco_route_checks {} {
   set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set markers [regexp -all {violation type} [read $handle]]
   close $handle

@@ -142,7 +142,7 @@ top-trunk-check-bad-input:
 	  > $(TOP_REPORTS)/6_trunk_drc_probe.log 2>&1; then \
 	  echo "the trunk check passed a wire inside the trunk's spacing"; exit 1; fi
 	grep -q "rule not met" $(TOP_REPORTS)/6_trunk_drc_probe.rpt
-	! grep -q "total: [0-9]* markers, 0 on trunk nets" $(TOP_REPORTS)/6_trunk_drc_probe.rpt
+	! grep -q "total: [0-9]* markers, 0 on the trunk" $(TOP_REPORTS)/6_trunk_drc_probe.rpt
 	@echo "trunk check failed on the probe, as it must: $$(tail -n 1 $(TOP_REPORTS)/6_trunk_drc_probe.rpt)"
 
 # the ten longest scan links of the top's segments, with sign-off's slow extraction
