@@ -248,18 +248,26 @@ steps:
        ``make eco-release-check`` runs it on the rebuilt top, and
        ``make eco-bad-input`` requires it to stop on a spare moved by a site
    * - routing
-     - ``eco_route $block $before 1`` (``eco/route_step.tcl``): the touched
-       nets are routed again while the trunk's nets keep their wires aside,
-       and the trunk's rule takes the technology's spacing while the router
-       runs, as on release 1.1, since the router reads release 1.3's trunk
-       as broken too (``make top-trunk-check``: markers on trunk nets and
-       13 of its 14 nets redrawn; README, open items)
+     - ``eco_route $block $before hold`` (``eco/route_step.tcl``): the
+       touched nets are routed again with the trunk held and its rule as
+       drawn (``flow/ldpc_top/trunk_hold.tcl``): its 14 nets off their pins
+       with their wires detached, and each of its shapes blocked, grown by
+       what the rule's spacing adds to the layer's, so that the router keeps
+       every other net at the rule's spacing and cannot redraw the trunk.
+       The router reads a routed wire of a non-default rule at the layer's
+       default width, so that an unheld trunk reads as same-net spacing
+       faults at its jogs and is redrawn; ``make top-trunk-check`` runs the
+       same hold on the unchanged top
    * - shown on release 1.3
      - on attempt 3's top (``runs/release-1.3.rst``) the check passed
        (``release 1.3, 8958 placed cells, 155695.478 um2, 126 spares``) and
        stopped on the copy with ``spare_1_nand2_0`` moved by a site; the
-       routing step and ``nets_rerouted`` have not been run on release 1.3,
-       since no fix is made
+       hold, one pass of the router and the release ran on it in
+       ``make top-trunk-check`` (no marker, no net redrawn, the trunk's wires
+       back as drawn; its bad input, the rule widened to 2 um, read 1,439
+       markers on the trunk); the routing step with a change and
+       ``nets_rerouted`` have not been run on release 1.3, since no fix is
+       made
    * - accounting
      - ``nets_rerouted`` in the fix's own sign-off configuration, bounded by
        the nets that the change touches and the neighbours whose wires cross

@@ -580,3 +580,23 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (kit deck with extra rules)
      - core: 600,380 (cells), 54.93 mW; top: 155,695 (cells), 226.73 mW, clock network 2.56 mW
      - 0680953, make signoff from a clean checkout: release 1.3
+   * - :doc:`release-1.3` (trial 13)
+     - ``ldpc_top``
+     - GDS from attempt 3's placement, the tree's common path sized; ``signoff run --only timing,power``
+     - +0.177
+     - not compared
+     - +0.017
+     - 0
+     - 0 (router); deck not run
+     - ``clk`` 2.965, 1.887, 1.285 ns; port skew 0.661 ns; clock network 2.61 mW; not adopted
+     - 23e02be with the tree stage changed
+   * - :doc:`release-1.3` (trunk check)
+     - ``ldpc_top``
+     - one pass of the detailed router on attempt 3's final database, the trunk held
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers on the trunk, no net redrawn; 1,439 with the rule widened to 2 um
+     - unchanged
+     - 23e02be

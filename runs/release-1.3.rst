@@ -132,6 +132,23 @@ Attempts and trials
        (1.3272 ns against at least 1.3289); the top's final DEF equals
        trial 12's byte for byte
      - the fast arrival is left open (below)
+   * - trial 13
+     - 23e02be with the top's tree stage changed (not committed): the top
+       tree's common path, its root and two levels below, sized to 0.10 ns
+       of slew (``clock_top_root`` to ``sg13g2_buf_16``); the feed matched
+       on the root's 705 sinks, not with the slice's; each match finished
+       by resizing its delay cells, 0.25 ns later than the cores' middle;
+       on attempt 3's build from its placement, ``signoff run --only
+       timing,power``
+     - ``clk``'s tree scales 2.307 times from fast to slow (attempt 3:
+       2.348), but its means came 0.151 ns early at the slow corner: 2.965,
+       1.887 and 1.285 ns; ``ring_clk`` 3.637, 2.283 and 1.549 ns (slow and
+       typical over); port skew 0.661 ns at ``u_axis_out``; one slew pin
+       (0.753 ns at ``wire7257/A``); clock network 2.61 mW
+     - the flow's global-route parasitics read the change 0.137 ns short at
+       the slow corner (the sinks 0.020 ns earlier at the match, 0.157 at
+       sign-off), so the match left them early; the slice, outside the sized
+       path, came 0.13 ns later against them. Not adopted (below)
 
 Attempt 3 (0680953)
 -------------------
@@ -179,6 +196,20 @@ the balancing cells 2.4 times. A neighbour that keeps release 1.2's
 latency clocks 0.052 ns later than release 1.3's ``clk`` port registers at
 the fast corner; the integration notes' port table gives release 1.3's
 allowances from its own layout.
+
+Trial 13 took the ratio at its cause: the top tree's common path, the root
+and the two levels below it, was sized to 0.10 ns of slew, which made
+``clock_top_root`` an ``sg13g2_buf_16``, so that less of the shared delay is
+a heavy net's. At sign-off the top's groups of port registers lost 0.157 ns
+at the slow corner and 0.044 ns at the fast one (3.6 times), and the tree's
+ratio fell from 2.348 to 2.307, which widens the window in which both
+corners hold from 1.5 ps to about 56 ps of slow mean (3.066 to 3.122 ns).
+The match did not put the sinks back: on the flow's global-route parasitics
+the change moved them only 0.020 ns, so the means came 0.151 ns early (2.965,
+1.887, 1.285 ns), the output slice, outside the sized path, stood 0.661 ns
+after the mean (port skew, limit 0.5), and ``ring_clk``, matched to the
+flow's view of the top's sinks, came late (3.637 ns slow). Its match
+offsets would have to be taken again from this trial's figures.
 
 Attempt 2 (62c875b)
 -------------------
@@ -319,6 +350,51 @@ across it, nor any neighbour with the rule's spacing widened to 2 um. The
 same check with the incremental global route left out (the router on the
 database's own guides) gave the same result, 28 markers and 13 trunk nets
 redrawn, so the global route is not the cause.
+
+The cause is the router's reading of a routed database: it takes the width
+of each routed path from the layer, not from the path's non-default rule, so
+that it sees the trunk's 1 um wire 0.2 um wide. The markers lie at the
+trunk's jogs of less than its width, and their edges 0.1 um either side of
+the two offset centre lines (``clock_trunk_wire_1`` at x = 1,346 um on
+Metal3: centre lines at y = 27.72 and 28.14 um, marker from 27.82 to
+28.04 um), where two 0.2 um wires 0.22 um apart break the rule's spacing. The
+route that drew the trunk holds it in its own memory at 1 um and reads no
+marker: the flow's last detailed route of attempt 3, in the session that
+drew the trunk, read none on the database that it then wrote
+(``5_2_route.odb``), and the check on that same file, in a new session, read
+the 28. A copy rerouted in a new session read 33 again and broke the trunk's
+connectivity (DRT-0206). So no routed trunk with a jog can read clean in a
+new session, whatever its layout, and a metal fix that routes beside it
+sees it at a fifth of its width.
+
+The check and a metal fix on release 1.3 therefore hold the trunk while the
+router runs (``flow/ldpc_top/trunk_hold.tcl``): its 14 nets taken off their
+pins with their wires detached, so that the router has nothing of them to
+route, and each of their shapes blocked, metal of the rule's width grown by
+what the rule's spacing adds to the layer's (0.42 less 0.21 um on Metal2 to
+Metal5) with its corners cut, the rest as drawn. The router then keeps every
+other net at the rule's spacing from the trunk as drawn. After one pass the
+trunk is released and each net compared with its wire as drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on attempt 3's top (``6_final.odb``)
+     - result
+   * - ``make top-trunk-check``
+     - 894 blocked shapes; no marker, no net redrawn, every trunk net's wire
+       back as drawn: rule met (exit 0)
+   * - ``make top-trunk-check-bad-input`` (rule widened to 2 um)
+     - 1,439 markers on the trunk: rule not met, as it must (about 5 min;
+       the unheld check's bad input had run past 30 min)
+   * - the hold with blockages grown square at the corners
+     - 11 and 12 markers, each at a corner of a grown blockage beside
+       neighbours 0.42 to 0.43 um from the trunk's corner diagonally: square
+       growth holds a neighbour off a corner to more than the rule, so the
+       corners are cut
+   * - the hold with the trunk's nets made special instead
+     - the router wrote the 14 nets back changed, and the session crashed
+       after the route (signal 6 or 11); left
 
 Worst paths
 ~~~~~~~~~~~

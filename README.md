@@ -104,7 +104,10 @@ reset, BIST with and without injected memory faults, flat timing (boundary
 +1.080 ns setup, +0.254 ns hold) and flat clock (0.688 ns skew at the slow
 corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's),
 power peak. `make handoff` built and read back the views from release 1.3's
-databases.
+databases. The clock trunk meets its rule on release 1.3's top:
+`make top-trunk-check` (run from 23e02be on attempt 3's database) reads no
+marker on the held trunk and redraws no net, and its bad input, the rule
+widened to 2 um, reads 1,439 markers on the trunk.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -123,8 +126,8 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within (`runs/release-1.3.rst`, the fast arrival) |
-| the top's clock trunk is redrawn by the detailed router wherever it runs (the trunk's rule not met) | `make top-trunk-check` on attempt 3's top (not in `make signoff`): the router's first report holds 28 markers, all on trunk nets, and it redraws 13 of the 14 trunk nets; the router's rule check alone reads one marker on the unchanged database (same-net spacing at `u_core2`'s clock pin), so most markers come from the router's own first pass; no attempt of this release made the rule read clean, so a metal fix keeps the trunk's wires aside and relaxes the rule as release 1.2's did (`doc/eco.rst`); the check's bad input (the rule widened to 2 um) ran past its 30 min time-out on trial 11's layout and is not seen to fail |
+| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within. A fourth attempt (trial 13) sized the tree's common path and brought the ratio to 2.307, but the flow's global-route parasitics misjudged the change by 0.137 ns, so its means came 0.151 ns early and the output slice 0.661 ns after them; not adopted (`runs/release-1.3.rst`, the fast arrival) |
+| the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
 | flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
@@ -162,7 +165,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
 | `make signoff` | both levels from a clean checkout to GDS with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views, the ten longest scan links (`make top-scan-links`) and every own check; stage ends in `build/signoff-stages.txt` |
-| `make top-trunk-check`, `make top-trunk-check-bad-input` | the detailed router on an unchanged copy of the final top: its markers on the clock trunk and the nets it redraws; and the same with the trunk's rule widened, where it must fail |
+| `make top-trunk-check`, `make top-trunk-check-bad-input` | one pass of the detailed router on an unchanged copy of the final top with the clock trunk held at its drawn outline and rule: its markers on the trunk, the nets it redraws and the trunk's wires once released; and the same with the trunk's rule widened to 2 um, where it must fail |
 | `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` only says that `rtl/` holds the patch and that the next metal fix starts from release 1.3's routed top |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
