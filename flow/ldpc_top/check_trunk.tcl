@@ -29,28 +29,9 @@ if {[llength $trunk] == 0} {
 
 source $::env(PROJECT_ROOT)/flow/ldpc_top/trunk_hold.tcl
 
-# every wire and via of a net, sorted
+# every wire and via box of a net, sorted
 proc shapes {net} {
-  set found {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $found
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lappend found "[[$shape getTechVia] getName] [$shape xMin] [$shape yMin]"
-      } else {
-        lappend found "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
-  }
-  return [lsort $found]
+  return [lsort [lmap shape [wire_shapes $net] {list [[lindex $shape 0] getName] {*}[lrange $shape 1 end]}]]
 }
 
 if {[info exists ::env(TRUNK_PROBE)] && $::env(TRUNK_PROBE) eq "1"} {

@@ -14,7 +14,7 @@
 # spacing from the trunk as it is drawn.
 
 # every shape of a net's wire: layer and box, vias by their boxes
-proc trunk_shapes {net} {
+proc wire_shapes {net} {
   set found {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -59,7 +59,7 @@ proc hold_trunk {block rule_name} {
     if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name} {
       continue
     }
-    foreach shape [trunk_shapes $net] {
+    foreach shape [wire_shapes $net] {
       lassign $shape layer x0 y0 x1 y1
       set layer_rule [$rule getLayerRule $layer]
       if {$layer_rule eq "NULL" || min($x1 - $x0, $y1 - $y0) < [$layer_rule getWidth]} {
