@@ -599,4 +599,4 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0
      - 0 markers on the trunk, no net redrawn; 1,439 with the rule widened to 2 um
      - unchanged
-     - 23e02be
+     - 37f2063

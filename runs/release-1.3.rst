@@ -379,7 +379,7 @@ trunk is released and each net compared with its wire as drawn.
 .. list-table::
    :header-rows: 1
 
-   * - run on attempt 3's top (``6_final.odb``)
+   * - run on attempt 3's top (``6_final.odb``), from 37f2063
      - result
    * - ``make top-trunk-check``
      - 894 blocked shapes; no marker, no net redrawn, every trunk net's wire

@@ -105,7 +105,7 @@ reset, BIST with and without injected memory faults, flat timing (boundary
 corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's),
 power peak. `make handoff` built and read back the views from release 1.3's
 databases. The clock trunk meets its rule on release 1.3's top:
-`make top-trunk-check` (run from 23e02be on attempt 3's database) reads no
+`make top-trunk-check` (run from 37f2063 on attempt 3's database) reads no
 marker on the held trunk and redraws no net, and its bad input, the rule
 widened to 2 um, reads 1,439 markers on the trunk.
 
