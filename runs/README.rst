@@ -590,6 +590,16 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router); deck not run
      - ``clk`` 2.965, 1.887, 1.285 ns; port skew 0.661 ns; clock network 2.61 mW; not adopted
      - 23e02be with the tree stage changed
+   * - :doc:`release-1.3` (trials 14 and 15)
+     - ``ldpc_top``
+     - as trial 13, matched 0.38 and 0.40 ns later; ``signoff run --only timing,power``
+     - +0.271, +0.322
+     - not compared
+     - +0.052, +0.056
+     - 0
+     - 0 (router); deck not run
+     - ``clk`` slow 3.081 and 3.179 ns, fast 1.330 and 1.376 ns; trial 14's ``ring_clk`` 1 to 8 ps early; not adopted
+     - 37f2063 with the tree stage changed
    * - :doc:`release-1.3` (trunk check)
      - ``ldpc_top``
      - one pass of the detailed router on attempt 3's final database, the trunk held

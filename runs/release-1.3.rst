@@ -149,6 +149,29 @@ Attempts and trials
        the slow corner (the sinks 0.020 ns earlier at the match, 0.157 at
        sign-off), so the match left them early; the slice, outside the sized
        path, came 0.13 ns later against them. Not adopted (below)
+   * - trial 14
+     - trial 13's change matched 0.38 ns later, ``ring_clk`` 0.06 ns
+       earlier than ``clk``'s sinks, the slice's lag at most 0.05 ns; same
+       build and checks
+     - ``clk`` 3.081, 1.963 and 1.330 ns (within, the fast mean 1.3 ps over
+       its bound); ``ring_clk`` 3.443, 2.164 and 1.471 ns, 1 to 8 ps under
+       its bounds; port skew 0.498 ns; setup +0.271 ns, hold +0.052 ns;
+       clock network 2.59 mW; every check of ``timing`` and ``power`` passes
+     - ``ring_clk`` early; the fast ``clk`` mean and the port skew hold by
+       1 to 2 ps
+   * - trial 15
+     - 0.40 ns, ``ring_clk`` 0.03 ns earlier, the slice matched with the
+       rest; same build and checks (a run at 0.41 ns and 0.02 ns drew the
+       same tree stage and was stopped)
+     - ``clk`` 3.179, 2.027 and 1.376 ns (slow 0.057 ns over); ``ring_clk``
+       3.536, 2.222 and 1.511 ns (within); port skew 0.263 ns; setup
+       +0.322 ns, hold +0.056 ns; clock network 2.60 mW
+     - the feed took two cells resized where trial 14 took one: on the
+       flow's parasitics the sinks came 0.037 ns later than trial 14's, at
+       sign-off 0.098 ns. The flow's view of a delay chain misses sign-off's
+       by up to 0.06 ns from one choice of cells to the next, more than the
+       0.05 ns window that the sized tree leaves; a start of attempt 4 on
+       trial 15's setting was stopped in the core's flow
 
 Attempt 3 (0680953)
 -------------------
@@ -210,6 +233,19 @@ the change moved them only 0.020 ns, so the means came 0.151 ns early (2.965,
 after the mean (port skew, limit 0.5), and ``ring_clk``, matched to the
 flow's view of the top's sinks, came late (3.637 ns slow). Its match
 offsets would have to be taken again from this trial's figures.
+
+Trials 14 and 15 took them again. Matched 0.38 ns later (trial 14), ``clk``
+read 3.081, 1.963 and 1.330 ns, within at all three corners, with
+``ring_clk`` a few picoseconds early and the port skew at 0.498 ns; matched
+0.40 ns later (trial 15), the feed's chain came out two cells instead of
+one, the flow's parasitics put the sinks 0.037 ns later than trial 14's and
+sign-off 0.098 ns, and the slow mean stood 0.057 ns over. The flow times the
+match on global routes, which misjudge one delay chain against another by
+up to 0.06 ns, while the sized tree leaves a window of about 0.05 ns of slow
+mean: a match that lands in it needs sign-off's own parasitics, that is, a
+balance made after routing on the extraction. That is a change to the
+routed stage that this release does not make, so the fast arrival stays
+open on attempt 3's layout.
 
 Attempt 2 (62c875b)
 -------------------

@@ -43,7 +43,9 @@ SIGNOFF OPEN, not signed off, and `make signoff` exited 2. That goal is the
 mean arrival of `clk` at the top's port registers at the fast corner:
 1.3272 ns against at least 1.3289 (release 1.2's less 0.05 ns), because
 this tree's delays scale 2.35 times from the fast corner to the slow one
-and release 1.2's 2.23 times; three matches of the tree were run to it. At
+and release 1.2's 2.23 times; three matches of the tree were run to it,
+and three trials that sized the tree's common path to scale less
+(`runs/release-1.3.rst`, the fast arrival). At
 the slow and typical corners, and for `ring_clk` at all three, the means
 lie within 0.05 ns of release 1.2's. The project's own checks pass on its
 netlists. The figures below are release 1.3's.
@@ -126,7 +128,7 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within. A fourth attempt (trial 13) sized the tree's common path and brought the ratio to 2.307, but the flow's global-route parasitics misjudged the change by 0.137 ns, so its means came 0.151 ns early and the output slice 0.661 ns after them; not adopted (`runs/release-1.3.rst`, the fast arrival) |
+| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within. Trials 13 to 15 sized the tree's common path, which brings the ratio to about 2.31 and the window to about 0.05 ns of slow mean, but the flow matches on global routes, which misjudge one delay chain against another by up to 0.06 ns: trial 14 held `clk` at all three corners with `ring_clk` 1 to 8 ps early, trial 15 put the slow mean 0.057 ns over; a balance on the routed extraction would be needed, and is not made (`runs/release-1.3.rst`, the fast arrival) |
 | the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
 | flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
