@@ -221,6 +221,48 @@ foreach memory [$block getInsts] {
   }
 }
 
+# The top tree's common path, its root and the two levels below it that
+# every top sink passes, is sized to at most 0.10 ns of slew at the slow
+# corner. Delay into a heavy net scales most from the fast corner to the slow
+# one (release 1.3, attempt 3: clock_top_root, sg13g2_buf_8 into 164 fF,
+# 0.150 against 0.051 ns, 2.9 times, where delay cells scale 2.4 times), and
+# the port registers' mean arrival is held at both corners.
+set sizes [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
+set common {}
+set level [list [$block findInst clock_top_root]]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next {}
+  foreach inst $level {
+    lappend common $inst
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $sizes [[$iterm getInst] getMaster]] >= 0} {
+        lappend next [$iterm getInst]
+      }
+    }
+  }
+  set level $next
+}
+estimate_parasitics -placement
+set stepped 0
+foreach inst $common {
+  while {[set step [lsearch -exact $sizes [$inst getMaster]]] + 1 < [llength $sizes]} {
+    set worst 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= 0.100} break
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [lindex $sizes $step+1]
+    $inst setDoNotTouch $held
+    incr stepped
+  }
+}
+utl::info FLW 954 "top tree's common path: [llength $common] buffers, $stepped steps up to 0.10 ns of slew"
+
 # The top's sinks are delayed to the middle of the core's internal
 # latency, so that flat skew across the hierarchy stays small. Delay cells go
 # in front of each root of the top's trees and then of each clock gate, so
@@ -233,6 +275,53 @@ set core_middle [expr {($core_min + $core_max) / 2}]
 source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
 set ::clock_delay_routed 1
 
+# A match ends short of its target by up to one cell. Its delay cells are
+# then resized one at a time, each to any size of buffer or delay cell, the
+# change that brings the mean nearest the target without passing it kept, for
+# up to three rounds: steps finer than one cell.
+proc finish_match {inst pin_name sinks target side} {
+  set chain {}
+  set net [[$inst findITerm $pin_name] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    return
+  }
+  set masters [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+  set best_arrival [mean_arrival $sinks $side]
+  set changes 0
+  for {set round 0} {$round < 3} {incr round} {
+    set best ""
+    foreach cell $chain {
+      set kept [$cell getMaster]
+      foreach master $masters {
+        if {$master eq $kept} continue
+        start_change
+        $cell swapMaster $master
+        end_change
+        set arrival [mean_arrival $sinks $side]
+        if {$arrival <= $target && $arrival > $best_arrival + 0.0005} {
+          set best [list $cell $master]
+          set best_arrival $arrival
+        }
+      }
+      start_change
+      $cell swapMaster $kept
+      end_change
+    }
+    if {$best eq ""} break
+    lassign $best cell master
+    start_change
+    $cell swapMaster $master
+    end_change
+    incr changes
+  }
+  utl::info FLW 955 [format "%s: %d delay cells resized, %d sinks at %.3f ns mean against %.3f ns" \
+    [$inst getName] $changes [llength $sinks] [mean_arrival $sinks $side] $target]
+}
 
 # The trunk's wide wire is about a third faster than placement parasitics
 # make it, which moved the cores' clk pins 0.8 ns earlier at global route than
@@ -253,28 +342,43 @@ set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
 # than here, and the port registers' mean arrival at sign-off came 0.23 ns
 # (slow) and 0.16 ns (fast) short of release 1.2's, from which the
 # neighbours' budgets count. The top's sinks are matched later, which also
-# centres them on the cores' sinks. Matched 0.25 ns later (attempt 2), the
-# mean came 0.311 ns later at the slow corner and 0.126 ns at the fast one,
-# whose ratio leaves a window of about 0.02 ns at the slow corner in which
-# both lie within 0.05 ns of release 1.2's. With the lowest upper level at
-# sg13g2_buf_4 and 0.22 ns (attempt 4), clk read 3.062, 1.936 and 1.305 ns
-# (slow, typical, fast): this tree's delays scale 2.4 times from fast to
-# slow, release 1.2's 2.2 times, so that no match puts both the slow and the
-# fast mean within 0.05 ns. 0.24 ns centres slow and typical; the fast
-# corner stays about 0.06 ns early (listed as open). ring_clk, matched at the
-# fast corner, read 3.442, 2.163 and 1.470 ns and follows clk's shift; it
-# is matched 0.06 ns later than clk's sinks.
-set top_offset 0.24
-set ring_offset 0.06
+# centres them on the cores' sinks. This tree's delays scale about 2.35
+# times from fast to slow, release 1.2's 2.23 times, which left a window of
+# 1.5 ps of slow mean in which slow and fast both lie within 0.05 ns of
+# release 1.2's (attempts 2 and 3, matched 0.24 ns later: 3.116, 1.966 and
+# 1.327 ns). With the common path sized the tree scales 2.31 times, and the
+# window is about 0.05 ns wide; here the sizing reads 0.137 ns short of
+# sign-off (trial 13: the sinks 0.020 ns earlier here, 0.157 ns there), so
+# the sinks are matched 0.40 ns later (trial 14, 0.38 ns and the feed 0.019 ns
+# short: 3.081, 1.963 and 1.330 ns). ring_clk, matched at the fast corner,
+# follows clk's view here, which runs early of sign-off's by as much: matched
+# 0.06 ns earlier than clk's sinks (trial 14) it read 3.443, 2.164 and
+# 1.471 ns, about 0.03 ns early, and it is matched 0.03 ns earlier.
+set top_offset 0.40
+set ring_offset -0.03
 set target [expr {$target + $top_offset}]
-foreach name {clock_top_feed clock_slice_root clock_top_root} {
+# The feed is matched on the top root's sinks, because the slice's are
+# matched after it on their own root: with them (attempt 3) the root's 705
+# sinks came 0.013 ns past the target. Each match finishes with its last cell
+# sized to land nearest short of the target.
+set root_sinks [register_pins [[[$block findInst clock_top_root] findITerm X] getNet]]
+match_delay [$block findInst clock_top_feed] A $root_sinks $target max 1
+finish_match [$block findInst clock_top_feed] A $root_sinks $target max
+foreach name {clock_slice_root clock_top_root} {
   set root [$block findInst $name]
-  match_delay $root A [register_pins [[$root findITerm X] getNet]] $target max 1
+  set sinks [register_pins [[$root findITerm X] getNet]]
+  match_delay $root A $sinks $target max 1
+  finish_match $root A $sinks $target max
 }
 
 # The output slice's inputs from the spine cross the channel, m_axis_tready
-# twice, while its outputs keep about 3 ns of slack. The slice is clocked
-# late by what its inputs lack of 0.1 ns setup slack here, at most 0.25 ns.
+# twice, while its outputs keep about 3 ns of slack. Up to release 1.3's
+# attempt 3 the slice was clocked late by what its inputs lack of 0.1 ns
+# setup slack here, at most 0.25 ns. Its branch lies outside the sized common
+# path, so that sign-off puts it about 0.14 ns later against the rest than
+# these parasitics do, and a lag set the port skew at 0.661 ns (0.25 ns,
+# trial 13) and 0.498 ns (0.05 ns, trial 14), against 0.5: it is matched with
+# the rest, and its slack here is only reported.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set slice_root [$block findInst clock_slice_root]
@@ -284,21 +388,22 @@ foreach pin $slice_sinks {
   set data [get_pins [get_full_name [get_cells -of_objects $pin]]/D]
   set slice_slack [expr {min($slice_slack, [get_property $data slack_max])}]
 }
-set slice_lag [expr {min(0.25, max(0.0, 0.1 - $slice_slack))}]
-utl::info FLW 951 [format "output slice: setup slack %.3f ns on time, clocked %.3f ns late" $slice_slack $slice_lag]
-if {$slice_lag > 0} {
-  match_delay $slice_root A $slice_sinks [expr {$target + $slice_lag}] max 1
-}
+utl::info FLW 951 [format "output slice: setup slack %.3f ns here, matched with the rest" $slice_slack]
 
 # ring_clk is matched to the top's clk sinks at the fast corner (the earliest
 # arrivals), because in shift the two are in phase and the paths between the
 # ring node and the register file then bind on hold.
 set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
 set ring_root [$block findInst clock_ring_root]
-match_delay $ring_root A [register_pins [[$ring_root findITerm X] getNet]] [expr {[mean_arrival $top_sinks min] + $ring_offset}] min 1
+set ring_sinks [register_pins [[$ring_root findITerm X] getNet]]
+set ring_target [expr {[mean_arrival $top_sinks min] + $ring_offset}]
+match_delay $ring_root A $ring_sinks $ring_target min 1
+finish_match $ring_root A $ring_sinks $ring_target min
 foreach gate [$block getInsts] {
   if {[$gate findITerm GCLK] ne "NULL"} {
-    match_delay $gate CLK [register_pins [[$gate findITerm GCLK] getNet]] $target max 1
+    set sinks [register_pins [[$gate findITerm GCLK] getNet]]
+    match_delay $gate CLK $sinks $target max 1
+    finish_match $gate CLK $sinks $target max
   }
 }
 
