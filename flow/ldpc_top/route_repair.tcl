@@ -30,6 +30,82 @@ detailed_placement
 check_placement -verbose
 route_changed $block $before
 
+# The tree stage matches the top's sinks on global routes, which misjudge one
+# delay chain against another by up to 0.06 ns at the slow corner (release
+# 1.3, trials 14 and 15), while the window in which clk's mean port-register
+# arrival lies within 0.05 ns of release 1.2's (3.0718, 1.9866 and
+# 1.3789 ns) at every corner is about 0.05 ns of slow mean wide. On this
+# extraction the mean of the top's clk sinks differs from sign-off's by
+# 0.064 to 0.074 ns at the slow corner and by 0.027 to 0.031 ns at the fast
+# one (attempt 3, trials 13 to 15), so the feed's delay cells are resized
+# here, one at a time to any size of buffer or delay cell, to the choice that
+# leaves sign-off's slow and fast means the most room inside their bounds,
+# for up to three rounds, and the changed nets are routed again.
+source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
+foreach gate [$block getInsts] {
+  if {[$gate findITerm GCLK] ne "NULL"} {
+    set top_sinks [concat $top_sinks [register_pins [[$gate findITerm GCLK] getNet]]]
+  }
+}
+set bounds {3.0218 3.1218 1.3289 1.4289}
+set offsets {-0.069 0.029}
+proc signoff_means {sinks offsets} {
+  lassign $offsets slow_offset fast_offset
+  return [list [expr {[mean_arrival $sinks max] + $slow_offset}] [expr {[mean_arrival $sinks min] + $fast_offset}]]
+}
+proc room {means bounds} {
+  lassign $means slow fast
+  lassign $bounds slow_min slow_max fast_min fast_max
+  return [expr {min($slow - $slow_min, $slow_max - $slow, $fast - $fast_min, $fast_max - $fast)}]
+}
+set chain {}
+set net [[[$block findInst clock_top_feed] findITerm A] getNet]
+while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+  lappend chain [$driver getInst]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set masters [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+set start_means [signoff_means $top_sinks $offsets]
+set best_room [room $start_means $bounds]
+set before [pin_snapshot $block]
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set best ""
+  foreach cell $chain {
+    set kept [$cell getMaster]
+    foreach master $masters {
+      if {$master eq $kept} continue
+      $cell swapMaster $master
+      set score [room [signoff_means $top_sinks $offsets] $bounds]
+      if {$score > $best_room + 0.001} {
+        set best [list $cell $master]
+        set best_room $score
+      }
+    }
+    $cell swapMaster $kept
+  }
+  if {$best eq ""} break
+  lassign $best cell master
+  $cell swapMaster $master
+  incr resized
+}
+set end_means [signoff_means $top_sinks $offsets]
+utl::info FLW 967 [format "clock balance: %d of %d feed cells resized; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
+  $resized [llength $chain] {*}$start_means {*}$end_means]
+if {$resized > 0} {
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  route_changed $block $before
+}
+
 # A buffer that repair puts on a routed net has no extraction yet, so repair
 # sizes it as if its net had no wire: in release 1.3's first run, five
 # sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
