@@ -37,10 +37,11 @@ route_changed $block $before
 # 1.3789 ns) at every corner is about 0.05 ns of slow mean wide. On this
 # extraction the mean of the top's clk sinks differs from sign-off's by
 # 0.064 to 0.074 ns at the slow corner and by 0.027 to 0.031 ns at the fast
-# one (attempt 3, trials 13 to 15), so the feed's delay cells are resized
-# here, one at a time to any size of buffer or delay cell, to the choice that
-# leaves sign-off's slow and fast means the most room inside their bounds,
-# for up to three rounds, and the changed nets are routed again.
+# one (attempt 3, trials 13 to 15), so the feed, its delay cells and the
+# buffers below the top's root are resized here, one at a time to any size
+# of buffer (or delay cell, for a delay cell), to the choice that leaves
+# sign-off's slow and fast means the most room inside their bounds, for up to
+# three rounds, and the changed nets are routed again.
 source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -64,14 +65,21 @@ proc room {means bounds} {
   lassign $bounds slow_min slow_max fast_min fast_max
   return [expr {min($slow - $slow_min, $slow_max - $slow, $fast - $fast_min, $fast_max - $fast)}]
 }
-set chain {}
-set net [[[$block findInst clock_top_feed] findITerm A] getNet]
+# the feed's delay cells, the feed, and the buffers that the top's root drives
+set feed [$block findInst clock_top_feed]
+set chain [list $feed]
+set net [[$feed findITerm A] getNet]
 while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
   lappend chain [$driver getInst]
   set net [[[$driver getInst] findITerm A] getNet]
 }
-set masters [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+foreach iterm [[[[$block findInst clock_top_root] findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend chain [$iterm getInst]
+  }
+}
+set buffers [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
+set delays [concat $buffers [lmap name {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]]
 set start_means [signoff_means $top_sinks $offsets]
 set best_room [room $start_means $bounds]
 set before [pin_snapshot $block]
@@ -80,6 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
   set best ""
   foreach cell $chain {
     set kept [$cell getMaster]
+    set masters [expr {[string match clock_delay_* [$cell getName]] ? $delays : $buffers}]
     foreach master $masters {
       if {$master eq $kept} continue
       $cell swapMaster $master
@@ -97,7 +106,7 @@ for {set round 0} {$round < 3} {incr round} {
   incr resized
 }
 set end_means [signoff_means $top_sinks $offsets]
-utl::info FLW 967 [format "clock balance: %d of %d feed cells resized; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
+utl::info FLW 967 [format "clock balance: %d resizings among %d cells; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
   $resized [llength $chain] {*}$start_means {*}$end_means]
 if {$resized > 0} {
   global_route -start_incremental
