@@ -40,8 +40,7 @@ route_changed $block $before
 # one (attempt 3, trials 13 to 15), so the feed, its delay cells and the
 # buffers below the top's root are resized here, one at a time to any size
 # of buffer (or delay cell, for a delay cell), to the choice that leaves
-# sign-off's slow and fast means the most room inside their bounds, for up to
-# three rounds, and the changed nets are routed again.
+# sign-off's slow and fast means the most room inside their bounds.
 source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -80,19 +79,17 @@ foreach iterm [[[[$block findInst clock_top_root] findITerm X] getNet] getITerms
 }
 set buffers [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
 set delays [concat $buffers [lmap name {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]]
-set start_means [signoff_means $top_sinks $offsets]
-set best_room [room $start_means $bounds]
-set before [pin_snapshot $block]
-set resized 0
-for {set round 0} {$round < 3} {incr round} {
+# one resizing, the best on the present extraction, or none if none helps
+proc balance_step {chain buffers delays sinks offsets bounds} {
   set best ""
+  set best_room [room [signoff_means $sinks $offsets] $bounds]
   foreach cell $chain {
     set kept [$cell getMaster]
     set masters [expr {[string match clock_delay_* [$cell getName]] ? $delays : $buffers}]
     foreach master $masters {
       if {$master eq $kept} continue
       $cell swapMaster $master
-      set score [room [signoff_means $top_sinks $offsets] $bounds]
+      set score [room [signoff_means $sinks $offsets] $bounds]
       if {$score > $best_room + 0.001} {
         set best [list $cell $master]
         set best_room $score
@@ -100,20 +97,39 @@ for {set round 0} {$round < 3} {incr round} {
     }
     $cell swapMaster $kept
   }
-  if {$best eq ""} break
+  if {$best eq ""} {
+    return 0
+  }
   lassign $best cell master
   $cell swapMaster $master
+  return 1
+}
+
+# Each resizing is judged on the extraction before it, and the routes that
+# follow move the means again (trial 16: 3.110 ns judged, 3.136 ns at
+# sign-off), so each is routed and extracted before the next, up to four.
+set start_means [signoff_means $top_sinks $offsets]
+set resized 0
+for {set step 0} {$step < 4 && [room [signoff_means $top_sinks $offsets] $bounds] < 0.010} {incr step} {
+  set before [pin_snapshot $block]
+  global_route -start_incremental
+  if {![balance_step $chain $buffers $delays $top_sinks $offsets $bounds]} {
+    global_route -end_incremental
+    break
+  }
   incr resized
+  detailed_placement
+  check_placement -verbose
+  route_changed $block $before
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 set end_means [signoff_means $top_sinks $offsets]
 utl::info FLW 967 [format "clock balance: %d resizings among %d cells; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
   $resized [llength $chain] {*}$start_means {*}$end_means]
-if {$resized > 0} {
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  route_changed $block $before
-}
 
 # A buffer that repair puts on a routed net has no extraction yet, so repair
 # sizes it as if its net had no wire: in release 1.3's first run, five
@@ -208,6 +224,9 @@ for {set round 1} {$round <= 8} {incr round} {
   route_changed $block $before
   set routed_last 1
 }
+
+utl::info FLW 968 [format "clock balance after the routed check: sign-off's clk means read %.3f and %.3f ns (slow, fast)" \
+  {*}[signoff_means $top_sinks $offsets]]
 
 if {$routed_last} {
   utl::warn FLW 966 "routed check: the last of [expr {$round - 1}] rounds sized drivers, and no check read the result"
