@@ -697,6 +697,12 @@ as the core's: clusters of at most 8 registers within 60 um on
 its pins, a memory's clock leaf at least ``sg13g2_buf_4``, and the upper
 level that drives only leaf buffers started at ``sg13g2_buf_4`` (all upper
 levels at ``sg13g2_buf_4`` made the sinks 0.22 ns later than their target).
+The tree's common path, its root and the two levels below that every top
+sink passes, is sized to 0.10 ns of slew (``clock_top_root`` becomes an
+``sg13g2_buf_16``): delay into a heavy net scales most from the fast corner
+to the slow one, and with it the tree scales 2.31 times instead of 2.35, so
+that the port registers' mean arrival can hold release 1.2's at all three
+corners.
 Its clock network draws 2.56 mW against release 1.1's 5.45 mW
 (``runs/release-1.3.rst``, attempt 3).
 
@@ -706,18 +712,33 @@ database (``flow/ldpc_top/core_clock.tcl``), and delay cells are added in
 front of the feed, then of each root and each clock gate, until the mean
 arrival of the sinks below is within the smallest step of the mean arrival
 at the cores' ``clk`` pins plus the middle of the core's range, plus
-0.24 ns. The match works on a global route made for it, because placement
-parasitics take the trunk's wide wire for a thin one and put the cores' pins
-about 0.8 ns late; global routes in turn make the top's tree 0.38 ns and the
-trunk 0.19 ns slower than the extraction does, and the 0.24 ns bring the
-port registers' mean arrival to release 1.2's at the slow and typical
-corners. Each match stops at or short of its target and finishes with the
-smaller delay cells, buffers included.
+0.40 ns. The feed is matched on the root's sinks, since the slice's are
+matched after it on their own root. The match works on a global route made
+for it, because placement parasitics take the trunk's wide wire for a thin
+one and put the cores' pins about 0.8 ns late; global routes in turn make the
+top's tree slower than the extraction does, by 0.38 ns in release 1.3's
+first run and by up to 0.06 ns more or less from one delay chain to the
+next. Each match stops at or short of its target, adding the largest delay
+cells first and then smaller ones down to ``sg13g2_buf_1``, and then resizes
+its cells, one at a time, to land nearest short of the target.
+
+The routed repair then balances ``clk``'s mean port-register arrival on the
+extraction (``flow/ldpc_top/route_repair.tcl``): the extraction's mean of the
+top's ``clk`` sinks, less 0.069 ns at the slow corner and plus 0.029 ns at
+the fast one, reads sign-off's within 5 ps on five layouts, and the feed, its
+delay cells and the buffers that the top's root drives are resized one at a
+time, each routed and extracted before the next, until sign-off's slow and
+fast means lie at least 10 ps inside release 1.2's 0.05 ns (up to four
+resizings). The log gives the means after the routed check (FLW-968).
 Delay sits on the common path, so the derates between the top's registers
-cost little. The output slice is set 0.25 ns later than the rest, because
-its inputs cross the channel (``m_axis_tready`` twice) while its outputs
-keep about 3 ns of slack. ring_clk is matched to clk's sinks at the fast
-corner, because the two are in phase in ``shift``. The SRAMs' ``CLK`` and
+cost little. Up to release 1.3's attempt 3 the output slice was set up to
+0.25 ns later than the rest, because its inputs cross the channel
+(``m_axis_tready`` twice); with the common path sized, sign-off puts its
+branch about 0.14 ns later against the rest than the flow does, and a lag of
+0.25 or 0.05 ns set the port skew at 0.661 or 0.498 ns, so it is matched
+with the rest. ring_clk is matched to clk's sinks at the fast corner, 0.03 ns
+earlier on the flow's parasitics, because the two are in phase in
+``shift``. The SRAMs' ``CLK`` and
 ``BIST_CLK`` pins are taken off the tree before synthesis and hung afterwards
 on the leaf net that clocks most of their read-data registers. Other
 registers on that leaf move to the nearest leaf of the same tree with room,

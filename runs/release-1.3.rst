@@ -172,6 +172,32 @@ Attempts and trials
        by up to 0.06 ns from one choice of cells to the next, more than the
        0.05 ns window that the sized tree leaves; a start of attempt 4 on
        trial 15's setting was stopped in the core's flow
+   * - trial 16
+     - trial 15's tree stage with a clock balance in the routed repair
+       (``flow/ldpc_top/route_repair.tcl``): the feed's delay cells resized
+       on the extraction toward sign-off's bounds, the extraction's means
+       taken to sign-off's by -0.069 and +0.029 ns (attempt 3, trials 13 to
+       15: -0.064 to -0.074 and +0.027 to +0.031 ns); on trial 15's build
+       from its tree stage, which drew the feed's chain as trial 14 did;
+       run again with the feed and the root's buffers among the cells
+     - first run: one delay cell, no step, means 3.079 and 1.328 ns as
+       judged; second run: one resizing, judged 3.110 and 1.339 ns, and
+       sign-off read ``clk`` 3.136 (0.014 ns over), 2.000 and 1.358 ns
+     - the resizing was judged on the extraction before it, and its routes
+       moved the means 0.026 ns; the final extraction, taken to sign-off,
+       read 3.136 ns. Each resizing is now routed and extracted before the
+       next is judged
+   * - trial 17
+     - 88e1384: the balance routes and extracts after each resizing, up to
+       four, until 10 ps of room; same build, ``signoff run --only
+       timing,power``
+     - three resizings; the log read 3.105 and 1.347 ns after the routed
+       check, sign-off 3.108, 1.979 and 1.3465 ns for ``clk`` and 3.536,
+       2.223 and 1.511 ns for ``ring_clk``, all within 0.05 ns of release
+       1.2's (14 ps of room at least); port skew 0.333 ns; setup +0.172 ns,
+       hold +0.040 ns; clock network 2.58 mW; every check of ``timing`` and
+       ``power`` passes
+     - attempt 4 runs this commit
 
 Attempt 3 (0680953)
 -------------------
