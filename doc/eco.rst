@@ -242,7 +242,7 @@ steps:
      - on release 1.3
    * - release check
      - ``check_release $block doc/spare_table.inc 1.3`` holds the database
-       to release 1.3's 8,958 placed cells and 155,695.478 um2 of cell area,
+       to release 1.3's 8,954 placed cells and 155,619.274 um2 of cell area,
        as its sign-off counts them (``eco/release_check.tcl``)
        and to the committed spare table, which is release 1.3's;
        ``make eco-release-check`` runs it on the rebuilt top, and
@@ -259,12 +259,13 @@ steps:
        faults at its jogs and is redrawn; ``make top-trunk-check`` runs the
        same hold on the unchanged top
    * - shown on release 1.3
-     - on attempt 3's top (``runs/release-1.3.rst``) the check passed
-       (``release 1.3, 8958 placed cells, 155695.478 um2, 126 spares``) and
-       stopped on the copy with ``spare_1_nand2_0`` moved by a site; the
+     - on attempt 4's top (``runs/release-1.3.rst``) the check ran with
+       release 1.3's figures and passed (``release 1.3, 8954 placed cells,
+       155619.274 um2, 126 spares``); on attempt 3's top it had passed
+       and stopped on the copy with ``spare_1_nand2_0`` moved by a site; the
        hold, one pass of the router and the release ran on it in
-       ``make top-trunk-check`` (no marker, no net redrawn, the trunk's wires
-       back as drawn; its bad input, the rule widened to 2 um, read 1,439
+       ``make top-trunk-check`` on attempts 3 and 4 (no marker, no net
+       redrawn, the trunk's wires back as drawn; its bad input on attempt 3, the rule widened to 2 um, read 1,439
        markers on the trunk); the routing step with a change and
        ``nets_rerouted`` have not been run on release 1.3, since no fix is
        made

@@ -703,8 +703,8 @@ sink passes, is sized to 0.10 ns of slew (``clock_top_root`` becomes an
 to the slow one, and with it the tree scales 2.31 times instead of 2.35, so
 that the port registers' mean arrival can hold release 1.2's at all three
 corners.
-Its clock network draws 2.56 mW against release 1.1's 5.45 mW
-(``runs/release-1.3.rst``, attempt 3).
+Its clock network draws 2.58 mW against release 1.1's 5.45 mW
+(``runs/release-1.3.rst``, attempt 4).
 
 After the tree, ``flow/ldpc_top/post_cts.tcl`` brings the top's sinks to the
 cores' latency. The core's own latency at each corner is measured on its

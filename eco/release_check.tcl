@@ -5,7 +5,7 @@
 # to the committed spare table, which is the newest release's.
 set ::eco_releases {
   1.1 {cells 8046 area 141577.632}
-  1.3 {cells 8958 area 155695.478}
+  1.3 {cells 8954 area 155619.274}
 }
 proc check_release {block spare_table {release 1.1}} {
   if {![dict exists $::eco_releases $release]} {

@@ -579,7 +579,7 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0
      - 0 (kit deck with extra rules)
      - core: 600,380 (cells), 54.93 mW; top: 155,695 (cells), 226.73 mW, clock network 2.56 mW
-     - 0680953, make signoff from a clean checkout: release 1.3
+     - 0680953, make signoff from a clean checkout (release 1.3 is attempt 4's)
    * - :doc:`release-1.3` (trial 13)
      - ``ldpc_top``
      - GDS from attempt 3's placement, the tree's common path sized; ``signoff run --only timing,power``
@@ -600,6 +600,26 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (router); deck not run
      - ``clk`` slow 3.081 and 3.179 ns, fast 1.330 and 1.376 ns; trial 14's ``ring_clk`` 1 to 8 ps early; not adopted
      - 37f2063 with the tree stage changed
+   * - :doc:`release-1.3` (trial 17)
+     - ``ldpc_top``
+     - GDS from trial 15's tree stage, the routed clock balance; ``signoff run --only timing,power``
+     - +0.172
+     - not compared
+     - +0.040
+     - 0
+     - 0 (router); deck not run
+     - ``clk`` 3.108, 1.979, 1.346 ns, every goal's figure within
+     - 88e1384
+   * - :doc:`release-1.3` (attempt 4)
+     - ``ldpc_core``, ``ldpc_top``
+     - GDS, full sign-off of both: SIGNOFF PASS at both levels, every goal met
+     - +0.549, +0.172
+     - not compared
+     - +0.008, +0.040
+     - 0
+     - 0 (kit deck with extra rules)
+     - core: 600,380 (cells), 54.93 mW; top: 155,619 (cells), 226.74 mW, clock network 2.58 mW
+     - 88e1384, make signoff from a clean checkout: release 1.3
    * - :doc:`release-1.3` (trunk check)
      - ``ldpc_top``
      - one pass of the detailed router on attempt 3's final database, the trunk held

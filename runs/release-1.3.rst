@@ -9,7 +9,8 @@ levels and a top GDS that holds each kit cell once. Attempts are runs of
 ``make signoff`` on fresh clones with empty build folders (8 flow threads,
 6 for each sign-off); trials are runs of the top from its tree stage on a
 copy of attempt 1's build (trial 12: from the global route of attempt 2's
-build), judged by ``signoff run --only`` in folders of their own.
+build), judged by ``signoff run --only`` in folders of their own. Release
+1.3 is attempt 4 (88e1384), signed off at both levels.
 
 Attempts and trials
 -------------------
@@ -198,6 +199,78 @@ Attempts and trials
        hold +0.040 ns; clock network 2.58 mW; every check of ``timing`` and
        ``power`` passes
      - attempt 4 runs this commit
+   * - attempt 4
+     - 88e1384 (trial 17's flow, ``tb/pending`` empty), make signoff from a
+       clean checkout; a start on trial 15's setting and one on 8bdef56
+       were stopped in the core's flow once trials had shown their faults
+     - core SIGNOFF PASS; top SIGNOFF PASS, every goal met; the top's tree
+       stage and clock balance as trial 17's (the same figures)
+     - release 1.3
+
+Attempt 4 (88e1384)
+-------------------
+
+``make signoff`` on a fresh clone of 88e1384 with an empty build folder, in
+one invocation from 09:40:11 to 11:19:38 (1 h 39 min; 8 flow threads, 6 for
+each sign-off, beside trial 17 for its first 35 minutes); it exited 0. Own
+checks on its netlists passed: scan flush, four-state reset, BIST with and
+without faults, flat timing (boundary setup +1.109 ns, hold +0.283 ns; all
+paths +0.041 ns, +0.003 ns), flat clock (slow 2.828 to 3.512 ns, 0.684 ns;
+fast 1.236 to 1.536 ns), hold buffers 2.31% of the top's cell area and 1.70%
+of the core's, power peak. ``make handoff`` built and read back the views.
+Verdicts::
+
+   SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The core equals attempt 3's. The top's tree stage drew the feed's chain as
+trials 14 and 16 did, and its routed repair made the same three resizings as
+trial 17; its worst data slew is 0.707 ns at ``wire7257/A`` (limit 0.75).
+``make top-trunk-check`` on its top: no marker, no net redrawn (rule met).
+``make eco-release-check`` with release 1.3's new figures (8,954 cells,
+155,619.274 um2): passed.
+
+.. list-table:: Against attempt 3 and release 1.2
+   :header-rows: 1
+
+   * - figure (``ldpc_top``)
+     - attempt 4
+     - attempt 3
+     - release 1.2 (the ECO)
+   * - setup, hold
+     - +0.172 ns, +0.040 ns
+     - +0.304 ns, +0.051 ns
+     - +0.176 ns, +0.031 ns
+   * - clock skew, port skew (slow), clock slew (typical)
+     - 0.650 ns, 0.333 ns, 118.9 ps
+     - 0.730 ns, 0.410 ns, 118.9 ps
+     - 0.220 ns, 0.049 ns, 36.0 ps
+   * - clock network power (goal 2.7 mW), power
+     - 2.58 mW, 226.74 mW
+     - 2.56 mW, 226.73 mW
+     - 5.45 mW, 226.64 mW
+   * - placed cells, cell area, wire length
+     - 8,954, 155,619 um2, 1,159,626 um
+     - 8,958, 155,695 um2, 1,161,672 um
+     - 8,046, 141,578 um2, 1,173,215 um
+   * - mean port-register arrival, ``clk``, slow, typical, fast
+     - 3.108, 1.979, 1.346 ns
+     - 3.116, 1.966, 1.327 ns
+     - 3.072, 1.987, 1.379 ns
+   * - mean port-register arrival, ``ring_clk``
+     - 3.536, 2.222, 1.511 ns
+     - 3.524, 2.213, 1.504 ns
+     - 3.501, 2.218, 1.522 ns
+   * - output stream's spare group from its unit
+     - 33.63 um
+     - 29.61 um
+     -
+
+The tables that the hand-off and the record generate (port allowances,
+spare table, power by tree level, worst paths, ``runs/signoff.csv``) and the
+layout and clock pictures are attempt 4's. The sections below on attempt 3
+(scan links, cost of the slew limit, clock tree and spares) were not read
+again on attempt 4, apart from the output stream's spare group above.
 
 Attempt 3 (0680953)
 -------------------
@@ -269,9 +342,18 @@ sign-off 0.098 ns, and the slow mean stood 0.057 ns over. The flow times the
 match on global routes, which misjudge one delay chain against another by
 up to 0.06 ns, while the sized tree leaves a window of about 0.05 ns of slow
 mean: a match that lands in it needs sign-off's own parasitics, that is, a
-balance made after routing on the extraction. That is a change to the
-routed stage that this release does not make, so the fast arrival stays
-open on attempt 3's layout.
+balance made after routing on the extraction.
+
+Trials 16 and 17 made that balance in the routed repair. On five layouts the
+flow's extraction, less 0.069 ns at the slow corner and plus 0.029 ns at the
+fast one, reads sign-off's mean of the top's ``clk`` sinks within 5 ps. The
+feed, its delay cells and the buffers that the top's root drives are resized
+one at a time toward the middle of the bounds, each routed and extracted
+before the next (trial 16's single resizing, judged on the extraction before
+it, came 0.026 ns later at sign-off). Trial 17 and attempt 4 made three
+resizings; the log read 3.105 and 1.347 ns after the routed check, and
+sign-off 3.108, 1.979 and 1.346 ns, with ``ring_clk`` at 3.536, 2.222 and
+1.511 ns: all within 0.05 ns of release 1.2's, with 14 ps of room at least.
 
 Attempt 2 (62c875b)
 -------------------

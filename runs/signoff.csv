@@ -16,19 +16,19 @@ ldpc_core,timed_endpoints,44884
 ldpc_core,wire_length_um,1.61084e+06
 ldpc_top,bench_bist_cycles,5129
 ldpc_top,bench_coded_mbps,61.94
-ldpc_top,cell_area_um2,155695
+ldpc_top,cell_area_um2,155619
 ldpc_top,core_area_um2,1.09153e+07
 ldpc_top,die_area_um2,1.12238e+07
 ldpc_top,excepted_endpoints,3488
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,0.050844
+ldpc_top,hold_slack_ns,0.040156
 ldpc_top,max_delays_ns,198.695
 ldpc_top,period_ns,8.695
-ldpc_top,power_mw,226.733
-ldpc_top,setup_slack_ns,0.303848
+ldpc_top,power_mw,226.743
+ldpc_top,setup_slack_ns,0.17201
 ldpc_top,synth_cells,5555
 ldpc_top,timed_endpoints,13044
-ldpc_top,wire_length_um,1.16167e+06
+ldpc_top,wire_length_um,1.15963e+06
 ldpc_top_eco,bench_bist_cycles,5129
 ldpc_top_eco,bench_coded_mbps,61.94
 ldpc_top_eco,cell_area_um2,141578

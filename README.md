@@ -10,7 +10,7 @@ frames in arrival order. Each core (`ldpc_core`) is hardened once and placed
 four times. Registers are reached over the modem's register ring at 20 MHz,
 and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
-![ldpc_top, routed, release 1.3 (0680953, attempt 3 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
+![ldpc_top, routed, release 1.3 (88e1384, attempt 4 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
 
 **Release 1.2** stands on commit 3ec510f: release 1.1 with a metal-only
 change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
@@ -29,26 +29,20 @@ figures below are release 1.2's. At its commit the RTL and bench change is
 `eco/release-1.2.patch`, and `rtl/` and `tb/` are release 1.1's; release
 1.2 is built from that commit.
 
-**Release 1.3** stands on commit 0680953: the next mask set, built on all
+**Release 1.3** stands on commit 88e1384: the next mask set, built on all
 layers from the RTL that holds release 1.2's change (`IDCODE` 0x3005_11D3,
 `VERSION` 0x02), with a data slew limit of 0.75 ns at both levels, scan
 links of bounded length, one spare group beside each of the top's nine
-units, a top clock tree sized from its loads (2.56 mW against release
-1.1's 5.45 mW) and a top GDS that holds each kit cell once. Its
-`make signoff`, started on a fresh clone with an empty build folder, ran to
-its end in one invocation in 1 h 55 min (record `runs/release-1.3.rst`,
-attempt 3): the core is signed off (SIGNOFF PASS); the top passes every
-sign-off check but one goal, which `tb/pending` lists, so its verdict is
-SIGNOFF OPEN, not signed off, and `make signoff` exited 2. That goal is the
-mean arrival of `clk` at the top's port registers at the fast corner:
-1.3272 ns against at least 1.3289 (release 1.2's less 0.05 ns), because
-this tree's delays scale 2.35 times from the fast corner to the slow one
-and release 1.2's 2.23 times; three matches of the tree were run to it,
-and three trials that sized the tree's common path to scale less
-(`runs/release-1.3.rst`, the fast arrival). At
-the slow and typical corners, and for `ring_clk` at all three, the means
-lie within 0.05 ns of release 1.2's. The project's own checks pass on its
-netlists. The figures below are release 1.3's.
+units, a top clock tree sized from its loads (2.58 mW against release
+1.1's 5.45 mW), a clock balance on the routed extraction that holds the
+port registers' mean arrival within 0.05 ns of release 1.2's at all three
+corners, and a top GDS that holds each kit cell once. Its `make signoff`,
+started on a fresh clone with an empty build folder, ran to its end in one
+invocation in 1 h 39 min and exited 0 (record `runs/release-1.3.rst`,
+attempt 4): both levels are signed off (SIGNOFF PASS), `tb/pending` is
+empty, and the project's own checks pass on its netlists. The figures below
+are release 1.3's. Attempt 3 (0680953) had been SIGNOFF OPEN on the fast
+`clk` arrival, 1.7 ps short.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -62,7 +56,7 @@ release 1.1 record.
 
 ## Targets
 
-Figures are from release 1.3's run (0680953, attempt 3 of
+Figures are from release 1.3's run (88e1384, attempt 4 of
 `runs/release-1.3.rst`): sign-off (`signoff run`, every configuration in
 full) and the project's own checks on the same final netlists; release
 1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
@@ -70,46 +64,44 @@ from its ECO.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
-| setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.304 ns (+0.176) |
-| hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.051 ns (+0.031) |
-| data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | 0.686 ns at worst |
+| setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.172 ns (+0.176) |
+| hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.040 ns (+0.031) |
+| data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | 0.707 ns at worst |
 | flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.080 ns, hold +0.254 ns (all paths: +0.180 ns, +0.004 ns); release 1.2: +0.822, +0.273 |
-| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.839 to 3.527 ns, 0.688 ns (2.823 to 3.331, 0.507) |
-| port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.410 ns (0.049) |
-| mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.116, 1.966, **1.327** ns (3.072, 1.987, 1.379; fast open) |
-| mean port-register arrival of `ring_clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.524, 2.213, 1.504 ns (3.501, 2.218, 1.522) |
+| insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.828 to 3.512 ns, 0.684 ns (2.823 to 3.331, 0.507) |
+| port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.333 ns (0.049) |
+| mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.108, 1.979, 1.346 ns (3.072, 1.987, 1.379) |
+| mean port-register arrival of `ring_clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.536, 2.222, 1.511 ns (3.501, 2.218, 1.522) |
 | clock slew, typical corner | 150 ps | 105.9 ps (107.3) | 118.9 ps (36.0) |
-| clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.56 mW (5.45) |
+| clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.58 mW (5.45) |
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% | 0.198%, the cores' power included |
-| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.73 mW (226.64) |
+| power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.74 mW (226.64) |
 | DRC (kit deck with extra rules) and LVS | clean | clean | clean |
 | antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
 | coded throughput, four cores | 54.0 Mb/s | | 61.94 |
 | BIST of all memories | under 12,000 cycles | 5,128 | 5,129 |
-| placed cells, cell area | | 34,336, 600,380 um2 (33,494, 590,447) | 8,958, 155,695 um2 (8,046, 141,578) |
-| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 9 groups, 90 cells and 36 ties, 0.72 to 29.61 um from their units' nearest registers |
+| placed cells, cell area | | 34,336, 600,380 um2 (33,494, 590,447) | 8,954, 155,619 um2 (8,046, 141,578) |
+| spare cells | about 1% of the cells | 32 groups, 320 cells and 128 ties | 9 groups, 90 cells and 36 ties, up to 33.63 um from their units' nearest registers |
 | outline | 1,853,200 and 11,224,000 um2 | 1,667.04 x 1,111.32 um | 4,735.68 x 2,370.06 um |
 | scan chains | ten, within 2% | 519 to 520 | 2,174, and 2,175 in chains 0 and 1 |
 | scan links, slow | 300 fF | | 172.7 fF at most, the longest 1,345 um |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the fast `clk` arrival goal, listed in `tb/pending` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Signed off and open
 
-Release 1.3 (0680953, attempt 3 of `runs/release-1.3.rst`): the core in
-full (SIGNOFF PASS); the top passes every sign-off check, and its verdict is
-SIGNOFF OPEN on the one goal listed in `tb/pending`, `clk`'s fast mean
-arrival, so it is not signed off. Own checks pass on release 1.3's
-netlists: scan flush of every chain (2,175 and 2,174 flip-flops), four-state
-reset, BIST with and without injected memory faults, flat timing (boundary
-+1.080 ns setup, +0.254 ns hold) and flat clock (0.688 ns skew at the slow
-corner), hold buffers (2.36% of the top's cell area, 1.70% of the core's),
-power peak. `make handoff` built and read back the views from release 1.3's
-databases. The clock trunk meets its rule on release 1.3's top:
-`make top-trunk-check` (run from 37f2063 on attempt 3's database) reads no
-marker on the held trunk and redraws no net, and its bad input, the rule
-widened to 2 um, reads 1,439 markers on the trunk.
+Release 1.3 (88e1384, attempt 4 of `runs/release-1.3.rst`): both levels in
+full (SIGNOFF PASS), with every goal met and `tb/pending` empty. Own checks
+pass on release 1.3's netlists: scan flush of every chain, four-state reset,
+BIST with and without injected memory faults, flat timing (boundary
++1.109 ns setup, +0.283 ns hold; all paths +0.041 ns, +0.003 ns) and flat
+clock (0.684 ns skew at the slow corner), hold buffers (2.31% of the top's
+cell area, 1.70% of the core's), power peak. `make handoff` built and read
+back the views from release 1.3's databases. The clock trunk meets its rule
+on release 1.3's top: `make top-trunk-check` reads no marker on the held
+trunk and redraws no net (attempts 3 and 4), and its bad input, the rule
+widened to 2 um, reads 1,439 markers on the trunk (attempt 3).
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -128,7 +120,7 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| `clk`'s mean port-register arrival at the fast corner (goal, `tb/pending`; the top's verdict is SIGNOFF OPEN on it) | 1.3272 ns against at least 1.3289 (release 1.2: 1.3789): the top's tree scales 2.35 times from fast to slow, release 1.2's 2.23 times, its buffers on heavy nets 2.7 to 2.9 times, so that three matches (0.22, 0.24 and 0.25 ns later than the cores' middle) held slow and fast within 0.05 ns of release 1.2's in none; slow 3.116 and typical 1.966 ns are within. Trials 13 to 15 sized the tree's common path, which brings the ratio to about 2.31 and the window to about 0.05 ns of slow mean, but the flow matches on global routes, which misjudge one delay chain against another by up to 0.06 ns: trial 14 held `clk` at all three corners with `ring_clk` 1 to 8 ps early, trial 15 put the slow mean 0.057 ns over; a balance on the routed extraction would be needed, and is not made (`runs/release-1.3.rst`, the fast arrival) |
+| the routed clock balance reads sign-off's port-register means through fixed offsets | the flow's extraction less 0.069 ns (slow) and plus 0.029 ns (fast), taken from five layouts within 5 ps (`flow/ldpc_top/route_repair.tcl`); a change to sign-off's extraction or corners needs them taken again |
 | the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
 | flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
