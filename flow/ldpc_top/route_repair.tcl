@@ -13,11 +13,15 @@ source $::env(LEVEL_SDC_FILE)
 
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# the routed top extracted, and the extraction read at every corner
+proc extract_again {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+extract_again $spef
 
 set before [pin_snapshot $block]
 source $::env(FASTROUTE_TCL)
@@ -42,11 +46,7 @@ route_changed $block $before
 # of buffer (or delay cell, for a delay cell), to the choice that leaves
 # sign-off's slow and fast means the most room inside their bounds.
 source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+extract_again $spef
 set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
 foreach gate [$block getInsts] {
   if {[$gate findITerm GCLK] ne "NULL"} {
@@ -121,11 +121,7 @@ for {set step 0} {$step < 4 && [room [signoff_means $top_sinks $offsets] $bounds
   detailed_placement
   check_placement -verbose
   route_changed $block $before
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  extract_again $spef
 }
 set end_means [signoff_means $top_sinks $offsets]
 utl::info FLW 967 [format "clock balance: %d resizings among %d cells; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
@@ -159,11 +155,7 @@ proc from_port {inst} {
 }
 for {set round 1} {$round <= 8} {incr round} {
   set routed_last 0
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  extract_again $spef
   set_max_transition [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
   set_max_capacitance 0.21 [current_design]
   sta::with_output_to_variable text {
