@@ -272,6 +272,10 @@ layout and clock pictures are attempt 4's. The sections below on attempt 3
 (scan links, cost of the slew limit, clock tree and spares) were not read
 again on attempt 4, apart from the output stream's spare group above.
 
+After the release commit, d1dbcc2 folds the routed repair's four
+extract-and-read sequences into one procedure; the commands and their order
+are the same, and the flow was not run again on it.
+
 Attempt 3 (0680953)
 -------------------
 
