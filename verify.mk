@@ -103,7 +103,7 @@ fourstate-bad-input:
 VERIFY_TOP_RESULTS := build/ldpc_top/results/ihp-sg13g2/ldpc_top/base
 NETLIST_CORE_ODB ?= $(VERIFY_CORE_RESULTS)/6_final.odb
 NETLIST_TOP_ODB ?= $(VERIFY_TOP_RESULTS)/6_final.odb
-NETLIST_TOP_IDCODE ?= $(if $(findstring /eco/,$(NETLIST_TOP_ODB)),200511D3,300511D3)
+NETLIST_TOP_IDCODE ?= $(if $(findstring /eco/,$(NETLIST_TOP_ODB)),200511D3,400511D3)
 
 export_netlist = mkdir -p $(dir $(2)); rm -f $(2); \
   ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD) -exit -no_init scripts/export_netlist.tcl \

@@ -8,8 +8,8 @@ sticky frame-discard flag to ``STATUS`` and raises the revision marks in
 base layer of the top are unchanged. At release 1.2's commit (3ec510f),
 ``rtl/``, ``tb/`` and the flow build release 1.1, and ``make`` builds
 release 1.2 from that database with the files in ``eco/``. Later commits
-hold the patch in ``rtl/`` and ``tb/``, with ``IDCODE`` 0x3005_11D3 for the
-next mask set, so the patch no longer applies there: ``make eco-src`` says
+hold the patch in ``rtl/`` and ``tb/``, with ``IDCODE`` 0x3005_11D3 for
+release 1.3 and 0x4005_11D3 for the mask set after it, so the patch no longer applies there: ``make eco-src`` says
 so and that the next metal fix starts from release 1.3's routed top
 ("The next fix"), and the files below are release 1.2's record, built at its
 commit.

@@ -21,8 +21,9 @@ release 1.1 takes release 1.2 unchanged. Release 1.3, the next mask set,
 is built on all layers from the RTL that holds release 1.2's change, with
 the same outline, pins and floorplan; its scan chains, and so its scan
 patterns, differ from release 1.2's, and its clock latencies are release
-1.2's within 0.05 ns but for ``clk`` at the fast corner, 0.052 ns early
-(below). The ``IDCODE`` version tells the three apart.
+1.2's within 0.05 ns at every corner (below). The ``IDCODE`` version tells
+the three apart. The next mask set, a new layout for a 130 MHz core clock,
+reads ``IDCODE`` 0x4005_11D3 and ``VERSION`` 0x02.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +52,11 @@ patterns, differ from release 1.2's, and its clock latencies are release
    * - mean port-register arrival of ``clk``, slow, typical, fast
      - 3.07, 1.99, 1.38 ns
      - 3.07, 1.99, 1.38 ns
-     - 3.12, 1.97, 1.33 ns
+     - 3.11, 1.98, 1.35 ns
    * - mean port-register arrival of ``ring_clk``, slow, typical, fast
      - 3.50, 2.22, 1.52 ns
      - 3.50, 2.22, 1.52 ns
-     - 3.52, 2.21, 1.50 ns
+     - 3.54, 2.22, 1.51 ns
    * - spare groups of the top
      - 8, at the medians of the spine's cells
      - 8 (15 cells used)
@@ -65,8 +66,9 @@ patterns, differ from release 1.2's, and its clock latencies are release
      - Metal1 to Metal5, Via1 to Via4
      - all
 
-A neighbour that keeps release 1.2's latency clocks 0.052 ns later than
-release 1.3's ``clk`` port registers at the fast corner. The second table
+A neighbour that keeps release 1.2's latency clocks at most 0.036 ns
+earlier than release 1.3's port registers (``clk`` at the slow corner) and
+at most 0.033 ns later (``clk`` at the fast corner). The second table
 under "Clocks and port timing" gives, from release 1.3's layout, how much
 later and earlier each port group allows.
 
@@ -394,7 +396,8 @@ that edge is bit ``k`` of the captured register.
    * - 2
      - data scan of 32 bits (``IDCODE``, selected by Test-Logic-Reset)
      - 32 zeros
-     - 0x2005_11D3 (release 1.1: 0x1005_11D3, release 1.3: 0x3005_11D3)
+     - 0x2005_11D3 (release 1.1: 0x1005_11D3, release 1.3: 0x3005_11D3,
+       next mask set: 0x4005_11D3)
    * - 3
      - instruction scan, ``BIST_SELECT``
      - 0 0 1 0

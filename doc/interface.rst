@@ -326,7 +326,7 @@ significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
      - length
    * - 0001
      - ``IDCODE``
-     - device identification, captures 0x3005_11D3 (see the table of
+     - device identification, captures 0x4005_11D3 (see the table of
        revisions below)
      - 32
    * - 0100
@@ -368,6 +368,11 @@ and scan patterns of its own.
      - 0x3005_11D3
      - release 1.2's function and register map, built on all layers, with
        scan chains of its own
+   * - 1.4
+     - 0x02
+     - 0x4005_11D3
+     - release 1.3's function and register map on a new layout for a
+       130 MHz core clock, with scan chains of its own
 
 .. list-table:: ``BIST_SELECT``
    :header-rows: 1

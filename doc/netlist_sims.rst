@@ -85,10 +85,11 @@ Memory self-test
 
 ``bist_top_tb`` (``scripts/bist_netlist_tb.v``) follows the BIST procedure
 of :doc:`interface`. All resets are held for 20 ``tck`` cycles and released,
-``IDCODE`` is read and compared with the revision's (0x3005_11D3, that of
+``IDCODE`` is read and compared with the revision's (0x4005_11D3, that of
 ``rtl/``, or the value of ``+idcode``, which ``verify.mk`` sets from
 ``NETLIST_TOP_IDCODE``: 0x2005_11D3 for a netlist of release 1.2's ECO
-database, whose path holds ``/eco/``, and 0x3005_11D3 otherwise), and
+database, whose path holds ``/eco/``, and 0x4005_11D3 otherwise; release
+1.3's netlists need ``NETLIST_TOP_IDCODE=300511D3``), and
 ``BIST_SELECT`` is shifted with the
 mask 0x3FFFF and bit 18 set. ``BIST_STATUS`` is then read until bit 36 is
 clear. The input stream is idle and ``m_axis_tready`` is high, so the block

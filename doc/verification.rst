@@ -487,7 +487,8 @@ Release 1.2's bench was ``tb/ldpc_top_tb.sv`` with ``eco/release-1.2.patch``
 applied, in the copy that ``make eco-src`` writes to ``build/eco/src``
 together with the patched RTL (``designs/ldpc_top_eco.json``). The patch is
 now in ``rtl/`` and ``tb/``, and the bench differs from the patched one only
-in the ``IDCODE`` it expects, 0x3005_11D3 for the next mask set. Its run list
+in the ``IDCODE`` it expects, 0x3005_11D3 for release 1.3 and 0x4005_11D3
+for the mask set after it. Its run list
 is release 1.1's, because a bench has twelve runs at most. The expectations
 that the change moves are changed in the patch: the ``IDCODE`` constant
 (``tap``, ``reset_tap``), ``VERSION``'s reset value and the ``STATUS`` read
@@ -501,8 +502,8 @@ the frame-discard flag:
    * - case
      - check
    * - revision
-     - ``VERSION`` reads 0x02 and ``IDCODE`` 0x2005_11D3 (0x3005_11D3 in
-       ``tb/``)
+     - ``VERSION`` reads 0x02 and ``IDCODE`` 0x2005_11D3 (0x4005_11D3 in
+       ``tb/``, 0x3005_11D3 at release 1.3's commit)
    * - clearing write with no discard
      - writes of 0xFF and 0x00 leave ``STATUS`` at 0x00
    * - one discard

@@ -10,7 +10,7 @@ module bist_top_tb;
   parameter integer TIMEOUT_CYCLES = 24000;
 
   // the revision's IDCODE, given as +idcode=HEX for another netlist
-  reg [31:0] idcode = 32'h3005_11D3;
+  reg [31:0] idcode = 32'h4005_11D3;
 
   reg clk = 1'b0;
   reg ring_clk = 1'b0;

@@ -11,7 +11,7 @@ module ldpc_top_tb;
   localparam int ITERS = 1;
   localparam int LIMIT = 2;
   localparam int MAX_ERRORS = 8;
-  localparam logic [31:0] IDCODE = 32'h3005_11D3;
+  localparam logic [31:0] IDCODE = 32'h4005_11D3;
   localparam logic [3:0] IDCODE_INSTRUCTION = 4'b0001;
   localparam logic [17:0] ALL_MEMORIES = 18'h3_FFFF;
 

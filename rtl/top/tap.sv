@@ -35,7 +35,7 @@ module tap (
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BIST_SELECT = 4'b0100;
   localparam logic [3:0] BIST_STATUS = 4'b0101;
-  localparam logic [31:0] DEVICE_ID = 32'h3005_11D3;
+  localparam logic [31:0] DEVICE_ID = 32'h4005_11D3;
 
   logic [3:0]  state;
   logic [3:0]  state_next;
