@@ -111,7 +111,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set touched {}
   foreach name $nets {
-    lappend touched {*}[split_leaf $block [$block findNet $name]]
+    foreach net [split_leaf $block [$block findNet $name]] {
+      lappend touched [$net getName]
+    }
   }
   global_connect
   detailed_placement
@@ -121,12 +123,15 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      lappend touched [$iterm getNet]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
     }
   }
   set rerouted 0
-  foreach net [lsort -unique $touched] {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  foreach name [lsort -unique $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]

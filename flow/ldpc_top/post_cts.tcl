@@ -108,7 +108,13 @@ proc capture_registers {memory} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [lsort -unique -command by_name $found]
+}
+
+# Handles name memory addresses, so a list of them is sorted by name: sorted
+# as strings they gave the memory pins another leaf from run to run.
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
 }
 
 # Memory clock pins on the leaf net that clocks most of their capture
@@ -136,7 +142,18 @@ foreach memory [$block getInsts] {
   if {[dict size $counts] == 0} {
     utl::error FLW 941 "[$memory getName] has no capture registers"
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set most [tcl::mathfunc::max {*}[dict values $counts]]
+  set leaf ""
+  lassign [$memory getLocation] memory_x memory_y
+  foreach net [lsort -command by_name [dict keys $counts]] {
+    if {[dict get $counts $net] < $most} continue
+    lassign [[leaf_driver $net] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $memory_x) + abs($driver_y - $memory_y)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf $net
+      set leaf_distance $distance
+    }
+  }
   set excess [expr {[clock_loads $leaf] + [llength $clock_pins] - $fanout_limit}]
   if {$excess > 0} {
     set leaves [lsearch -all -inline -not -exact [tree_leaves [tree_root $leaf]] $leaf]
