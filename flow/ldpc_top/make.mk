@@ -152,3 +152,10 @@ top-scan-links:
 	  $(OPENROAD) -exit -no_init -threads 4 flow/ldpc_top/scan_links.tcl > $(TOP_REPORTS)/6_scan_links.log 2>&1 \
 	  || { tail -n 5 $(TOP_REPORTS)/6_scan_links.log; exit 1; }
 	@cat $(TOP_REPORTS)/6_scan_links.rpt
+
+# the top's stages of two build folders compared as DEF, from global placement
+# to the routed repair
+.PHONY: top-repeat-check
+top-repeat-check:
+	@test -n "$(REPEAT_FIRST)" -a -n "$(REPEAT_SECOND)" || { echo "give REPEAT_FIRST and REPEAT_SECOND, two build folders"; exit 1; }
+	$(PYTHON) scripts/compare_layouts.py $(REPEAT_FIRST) $(REPEAT_SECOND) --openroad $(OPENROAD)
