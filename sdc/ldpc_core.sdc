@@ -10,7 +10,17 @@ if {$mode ni {func shift capture bist}} {
 }
 
 # clk
+# A study of another grade sets CLK_PERIOD_NS (in sign-off as a mode variable)
+# for func, capture and bist. Left unset, the period is release 1.3's.
 set period 8.695
+if {[info exists ::CLK_PERIOD_NS]} {
+  set period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+  set period $::env(CLK_PERIOD_NS)
+}
+if {![string is double -strict $period] || $period <= 0} {
+  error "ldpc_core.sdc: CLK_PERIOD_NS is not a period: $period"
+}
 if {$mode eq "shift"} {
   set period 40.0
 }

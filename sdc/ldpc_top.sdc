@@ -7,12 +7,21 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
+# A study of another grade sets CLK_PERIOD_NS (in sign-off as a mode variable)
+# for clk outside shift. Left unset, the period is release 1.3's.
+set clk_period 8.695
+if {[info exists ::CLK_PERIOD_NS]} {
+  set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+}
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+  error "ldpc_top.sdc: CLK_PERIOD_NS is not a period: $clk_period"
+}
+set ring_period 50.0
 if {$mode eq "shift"} {
   set clk_period 40.0
   set ring_period 40.0
-} else {
-  set clk_period 8.695
-  set ring_period 50.0
 }
 set tck_period 100.0
 
