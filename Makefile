@@ -163,6 +163,9 @@ include flat.mk
 # hand-off views of both levels
 include flow/handoff/make.mk
 
+# release 1.3's layout timed at the 130 MHz grade's period
+include study.mk
+
 ci-signoff:
 	$(SIGNOFF) run signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants --out build/signoff/ldpc_core.function
 	$(SIGNOFF) run signoff/ldpc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ldpc_top.function

@@ -57,6 +57,11 @@ quiet liberty {
   foreach name [lsort -unique $memories] {
     read_liberty [kit_liberty ${name}_$sram_views($corner)]
   }
+  if {[info exists ::env(FLAT_LIBERTY)]} {
+    foreach file $::env(FLAT_LIBERTY) {
+      read_liberty $file
+    }
+  }
 }
 
 quiet netlist {
@@ -70,7 +75,12 @@ foreach netlist $netlists {
 }
 
 # the cores, each with the same netlist and parasitics
-set cores [get_cells -quiet -filter "ref_name == ldpc_core" *]
+# A top timed alone reads the core as a Liberty view (FLAT_LIBERTY), which has
+# no parasitics of its own.
+set cores {}
+if {[info exists ::env(FLAT_CORE_NETLIST)]} {
+  set cores [get_cells -quiet -filter "ref_name == ldpc_core" *]
+}
 if {[info exists ::env(FLAT_CORE_NETLIST)] && ![llength $cores]} {
   error "$design holds no instance of ldpc_core"
 }

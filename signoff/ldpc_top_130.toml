@@ -1,7 +1,6 @@
 # Release 1.3's top as it stands, timed at the 130 MHz grade's clk period
 # (7.692 ns in func, capture and bist). Besides the period and the design
-# description, only the core's power differs from signoff/ldpc_top.toml: it is
-# taken from the core's own run at 7.692 ns.
+# description, only the core's power differs from signoff/ldpc_top.toml.
 include = "signoff/ldpc_top.limits.toml"
 design = "designs/ldpc_top_130.json"
 
@@ -43,8 +42,15 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 name = "ldpc_core"
 lef = "build/ldpc_top/abstract/ldpc_core.lef"
 gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
-report = "build/study/130/ldpc_core.power/report.json"
+report = "build/signoff/ldpc_core/report.json"
 lib = { slow = "build/ldpc_top/abstract/ldpc_core_slow.lib", typical = "build/ldpc_top/abstract/ldpc_core_typ.lib", fast = "build/ldpc_top/abstract/ldpc_core_fast.lib" }
+
+# Each core counts with its power at 7.692 ns, from the core's own power run
+# at that period (make study-130 stops if the two differ). Sign-off would
+# otherwise take release 1.3's 54.93 mW from the core's report, because the
+# study's run of the core is not a whole one.
+[power]
+macro_mw.ldpc_core = 62.103
 
 # one constraint file; sign-off sets SIGNOFF_MODE for each mode, and the
 # period here (shift keeps its 40 ns)
