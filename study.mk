@@ -3,7 +3,7 @@ OPENROAD ?= openroad
 STA ?= sta
 SIGNOFF ?= signoff
 
-.PHONY: study-130 study-130-signoff study-130-flat study-130-sessions study-130-paths study-130-tables
+.PHONY: study-130 study-130-signoff study-130-flat study-130-sessions study-130-paths study-130-tables study-130-bad-input
 
 # Release 1.3's layout timed at the 130 MHz grade's period, with nothing else
 # changed. Sign-off's own runs come first, then the flat timing of both
@@ -13,7 +13,7 @@ STUDY_DIR := build/study/130
 STUDY_THREADS := 4
 STUDY_RECORD := runs/timing-130-tables.inc
 
-study-130: study-130-signoff study-130-flat study-130-sessions study-130-paths study-130-tables
+study-130: study-130-bad-input study-130-signoff study-130-flat study-130-sessions study-130-paths study-130-tables
 
 # A run that misses timing exits 1, which is the expected outcome here, so
 # each run is judged by the figures that its report must hold.
@@ -100,3 +100,12 @@ $(STUDY_DIR)/paths/%.txt: $(STUDY_DIR)/endpoints/%.worst.txt scripts/study_timin
 study-130-tables: study-130-sessions
 	$(PYTHON) scripts/study_slack.py tables $(STUDY_REPORTS) --out $(STUDY_DIR)/tables.inc
 	cat $(STUDY_DIR)/figures.inc $(STUDY_DIR)/tables.inc > $(STUDY_RECORD)
+
+# the tables must reject a line that they cannot read, and a missing session
+study-130-bad-input:
+	@if $(PYTHON) scripts/study_slack.py tables tests/cases/study_unparsed.txt; then \
+	  echo "study_slack.py read a role of two words as one line"; false; \
+	else echo "study_slack.py rejects the unparsed line, as it must"; fi
+	@if $(PYTHON) scripts/study_slack.py tables $(STUDY_DIR)/endpoints/missing.txt; then \
+	  echo "study_slack.py passed a missing session"; false; \
+	else echo "study_slack.py rejects the missing session, as it must"; fi

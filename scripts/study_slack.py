@@ -248,14 +248,22 @@ def worst(arguments):
     if session.corner != "slow":
         fail(f"{arguments.report}: worst paths come from the slow corner")
     best = {}
+    streams = {}
     for role, slack, end, start, _ in session.endpoints:
         name = path_class(session, role, end, start)
         if name not in best or slack < best[name][0]:
             best[name] = (slack, start, end)
+        # the output stream's worst port path too, whose fix differs from the input's
+        stream = next((port for port in (start, end) if is_port(port) and port.startswith("m_axis_")), None)
+        if name == "port" and stream and ("m_axis" not in streams or slack < streams["m_axis"][0]):
+            streams["m_axis"] = (slack, start, end)
     for name in CLASSES:
         if name in best and (not arguments.classes or name in arguments.classes):
             slack, start, end = best[name]
             print(name.replace(" ", "_"), start, end)
+    if "m_axis" in streams and streams["m_axis"][1:] != best["port"][1:]:
+        slack, start, end = streams["m_axis"]
+        print("output_stream_port", start, end)
 
 
 POWER_GROUPS = ["power", "internal_power", "switching_power", "leakage_power", "clock_power",
@@ -322,7 +330,7 @@ def wires_of(path):
     for line in path.read_text().splitlines():
         match = WIRE.match(line)
         if match:
-            lengths[match.group(1)] = float(match.group(2))
+            lengths[match.group(1).replace("\\[", "[").replace("\\]", "]")] = float(match.group(2))
         elif line.startswith(("Error", "[ERROR")):
             fail(f"{path}: {line}")
     return lengths

@@ -45,6 +45,8 @@ foreach memory [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*
 }
 
 # named paths in full, with the nets of their stages
+# A path starts at a port or at its register's or memory's instance, since
+# -from takes a clock pin but not the output that the endpoint list names.
 proc pin_or_port {name} {
   set port [get_ports -quiet $name]
   if {$port ne ""} {
@@ -52,28 +54,38 @@ proc pin_or_port {name} {
   }
   return [get_pins $name]
 }
+proc start_of {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return $port
+  }
+  return [get_cells -of_objects [get_pins $name]]
+}
 if {[info exists ::env(STUDY_PATHS)]} {
   set stream [open $::env(STUDY_PATHS)]
   set wanted [split [string trim [read $stream]] \n]
   close $stream
   foreach request $wanted {
     lassign $request class from to
-    set ends [find_timing_paths -path_delay $check -from [pin_or_port $from] -to [pin_or_port $to] -group_path_count 1]
-    if {![llength $ends]} {
+    set ends [find_timing_paths -path_delay $check -from [start_of $from] -to [pin_or_port $to] -group_path_count 1]
+    if {![llength $ends] || [lindex $ends 0] eq "NULL"} {
       error "no path from $from to $to"
     }
     set end [lindex $ends 0]
     puts $output "path $class [format %.4f [get_property $end slack]] $from $to"
     foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] eq "output" || [$pin is_top_level_port]} {
+      if {$pin eq "NULL"} {
+        continue
+      }
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] eq "output"} {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
+        if {$net ni {"" NULL}} {
           puts $output "net $class [get_full_name $net]"
         }
       }
     }
     sta::redirect_string_begin
-    report_checks -path_delay $check -from [pin_or_port $from] -to [pin_or_port $to] \
+    report_checks -path_delay $check -from [start_of $from] -to [pin_or_port $to] \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3
     set text [sta::redirect_string_end]
     foreach line [split $text \n] {

@@ -5,7 +5,12 @@ set stream [open $::env(STUDY_NETS)]
 set names [lsort -unique [split [string trim [read $stream]] \n]]
 close $stream
 foreach name $names {
+  # the database keeps the brackets of a net named from a register escaped
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set name [string map {[ \\[ ] \\]} $name]
+    set net [$block findNet $name]
+  }
   if {$net eq "NULL"} {
     error "no net $name in $::env(STUDY_ODB)"
   }
