@@ -197,7 +197,8 @@ Running
 
 The scripts also time a single level. Without ``FLAT_CORE_NETLIST`` the
 netlist in ``FLAT_TOP_NETLIST`` is linked alone, as the design named by
-``FLAT_DESIGN``, and only the group ``all`` is reported.
+``FLAT_DESIGN``, and only the group ``all`` is reported. A top linked alone
+reads the core's Liberty view from ``FLAT_LIBERTY``.
 
 Results
 =======

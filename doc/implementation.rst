@@ -412,6 +412,11 @@ at the functional period. ``scan_mode`` reads nothing inside the core, whose
 reset comes from the top's synchronizer, so the modes that differ only in
 ``scan_mode`` (``func`` and ``capture``) time the same paths here.
 
+Both levels' files take the ``clk`` period outside ``shift`` from
+``CLK_PERIOD_NS`` when it is set (a Tcl or environment variable), and from
+8.695 ns otherwise. Only studies of another grade set it, in their own
+sign-off configurations (``signoff/*_130.toml``).
+
 Every mode has 0.26 ns of setup and 0.05 ns of hold uncertainty, derates of
 5% early and late on cells and nets, ``sg13g2_buf_4`` driving every input,
 20 fF on every output, and a fanout limit of 8. The core needs no false or multicycle path. The flow

@@ -630,3 +630,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 markers on the trunk, no net redrawn; 1,439 with the rule widened to 2 um
      - unchanged
      - 37f2063
+   * - :doc:`timing-130`
+     - ``ldpc_core``, ``ldpc_top``
+     - release 1.3's final databases timed at 7.692 ns (``make study-130``): ``signoff run --only timing,power``, flat timing, own endpoint sessions
+     - -0.454, -0.831 (flat -0.962)
+     - -54.72, -3.835 (flat -214.26)
+     - +0.008, +0.040 (flat +0.003)
+     - 0
+     - not run
+     - unchanged; 62.10 mW a core, 256.30 mW at the top
+     - 7b6bff6 on attempt 4's build of 88e1384
