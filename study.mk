@@ -63,7 +63,7 @@ study_session = CLK_PERIOD_NS=$(STUDY_PERIOD) FLAT_CORNER=$(word 2,$(call study_
   $(call study_level_$(word 1,$(call study_words,$(1))),$(word 2,$(call study_words,$(1)))) \
   STUDY_REPORT=$(2) $(3) $(STA) -no_init -exit scripts/study_timing.tcl > $(basename $(2)).log 2>&1
 
-$(STUDY_DIR)/endpoints/%.txt: scripts/study_timing.tcl scripts/flat_timing.tcl
+$(STUDY_DIR)/endpoints/%.txt: scripts/study_timing.tcl scripts/flat_timing.tcl $(call study_layout,core) $(call study_layout,top)
 	mkdir -p $(@D)
 	rm -f $@
 	$(call study_session,$*,$@)
