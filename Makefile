@@ -22,6 +22,10 @@ define restart_from
 endef
 
 .DEFAULT_GOAL := ci
+
+# the kit's GDS files and the file of their cells that the stream step reads
+include flow/scripts/kit_gds.mk
+KIT_CELLS := build/kit/kit_cells.gds
 .PHONY: dates core-synth core-floorplan core-gp core-place core-cts core-grt core-route core-gds core-stale
 .PHONY: core-place-report core-cts-report core-check core-early core-bad-input
 .PHONY: ci-flow ci-signoff ci signoff
@@ -66,7 +70,7 @@ core-grt: core-stale
 core-route: core-stale
 	$(call orfs,ldpc_core) route
 
-core-gds: core-stale
+core-gds: core-stale $(KIT_CELLS)
 	$(call orfs,ldpc_core) finish
 
 # timing at both corners, with placement parasitics
@@ -160,6 +164,10 @@ include power.mk
 # both levels' final netlists in one timing session: boundary paths, flat clock
 include flat.mk
 
+# the kit's cells for the stream step, a database streamed again, and the
+# kit's cells in both levels' GDS against the kit's own
+include gds.mk
+
 # hand-off views of both levels
 include flow/handoff/make.mk
 
@@ -225,5 +233,6 @@ signoff-top: signoff-core signoff-top-flow
 
 signoff-checks: signoff-top-flow
 	status=0; \
-	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; $(call stage,own checks ended); \
+	  $(MAKE) -j1 verify || status=1; $(MAKE) -j1 scanshift $(SCAN_TOP_VARS) || status=1; \
+	  $(MAKE) -j1 gds-kit || status=1; $(call stage,own checks ended); \
 	  $(MAKE) -j1 power || status=1; $(call stage,power ended); exit $$status

@@ -11,5 +11,5 @@ core-eco: core-gds
 	$(call orfs,ldpc_core) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ldpc_core/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(MAKE) --no-print-directory core-eco-gds
 
-core-eco-gds:
+core-eco-gds: $(KIT_CELLS)
 	$(call orfs,ldpc_core) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

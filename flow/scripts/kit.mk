@@ -8,8 +8,17 @@ export TECH_LEF = $(STDCELL)/lef/sg13g2_tech.lef
 export SC_LEF = $(STDCELL)/lef/sg13g2_stdcell.lef
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
-export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
-export GDS_FILES = $(STDCELL)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+# The stream step reads the kit's cells from one file that make kit-cells
+# writes (flow/scripts/kit_cells.py), not from the kit's files one after
+# another: it adds a second file's shapes to a cell of the same name, and the
+# memory files share inner cell names, some drawn differently. In that file
+# each such form has a name of its own and every other cell stands once.
+include $(PROJECT_ROOT)/flow/scripts/kit_gds.mk
+export KIT_CELLS_GDS = $(PROJECT_ROOT)/build/kit/kit_cells.gds
+export ADDITIONAL_GDS =
+export GDS_FILES = $(KIT_CELLS_GDS) $(ADDITIONAL_GDS)
+$(if $(filter-out $(KIT_MEMORIES),$(MACROS)),$(error kit_gds.mk lists no GDS of $(filter-out $(KIT_MEMORIES),$(MACROS))))
 
 # Cells' Liberty as sign-off reads it, the platform's copy. Its copies of the
 # 256x64 and 512x64 memories differ from the kit's only in a max_capacitance
