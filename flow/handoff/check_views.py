@@ -94,9 +94,8 @@ def describe(counts):
 
 
 # The reader stops on a repeated structure, so a cell that the merge drew
-# twice shows in its shape counts. Cells inside the memories are left out:
-# the kit's memory files give cells of one name different contents, which the
-# merge adds up among the top's memories already.
+# twice shows in its shape counts. The cells inside the memories are compared
+# flat by scripts/check_kit_cells.py.
 def check_kit_cells(path, layout, kit_paths):
     compared = {}
     for kit_path in kit_paths:

@@ -161,14 +161,16 @@ integration-tables:
 	$(call handoff_tables,$(HANDOFF_DIR),doc/clock_ports.inc)
 
 # each view read back once, by KLayout and Python, OpenROAD and OpenSTA
-HANDOFF_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+HANDOFF_KIT_GDS := $(KIT_GDS_FILES)
 
 handoff_check_views = $(PYTHON) flow/handoff/check_views.py --gds $(1)/ldpc_top/ldpc_top.gds --lef $(1)/ldpc_top/ldpc_top.lef \
   --core-netlist $(1)/ldpc_core/ldpc_core.v --top-netlist $(1)/ldpc_top/ldpc_top.v \
   $(foreach macro,$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS),--macro $(macro)) \
   $(foreach kit,$(HANDOFF_KIT_GDS),--kit $(kit)) > $(1)/check_views.log 2>&1; \
   status=$$?; cat $(1)/check_views.log; test $$status -eq 0
+
+# every kit cell in the GDS, flat, against the kit's own
+handoff_check_kit = $(call gds_kit_check,$(1)/ldpc_top/ldpc_top.gds,ldpc_top,$(1)/check_kit_cells.log)
 
 handoff_check_layout = CHECK_DIR=$(1) CHECK_MACROS="$(HANDOFF_CORE_MACROS) $(HANDOFF_TOP_MACROS)" \
   $(OPENROAD) -exit -no_init flow/handoff/check_layout.tcl > $(1)/check_layout.log 2>&1; \
@@ -194,6 +196,7 @@ handoff_check_tables = $(call handoff_tables,$(1),$(1)/clock_ports.inc) || exit 
 
 handoff-check:
 	@$(call handoff_check_views,$(HANDOFF_DIR))
+	@$(call handoff_check_kit,$(HANDOFF_DIR))
 	@$(call handoff_check_layout,$(HANDOFF_DIR))
 	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_core)
 	@$(call handoff_check_timing,$(HANDOFF_DIR),ldpc_top)
@@ -237,6 +240,7 @@ handoff-bad-input:
 	@$(handoff_double_cell) $(HANDOFF_DIR)/ldpc_top/ldpc_top.gds sg13g2_buf_1 $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.doubled.gds
 	@mv -f $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.doubled.gds $(HANDOFF_BAD)/kit/ldpc_top/ldpc_top.gds
 	@$(call handoff_must_fail,$(call handoff_check_views,$(HANDOFF_BAD)/kit),$(HANDOFF_BAD)/kit,a GDS with sg13g2_buf_1 drawn twice,sg13g2_buf_1 has shapes)
+	@$(call handoff_must_fail,$(call handoff_check_kit,$(HANDOFF_BAD)/kit),$(HANDOFF_BAD)/kit-cells,a GDS with sg13g2_buf_1 drawn twice,sg13g2_buf_1 differs from)
 	@$(call handoff_bad_case,netlist)
 	@{ cat $(HANDOFF_DIR)/ldpc_core/ldpc_core.v; printf 'module ldpc_top;\nendmodule\n'; } > $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra
 	@mv -f $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v.extra $(HANDOFF_BAD)/netlist/ldpc_core/ldpc_core.v
