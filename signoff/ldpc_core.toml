@@ -1,6 +1,10 @@
 include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 
+# the layout's GDS, or one streamed again from the same database (-D core_gds=FILE)
+[vars]
+core_gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
+
 [timing]
 # data slew, slow corner, as the SDC sets it
 max_slew_ns = 0.75
@@ -65,7 +69,7 @@ sdc = ["sdc/ldpc_core.sdc"]
 [files]
 synth = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/base/1_2_yosys.v"
 odb = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.odb"
-gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
+gds = "$core_gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

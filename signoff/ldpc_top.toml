@@ -1,6 +1,13 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "designs/ldpc_top.json"
 
+# the layouts' GDS, or ones streamed again from the same databases, with the
+# core's run on its GDS (-D top_gds=FILE -D core_gds=FILE -D core_report=FILE)
+[vars]
+top_gds = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.gds"
+core_gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
+core_report = "build/signoff/ldpc_core/report.json"
+
 # Time-outs as given: on the rows trimmed to the spine's cells and filled
 # widest first, drc took 28.5 min, 19 of them reading the GDS, and no deck run
 # over 10 of its 180 min; the longest other check, lvs, took 27 of 90.
@@ -38,8 +45,8 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 [[macro]]
 name = "ldpc_core"
 lef = "build/ldpc_top/abstract/ldpc_core.lef"
-gds = "build/ldpc_core/results/ihp-sg13g2/ldpc_core/eco/6_final.gds"
-report = "build/signoff/ldpc_core/report.json"
+gds = "$core_gds"
+report = "$core_report"
 lib = { slow = "build/ldpc_top/abstract/ldpc_core_slow.lib", typical = "build/ldpc_top/abstract/ldpc_core_typ.lib", fast = "build/ldpc_top/abstract/ldpc_core_fast.lib" }
 
 # one constraint file; sign-off sets SIGNOFF_MODE for each mode
@@ -62,7 +69,7 @@ sdc = ["sdc/ldpc_top.sdc"]
 [files]
 synth = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/1_2_yosys.v"
 odb = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb"
-gds = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.gds"
+gds = "$top_gds"
 
 [[inserted]]
 hold = { scan_en = 0, "u_core0/scan_in*" = 0 }
