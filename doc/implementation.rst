@@ -723,13 +723,18 @@ cells first and then smaller ones down to ``sg13g2_buf_1``, and then resizes
 its cells, one at a time, to land nearest short of the target.
 
 The routed repair then balances ``clk``'s mean port-register arrival on the
-extraction (``flow/ldpc_top/route_repair.tcl``): the extraction's mean of the
-top's ``clk`` sinks, less 0.069 ns at the slow corner and plus 0.029 ns at
-the fast one, reads sign-off's within 5 ps on five layouts, and the feed, its
-delay cells and the buffers that the top's root drives are resized one at a
-time, each routed and extracted before the next, until sign-off's slow and
-fast means lie at least 10 ps inside release 1.2's 0.05 ns (up to four
-resizings). The log gives the means after the routed check (FLW-968).
+extraction (``flow/ldpc_top/route_repair.tcl``). It extracts as sign-off
+does, with the kit's rules and the capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one, and takes sign-off's own mean
+(``mean_clock_arrival``, every register and latch of the clock, midway
+between early and late), so on release 1.3's final top it reads sign-off's
+figures exactly (``runs/extraction.rst``). The feed, its delay cells and the
+buffers that the top's root drives are resized one at a time, each routed
+and extracted before the next, until sign-off's slow and fast means lie at
+least 10 ps inside release 1.2's 0.05 ns (up to four resizings). The log
+gives the means of ``clk`` and ``ring_clk`` after the routed check
+(FLW-968). The whole routed repair, hold and the slew check included, reads
+this extraction.
 Delay sits on the common path, so the derates between the top's registers
 cost little. Up to release 1.3's attempt 3 the output slice was set up to
 0.25 ns later than the rest, because its inputs cross the channel

@@ -11,14 +11,29 @@ set ::env(HOLD_SLACK_MARGIN) 0.05
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
+# Sign-off extracts with the same rules and then scales every capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF
+# files), so each corner here reads a copy with that unit. On release 1.3's
+# final top the copies equal sign-off's files but for the date.
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+set capacitance_scale {slow 1.12 fast 0.88}
 define_process_corner -ext_model_index 0 X
-# the routed top extracted, and the extraction read at every corner
 proc extract_again {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set unit "*C_UNIT [dict get $::capacitance_scale $corner] PF"
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit scaled]} {
+      utl::error FLW 969 "$spef has no C_UNIT of 1 PF to scale"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $corner_spef
   }
 }
 extract_again $spef
@@ -38,26 +53,17 @@ route_changed $block $before
 # delay chain against another by up to 0.06 ns at the slow corner (release
 # 1.3, trials 14 and 15), while the window in which clk's mean port-register
 # arrival lies within 0.05 ns of release 1.2's (3.0718, 1.9866 and
-# 1.3789 ns) at every corner is about 0.05 ns of slow mean wide. On this
-# extraction the mean of the top's clk sinks differs from sign-off's by
-# 0.064 to 0.074 ns at the slow corner and by 0.027 to 0.031 ns at the fast
-# one (attempt 3, trials 13 to 15), so the feed, its delay cells and the
-# buffers below the top's root are resized here, one at a time to any size
-# of buffer (or delay cell, for a delay cell), to the choice that leaves
-# sign-off's slow and fast means the most room inside their bounds.
-source $::env(PROJECT_ROOT)/flow/scripts/clock_delay.tcl
+# 1.3789 ns) at every corner is about 0.05 ns of slow mean wide. The feed,
+# its delay cells and the buffers below the top's root are therefore resized
+# here, one at a time to any size of buffer (or delay cell, for a delay cell),
+# to the choice that leaves the slow and fast means the most room inside
+# their bounds. The means are sign-off's own figure (mean_clock_arrival: every
+# register and latch of the clock, midway between its early and late
+# arrival), read on sign-off's capacitance, so no offset is added.
 extract_again $spef
-set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
-foreach gate [$block getInsts] {
-  if {[$gate findITerm GCLK] ne "NULL"} {
-    set top_sinks [concat $top_sinks [register_pins [[$gate findITerm GCLK] getNet]]]
-  }
-}
 set bounds {3.0218 3.1218 1.3289 1.4289}
-set offsets {-0.069 0.029}
-proc signoff_means {sinks offsets} {
-  lassign $offsets slow_offset fast_offset
-  return [list [expr {[mean_arrival $sinks max] + $slow_offset}] [expr {[mean_arrival $sinks min] + $fast_offset}]]
+proc signoff_means {} {
+  return [list [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 }
 proc room {means bounds} {
   lassign $means slow fast
@@ -80,16 +86,16 @@ foreach iterm [[[[$block findInst clock_top_root] findITerm X] getNet] getITerms
 set buffers [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
 set delays [concat $buffers [lmap name {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]]
 # one resizing, the best on the present extraction, or none if none helps
-proc balance_step {chain buffers delays sinks offsets bounds} {
+proc balance_step {chain buffers delays bounds} {
   set best ""
-  set best_room [room [signoff_means $sinks $offsets] $bounds]
+  set best_room [room [signoff_means] $bounds]
   foreach cell $chain {
     set kept [$cell getMaster]
     set masters [expr {[string match clock_delay_* [$cell getName]] ? $delays : $buffers}]
     foreach master $masters {
       if {$master eq $kept} continue
       $cell swapMaster $master
-      set score [room [signoff_means $sinks $offsets] $bounds]
+      set score [room [signoff_means] $bounds]
       if {$score > $best_room + 0.001} {
         set best [list $cell $master]
         set best_room $score
@@ -108,12 +114,12 @@ proc balance_step {chain buffers delays sinks offsets bounds} {
 # Each resizing is judged on the extraction before it, and the routes that
 # follow move the means again (trial 16: 3.110 ns judged, 3.136 ns at
 # sign-off), so each is routed and extracted before the next, up to four.
-set start_means [signoff_means $top_sinks $offsets]
+set start_means [signoff_means]
 set resized 0
-for {set step 0} {$step < 4 && [room [signoff_means $top_sinks $offsets] $bounds] < 0.010} {incr step} {
+for {set step 0} {$step < 4 && [room [signoff_means] $bounds] < 0.010} {incr step} {
   set before [pin_snapshot $block]
   global_route -start_incremental
-  if {![balance_step $chain $buffers $delays $top_sinks $offsets $bounds]} {
+  if {![balance_step $chain $buffers $delays $bounds]} {
     global_route -end_incremental
     break
   }
@@ -123,7 +129,7 @@ for {set step 0} {$step < 4 && [room [signoff_means $top_sinks $offsets] $bounds
   route_changed $block $before
   extract_again $spef
 }
-set end_means [signoff_means $top_sinks $offsets]
+set end_means [signoff_means]
 utl::info FLW 967 [format "clock balance: %d resizings among %d cells; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
   $resized [llength $chain] {*}$start_means {*}$end_means]
 
@@ -217,8 +223,8 @@ for {set round 1} {$round <= 8} {incr round} {
   set routed_last 1
 }
 
-utl::info FLW 968 [format "clock balance after the routed check: sign-off's clk means read %.3f and %.3f ns (slow, fast)" \
-  {*}[signoff_means $top_sinks $offsets]]
+utl::info FLW 968 [format "clock balance after the routed check: sign-off's means read %.3f and %.3f ns for clk, %.3f and %.3f ns for ring_clk (slow, fast)" \
+  {*}[signoff_means] [mean_clock_arrival ring_clk slow] [mean_clock_arrival ring_clk fast]]
 
 if {$routed_last} {
   utl::warn FLW 966 "routed check: the last of [expr {$round - 1}] rounds sized drivers, and no check read the result"

@@ -19,13 +19,13 @@ proc pin_snapshot {block} {
   return $before
 }
 
-# The flow extracts at nominal RC and sign-off at 1.12 times its capacitance,
-# which put a wire buffer's slew at a memory input 1.8 ps over the memory's
-# 0.5952 ns limit. A small buffer that drives a memory input past 85% of that
-# limit is swapped for sg13g2_buf_4. So is one on a net that the repair made
-# or changed, since its extracted parasitics are missing or stale: a wire
-# buffer that the repair put 420 um from a memory's address pin read 1 ns at
-# sign-off.
+# The core's repair extracts at nominal RC and sign-off at 1.12 times its
+# capacitance, which put a wire buffer's slew at a memory input 1.8 ps over
+# the memory's 0.5952 ns limit. A small buffer that drives a memory input past
+# 85% of that limit is swapped for sg13g2_buf_4. So is one on a net that the
+# repair made or changed, since its extracted parasitics are missing or
+# stale: a wire buffer that the repair put 420 um from a memory's address pin
+# read 1 ns at sign-off.
 proc swap_memory_drivers {block before} {
   set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
   set upsized 0
