@@ -636,7 +636,7 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - +0.168 on sign-off's capacitance (+0.422 nominal), flow's mode
      - not compared
      - +0.040 (+0.054 nominal)
-     - 0
+     - not routed again
      - not routed again
      - ``clk`` 3.1080 and 1.3465 ns read by the flow, as at sign-off (3.1738 and 1.3185 ns before its offsets); not rebuilt
      - 85683d4 on 88e1384's database
