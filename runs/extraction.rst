@@ -28,17 +28,18 @@ writes (2.0 ohm on Via1 to Via4, 0.4 and 0.22 ohm on the top vias). OpenRCX
 reads neither value here: the two extractions give every net the same
 resistance, and a single via reads the 20 ohm of the technology LEF's via
 definitions. The flow's extraction of the final database is equal, line for
-line but the date, to sign-off's typical file. Sign-off writes the slow and fast files from that one
-extraction with another capacitance unit::
+line but the date, to sign-off's typical file. Sign-off writes the slow and
+fast files from that one extraction with another capacitance unit::
 
    slow_1p08V_125C.spef   *C_UNIT 1.12 PF
    typ_1p20V_25C.spef     *C_UNIT 1 PF
    fast_1p32V_m40C.spef   *C_UNIT 0.88 PF
 
 Every net keeps its resistance, and every ground and coupling capacitance is
-scaled. The top's 306 clock nets (named ``clk*`` and ``clock*``) hold 6.621 pF at nominal, 7.416 pF at
-the slow corner and 5.827 pF at the fast one, with 100.2 kohm in all three.
-The flow read its nominal file at both corners.
+scaled. The top's 306 clock nets (named ``clk*`` and ``clock*``) hold
+6.621 pF at nominal, 7.416 pF at the slow corner and 5.827 pF at the fast
+one, with 100.2 kohm in all three. The flow read its nominal file at both
+corners.
 
 The Liberty views are the same files at each corner (standard cells,
 two-port memories and the core's abstract). Sign-off also reads the four
@@ -53,8 +54,8 @@ cores excepted, each at the midpoint of its early and late arrival: 856
 pins for ``clk``, the 846 flip-flops and 10 lockup latches. The balance
 counted the 846 flip-flops at their late arrival at the slow corner, which
 the 5% derate puts 0.151 ns after the midpoint, and at their early arrival
-at the fast corner, 0.069 ns before it. The offsets were the sum of these
-terms:
+at the fast corner, 0.069 ns before it. The offsets stood for the sum of
+these terms:
 
 .. list-table:: ``clk`` on release 1.3's final top (ns)
    :header-rows: 1
@@ -186,10 +187,10 @@ again. On release 1.3's final top, in the flow's own mode:
      - 21 slew and 41 capacitance items
 
 Sign-off reads +0.172 ns of setup and +0.040 ns of hold on the same top.
-The hold repair, with its 0.05 ns margin, will now repair paths between
-+0.040 and +0.050 ns that it passed before. The routed check's bounds were
-set against sign-off's figures, so it now applies them to the figures they
-were set against. The 15 new slew items include drivers that the check does
+On this top the hold repair, with its 0.05 ns margin, would now repair the
+paths between +0.040 and +0.050 ns that it passed before. The routed
+check's 0.21 pF bound was derived from sign-off's capacitance, which it now
+reads. The 15 new slew items include drivers that the check does
 not size (flip-flops, FLW-964). ``SLEW_MARGIN`` (20%) was chosen in part
 for the 1.12 scale and is unchanged. It still serves the stages before
 routing, which work on estimates.
@@ -205,10 +206,10 @@ Not checked
   balance. In attempt 4 the balance's figures (with the offsets) read 3.103
   and 1.347 ns after its resizings (FLW-967) and 3.105 and 1.347 ns after
   the check (FLW-968). The same figures on the final database read 3.1048
-  and 1.3475 ns, so the router's last pass moved them by less than the
-  log's rounding, and the rest of the 3 ps to sign-off's 3.108 ns was the
-  offset's error. Another layout can move further after the balance, which
-  keeps 10 ps of room for it.
+  and 1.3475 ns, so the steps after the check moved them by less than the
+  log's rounding, and the 3 ps to sign-off's 3.108 ns was the offset's
+  error. Another layout can move further after the balance, which keeps
+  10 ps of room for it.
 * The scale factors 1.12 and 0.88 are copied from sign-off's files. A
   change in sign-off's extraction or corners needs them read again.
 * The core's routed repair (``flow/ldpc_core/eco_route.tcl``) still reads
