@@ -27,8 +27,9 @@ The flow's database holds the values that the platform's ``setRC.tcl``
 writes (2.0 ohm on Via1 to Via4, 0.4 and 0.22 ohm on the top vias). OpenRCX
 reads neither value here: the two extractions give every net the same
 resistance, and a single via reads the 20 ohm of the technology LEF's via
-definitions. The flow's extraction of the final database is equal, line for
-line but the date, to sign-off's typical file. Sign-off writes the slow and
+definitions. The metal layers' values in ``setRC.tcl`` serve only the
+flow's estimates before routing. The flow's extraction of the final
+database is equal, line for line but the date, to sign-off's typical file. Sign-off writes the slow and
 fast files from that one extraction with another capacitance unit::
 
    slow_1p08V_125C.spef   *C_UNIT 1.12 PF
