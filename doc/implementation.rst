@@ -866,7 +866,9 @@ at the widest gap between its loads: the far group gets a copy of the leaf
 buffer on the same input net, each buffer moves to its group's centre, and
 the three nets are routed again (FLW 970, 972; FLW 973 names a net left
 over). The GDS holds the core's own GDS as the cell ``ldpc_core``, with
-the kit's cells as references to the kit's own (``core_gds.py``).
+the kit's cells as references to those of the kit's cells file that both
+levels stream from (``core_gds.py``, ``flow/scripts/kit_cells.py``; see
+"Layout" in :doc:`integration`).
 
 Before that split, ``flow/ldpc_top/route_repair.tcl`` repairs the routed top
 in the same way as the core's routed repair (procedures shared in

@@ -111,14 +111,26 @@ Layout
 
 The GDS is the flow's final stream of the top, with the four cores merged
 from the core's own GDS as the cell ``ldpc_core``, placed four times. The
-six memory macros and the standard cells are the kit's cells, merged from
-the kit's GDS under their own names (``RM_IHPSG13_1P_256x64_c2_bm_bist``
-and so on), so the stream holds their full layout. From release 1.3 each
-kit cell is drawn once: the core's GDS is merged through a copy in which
-the kit's cells are references to the kit's own and the core's other cells
-carry the prefix ``ldpc_core_`` (``flow/ldpc_top/core_gds.py``), and the
-read-back compares one kit cell's shapes, layer by layer, with the kit's
-GDS. Every empty row holds
+six memory macros and the standard cells are the kit's cells under their
+own names (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and so on), so the stream
+holds their full layout, and each is drawn exactly as in the kit's GDS, on
+every layer.
+
+The flow's stream step adds the shapes of a second file's cell to a cell of
+the same name, and the kit's memory files share the names of their inner
+cells, 100 of which they draw differently. ``RSC_IHPSG13_CDLYX1`` and
+``RM_IHPSG13_1P_COLCTRL2`` of the 512x32 memory, for example, carry shapes
+on layer 235/4, a boundary marker, which the other memories' do not. Both
+levels therefore stream the kit's cells from one file that ``make
+kit-cells`` writes from the kit's own files (``flow/scripts/kit_cells.py``,
+``build/kit/kit_cells.gds``). An inner cell that every file draws alike
+stands in it once, under its own name. Each form of a cell that two files
+draw differently takes the name of the first memory whose file holds that
+form, for example ``RSC_IHPSG13_CDLYX1_1P_512x32_c2_bm_bist``, and a parent
+of a renamed cell is renamed in the same way. The core's GDS is merged into
+the top's through a copy in which the kit's cells are references to that
+file's and the core's other cells carry the prefix ``ldpc_core_``
+(``flow/ldpc_top/core_gds.py``). Every empty row holds
 filler cells. The layout has no metal density fill, because the flow does
 not run the fill step (``USE_FILL`` is not set).
 
@@ -184,6 +196,11 @@ have no common period.
      - the GDS
      - the top cell is not ``ldpc_top`` alone, ``ldpc_core`` is not placed
        four times or is empty, a memory cell is missing
+   * - KLayout (``scripts/check_kit_cells.py``)
+     - the GDS, the kit's GDS of the standard cells and the six memories
+     - a kit cell in the GDS, flattened, differs from the same cell
+       flattened from the kit's GDS on any layer of either file: its
+       XOR, its labels or its count of shapes
    * - Python (``flow/handoff/check_views.py``)
      - both netlists, the abstract
      - a module is defined twice or in both files, ``ldpc_core`` is not
@@ -218,6 +235,10 @@ file spoiled each, and fails unless every copy fails for its own reason.
      - ``ldpc_top.spef is missing or empty``
    * - the core's GDS in place of the top's
      - ``has top cells ['ldpc_core'], not ldpc_top alone``
+   * - ``sg13g2_buf_1`` drawn twice on the same shapes
+     - ``sg13g2_buf_1 has shapes ...`` (``check_views.py``) and
+       ``sg13g2_buf_1 differs from ... on layer 8/0: 28 shapes against 14``
+       (``check_kit_cells.py``)
    * - a core netlist that also defines ``ldpc_top``
      - ``module names in both netlists: ldpc_top``
    * - the pin table with ``clk`` renamed
@@ -490,8 +511,10 @@ the integrator:
      - Not in the GDS. The integrator's fill must keep the top's routing
        and pins clear.
    * - the GDS's kit cells
-     - The core's GDS is merged into cells of the kit's names, so every kit
-       cell that both levels use is drawn twice, on the same shapes.
+     - Each is drawn exactly as in the kit's GDS. Release 1.3's GDS as
+       attempt 4 streamed it was not (see `Layout`_ and
+       ``runs/gds-kit-cells.rst``): its streams of the same databases at
+       commit 0000000 are the hand-off GDS of release 1.3.
    * - glitch power
      - Counted neither by sign-off nor by ``make power``. The top's drop
        leaves a wide margin to the top's 1.0% (see `Supply`_).

@@ -712,8 +712,9 @@ Own checks
 ==========
 
 The project's own checks cover what ``signoff`` does not. They are the
-targets of ``verify.mk``, ``flat.mk`` and ``power.mk``, write only under
-``build/verify``, and read the databases that the flow left in ``build``.
+targets of ``verify.mk``, ``flat.mk``, ``power.mk`` and ``gds.mk``, write
+only under ``build/verify`` and ``build/gds-kit``, and read the databases
+and GDS files that the flow left in ``build``.
 Each has a bad-input target that feeds it a broken input and fails unless
 the check rejects it. A missing database, log or tool fails the check.
 
@@ -773,6 +774,12 @@ the check rejects it. A missing database, log or tool fails the check.
      - workload 342.30 mW against 309.75 mW with all 18 memories under
        BIST, so the workload is the peak by this method too
        (:doc:`power_peak`)
+   * - kit cells in the GDS
+     - ``gds-kit``
+     - both levels' final GDS, the kit's GDS files
+     - release 1.3's databases streamed again: every kit cell matches, 56
+       standard cells and 4 memories in the core, 59 and 6 in the top
+       (``runs/gds-kit-cells.rst``)
 
 The figures come from release 1.1's run of ``make signoff`` at 9d221ea,
 recorded in ``runs/release-1.1.rst``, on the final netlists of both levels.
@@ -911,6 +918,30 @@ The bad inputs are a stitching log that claims 520 flip-flops for chain 3
 with the ``SCD`` pin of chain 3's first flip-flop tied low (a ``sed`` line in
 ``scanshift-bad-input``), which fails with
 ``chain 3: net scan_in[3] after 0 flip-flops reaches nothing``.
+
+Kit cells in the GDS
+--------------------
+
+``scripts/check_kit_cells.py`` reads one level's final GDS and the kit's
+GDS of the standard cells and of the six memories. Every top cell of a kit
+file that stands under the level's top cell is compared with the same cell
+of the kit's file, both flattened, on every layer that either holds: the
+drawn area by XOR, the labels by string and position, and the count of
+shapes. Equal area with more shapes is a cell that a merge drew a second
+time over itself. A difference fails with the cell, the layer and both
+counts. The XOR runs on deep (hierarchical) regions, since a flat XOR of
+one memory takes about a minute and the deep one a few seconds. ``make
+gds-kit`` checks the core's and the top's final GDS and runs in ``make
+signoff``. ``make handoff`` checks the delivered GDS in the same way.
+
+The bad input (``make gds-kit-bad-input``) is the stream step of release
+1.3 reproduced by ``tests/cases/kit_files_stacked.py``: the kit's seven
+files read one after another into one layout, and a top cell that places
+each library cell once. The check must fail, with layer 235/4 differing in
+exactly the 256x32, 256x64 and 512x64 memories, whose inner cells take on
+the 512x32's shapes on that layer. ``GDS_KIT_BAD`` names further
+``GDS:TOP`` pairs that must fail in the same way, such as release 1.3's own
+GDS files.
 
 Clock insertion
 ---------------

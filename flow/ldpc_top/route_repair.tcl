@@ -16,7 +16,7 @@ source $::env(LEVEL_SDC_FILE)
 # files), so each corner here reads a copy with that unit. On release 1.3's
 # final top the copies equal sign-off's files but for the date.
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-set capacitance_scale {slow 1.12 fast 0.88}
+set ::capacitance_scale {slow 1.12 fast 0.88}
 define_process_corner -ext_model_index 0 X
 proc extract_again {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
