@@ -52,17 +52,19 @@ gds-kit:
 	  { $(call gds_kit_check,$(GDS_KIT_TOP),ldpc_top,$(GDS_KIT_DIR)/ldpc_top.log); } || status=1; \
 	  exit $$status
 
-# The kit's files read one after another into one layout, as release 1.3's
-# stream step read them: the check must fail with layer 235/4 in exactly the
-# three memories whose inner cells the 512x32's file alone draws on it.
-# GDS_KIT_BAD may add GDS:TOP pairs, such as release 1.3's own GDS files.
+# The core's kit files (the standard cells and its four memories) read one
+# after another into one layout, as release 1.3's stream step of the core read
+# them: the check must fail with layer 235/4 in exactly the three memories
+# whose inner cells the 512x32's file alone draws on it. GDS_KIT_BAD may add
+# GDS:TOP pairs, such as release 1.3's own GDS files.
 GDS_KIT_STACKED := $(GDS_KIT_DIR)/stacked.gds
+GDS_KIT_CORE_FILES := $(filter-out %/RM_IHPSG13_2P_512x32_c2_bm_bist.gds %/RM_IHPSG13_2P_256x16_c2_bm_bist.gds,$(KIT_GDS_FILES))
 GDS_KIT_BAD ?= $(GDS_KIT_STACKED):stacked
 GDS_KIT_BAD_235 := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 gds-kit-bad-input:
 	mkdir -p $(GDS_KIT_DIR)
-	$(PYTHON) tests/cases/kit_files_stacked.py --gds $(KIT_GDS_FILES) --top stacked --out $(GDS_KIT_STACKED)
+	$(PYTHON) tests/cases/kit_files_stacked.py --gds $(GDS_KIT_CORE_FILES) --top stacked --out $(GDS_KIT_STACKED)
 	@for pair in $(GDS_KIT_BAD); do \
 	  gds=$${pair%:*}; top=$${pair##*:}; log=$(GDS_KIT_DIR)/bad_$$(echo $$gds | tr / _).log; \
 	  if $(PYTHON) scripts/check_kit_cells.py $$gds --top $$top --kit $(KIT_GDS_FILES) > $$log 2>&1; then \

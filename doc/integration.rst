@@ -512,9 +512,9 @@ the integrator:
        and pins clear.
    * - the GDS's kit cells
      - Each is drawn exactly as in the kit's GDS. Release 1.3's GDS as
-       attempt 4 streamed it was not (see `Layout`_ and
-       ``runs/gds-kit-cells.rst``): its streams of the same databases at
-       commit 0000000 are the hand-off GDS of release 1.3.
+       its own run streamed it was not (see `Layout`_ and
+       ``runs/gds-kit-cells.rst``): the hand-off GDS of release 1.3 is its
+       rebuild's databases streamed by ``make stream`` at 1bae3d1.
    * - glitch power
      - Counted neither by sign-off nor by ``make power``. The top's drop
        leaves a wide margin to the top's 1.0% (see `Supply`_).

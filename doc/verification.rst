@@ -935,8 +935,9 @@ gds-kit`` checks the core's and the top's final GDS and runs in ``make
 signoff``. ``make handoff`` checks the delivered GDS in the same way.
 
 The bad input (``make gds-kit-bad-input``) is the stream step of release
-1.3 reproduced by ``tests/cases/kit_files_stacked.py``: the kit's seven
-files read one after another into one layout, and a top cell that places
+1.3 reproduced by ``tests/cases/kit_files_stacked.py``: the core's five kit
+files (the standard cells and its four memories) read one after another into
+one layout, as the core's stream step read them, and a top cell that places
 each library cell once. The check must fail, with layer 235/4 differing in
 exactly the 256x32, 256x64 and 512x64 memories, whose inner cells take on
 the 512x32's shapes on that layer. ``GDS_KIT_BAD`` names further
