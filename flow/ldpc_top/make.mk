@@ -47,8 +47,10 @@ $(TOP_VIEWS) &: $(CORE_ABSTRACT_SOURCE) flow/ldpc_top/abstract.tcl flow/scripts/
 	echo "$(CORE_ABSTRACT_SOURCE)" > $(TOP_ABSTRACT)/source.txt
 
 # A sub-make looks for the core's database, since a run that builds the core
-# first has none when this file is read.
-top-abstract:
+# first has none when this file is read. The checkout's dates are restored
+# first, or a fresh clone beside a kept build folder writes the views again
+# and restarts the top from synthesis.
+top-abstract: dates
 	$(MAKE) --no-print-directory top-views
 
 top-views: $(TOP_VIEWS) $(TOP_CORE_CLOCK)
