@@ -196,13 +196,107 @@ not size (flip-flops, FLW-964). ``SLEW_MARGIN`` (20%) was chosen in part
 for the 1.12 scale and is unchanged. It still serves the stages before
 routing, which work on estimates.
 
+Rebuilt with the change
+=======================
+
+Two tops were routed with the changed repair (1bae3d1) and signed off in
+full, on 8 flow threads and 6 sign-off threads:
+
+* release 1.3's rebuild of 2026-12-23 (``make signoff`` of 88e1384, see
+  :doc:`top-repeat`), its build folder copied and the top's stages from
+  ``5_2_route`` on removed, then ``make top-gds`` and ``signoff run`` of the
+  top with 88e1384's files but for the two routed repair scripts of
+  1bae3d1;
+* main's own top, in ``make signoff`` of 1bae3d1 (the first run of
+  :doc:`top-repeat`), a new layout, since ``IDCODE`` changes the
+  synthesized netlist.
+
+.. list-table:: mean port-register arrival (ns): flow's log line FLW-968 against sign-off
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.3, flow
+     - release 1.3, sign-off
+     - main, flow
+     - main, sign-off
+     - goal
+   * - ``clk``, slow
+     - 3.099
+     - 3.0991
+     - 3.170
+     - 3.1714
+     - 3.0218 to 3.1218
+   * - ``clk``, typical
+     - not judged
+     - 1.9739
+     - not judged
+     - 2.0169
+     - 1.9366 to 2.0366
+   * - ``clk``, fast
+     - 1.338
+     - 1.3385
+     - 1.373
+     - 1.3744
+     - 1.3289 to 1.4289
+   * - ``ring_clk``, slow
+     - 3.536
+     - 3.5358
+     - 3.444
+     - 3.4439
+     - 3.451 to 3.551
+   * - ``ring_clk``, typical
+     - not judged
+     - 2.2223
+     - not judged
+     - 2.1650
+     - 2.168 to 2.268
+   * - ``ring_clk``, fast
+     - 1.511
+     - 1.5111
+     - 1.472
+     - 1.4719
+     - 1.4716 to 1.5716
+
+The flow reads sign-off's figure to within 1.4 ps on both layouts, with
+no offset. Release 1.3's top rebuilt with the change is SIGNOFF PASS with
+every goal met, so the change stays in the flow:
+
+.. list-table:: release 1.3's top, rebuild against the rebuild with the change
+   :header-rows: 1
+
+   * - figure
+     - rebuild (old repair)
+     - with the change
+   * - setup, hold (ns)
+     - +0.236, +0.042
+     - +0.216, +0.056
+   * - port skew, clock skew (ns)
+     - 0.161, 0.456
+     - 0.276, 0.575
+   * - clock network, workload power (mW)
+     - 2.613, 226.78
+     - 2.596, 226.76
+   * - placed cells, wire length (m)
+     - 8,986, 1.161
+     - 8,980, 1.161
+   * - balance (FLW-967), slow and fast ``clk`` means
+     - 3 resizings, 3.185 and 1.375 ns before, 3.086 and 1.370 ns after,
+       with the offsets (sign-off: 3.0948 and 1.3663)
+     - 1 resizing, 3.180 and 1.377 ns before, 3.101 and 1.339 ns after
+       (sign-off: 3.0991 and 1.3385)
+
+Main's top is SIGNOFF FAIL on four goals: ``clk`` slow 3.1714 ns over
+3.1218, ``ring_clk`` slow and typical 3.4439 and 2.1650 ns under 3.451 and
+2.168, and the clock network's 2.769 mW over 2.7 mW. The flow saw the first
+three: its balance made four resizings among its five cells (3.209 to
+3.169 ns slow, 1.379 to 1.373 ns fast) and stopped at its limit of four,
+and it does not resize ``ring_clk``'s tree, which the tree stage left 23 ps
+short of its target (five delay cells, none resized). These are limits of
+the balance on a new layout, not of the extraction.
+
 Not checked
 ===========
 
-* The top has not been rebuilt with the change. The means after the
-  balance, the port skew, setup, hold and the hold buffers of a rebuild are
-  not known. Release 1.3's figures show only that the balance now reads
-  sign-off's figures exactly on a given layout.
 * The routed check's rounds and the router's last pass still follow the
   balance. In attempt 4 the balance's figures (with the offsets) read 3.103
   and 1.347 ns after its resizings (FLW-967) and 3.105 and 1.347 ns after
