@@ -650,3 +650,33 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - not routed again
      - ``clk`` 3.1080 and 1.3465 ns read by the flow, as at sign-off (3.1738 and 1.3185 ns before its offsets); not rebuilt
      - 85683d4 on 88e1384's database
+   * - :doc:`extraction` (rebuilt)
+     - ``ldpc_top``
+     - release 1.3's rebuild routed again from ``5_1_grt`` with 1bae3d1's routed repair, then ``signoff run`` in full
+     - +0.216
+     - 0
+     - +0.056
+     - 0
+     - 0 (sign-off's DRC clean)
+     - 156,278; SIGNOFF PASS, every goal met; ``clk`` 3.0991, 1.9739 and 1.3385 ns, the flow's log 3.099 and 1.338 ns
+     - 88e1384 with 1bae3d1's routed repair scripts
+   * - :doc:`top-repeat`
+     - ``ldpc_core``, ``ldpc_top``
+     - ``make signoff`` of 1bae3d1 (first run) and the top again from synthesis through the routed repair (second run); release 1.3 rebuilt by ``make signoff`` of 88e1384
+     - +0.313 (main), +0.236 (release 1.3)
+     - 0
+     - +0.051 (main), +0.042 (release 1.3)
+     - 0
+     - 0 (sign-off's DRC clean)
+     - main's top 9,009 cells, SIGNOFF FAIL on four goals (``clk`` slow 3.1714, ``ring_clk`` slow 3.4439 and typical 2.1650 ns, clock network 2.769 mW); the two runs' DEF the same at six stages
+     - 1bae3d1; 88e1384
+   * - :doc:`gds-kit-cells`
+     - ``ldpc_core``, ``ldpc_top``
+     - release 1.3's rebuilt final databases streamed again (``make stream``), kit cells compared, ``signoff run --only drc,lvs``
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 at both levels (DRC and LVS pass)
+     - unchanged; every kit cell matches the kit's GDS; only layer 235/4 differs from the old stream
+     - 1bae3d1 on 88e1384's rebuild

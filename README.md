@@ -12,6 +12,17 @@ and the 18 SRAMs are tested by March C- from a 10 MHz IEEE 1149.1 TAP.
 
 ![ldpc_top, routed, release 1.3 (88e1384, attempt 4 of runs/release-1.3.rst)](runs/top-layout-1.3.png)
 
+Each release is built by `make signoff` at its own commit; main is not a
+release.
+
+| release | commit | `IDCODE` | record |
+|---|---|---|---|
+| 1.0 | 41a2575 | 0x1005_11D3 | `runs/release-1.rst` |
+| 1.1 | 9d221ea | 0x1005_11D3 | `runs/release-1.1.rst` |
+| 1.2 | 3ec510f | 0x2005_11D3 (`eco/release-1.2.patch`) | `runs/release-1.2.rst` |
+| 1.3 | 88e1384 | 0x3005_11D3 | `runs/release-1.3.rst` |
+| main | | 0x4005_11D3 | the next mask set; `VERSION` stays 0x02 |
+
 **Release 1.2** stands on commit 3ec510f: release 1.1 with a metal-only
 change at the top, made on spare cells (`doc/eco.rst`). `STATUS` bit 7 is a
 sticky frame-discard flag, cleared by a ring write to `STATUS`, and
@@ -36,13 +47,37 @@ links of bounded length, one spare group beside each of the top's nine
 units, a top clock tree sized from its loads (2.58 mW against release
 1.1's 5.45 mW), a clock balance on the routed extraction that holds the
 port registers' mean arrival within 0.05 ns of release 1.2's at all three
-corners, and a top GDS that holds each kit cell once. Its `make signoff`,
+corners, and a top GDS that holds each standard cell once. Its `make signoff`,
 started on a fresh clone with an empty build folder, ran to its end in one
 invocation in 1 h 39 min and exited 0 (record `runs/release-1.3.rst`,
 attempt 4): both levels are signed off (SIGNOFF PASS), `tb/pending` is
 empty, and the project's own checks pass on its netlists. The figures below
 are release 1.3's. Attempt 3 (0680953) had been SIGNOFF OPEN on the fast
 `clk` arrival, 1.7 ps short.
+
+Release 1.3's figures are attempt 4's. A rebuild of 88e1384 gives another
+top, also SIGNOFF PASS with every goal met (the rebuild of 2026-12-23 in
+`runs/top-repeat.rst`): setup +0.236 ns, hold +0.042 ns, port skew 0.161
+ns, clock skew 0.456 ns, clock network 2.61 mW, 8,986 placed cells, `clk`
+means 3.095, 1.992 and 1.366 ns. Its tree stage took an order from OpenDB
+handles, which attempt 4's run drew differently; the core is the same in
+every figure. Attempt 4's databases are no longer kept, so release 1.3's
+hand-off GDS is the rebuild's final databases streamed by the fixed stream
+step (`make stream` at 1bae3d1, `runs/gds-kit-cells.rst`): every kit cell
+drawn as in the kit's GDS, DRC and LVS clean at both levels. Release 1.3's
+own stream drew the memories' shared inner cells once for each kit file
+and three of the core's memories with the 512x32's shapes on layer 235/4,
+a marker layer; the masks of both streams are the same.
+
+**Main** (not a release) carries `IDCODE` 0x4005_11D3 for the next mask
+set, with `VERSION` 0x02, and prepares the 130 MHz grade: the timing
+picture of release 1.3 at 7.692 ns (`runs/timing-130.rst`), a top tree
+stage that repeats (`runs/top-repeat.rst`), a routed repair that extracts
+as sign-off does (`runs/extraction.rst`), and a stream step that draws each
+kit cell as the kit does, compared cell by cell (`runs/gds-kit-cells.rst`).
+Main's `make signoff` at 1bae3d1 signs off the core (SIGNOFF PASS); its
+top, a new layout since `IDCODE` changes the synthesized netlist, is
+SIGNOFF FAIL on four goals (below), every other check passing.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -103,6 +138,17 @@ on release 1.3's top: `make top-trunk-check` reads no marker on the held
 trunk and redraws no net (attempts 3 and 4), and its bad input, the rule
 widened to 2 um, reads 1,439 markers on the trunk (attempt 3).
 
+Main (1bae3d1, `make signoff` on a fresh clone with an empty build folder,
+beside another `make signoff`, first run of `runs/top-repeat.rst`): the
+core SIGNOFF PASS; the top SIGNOFF FAIL on four goals and passing every
+other check (setup +0.313 ns, hold +0.051 ns, port skew 0.285 ns). Own
+checks pass on its netlists (scan flush, four-state, BIST with and without
+faults, flat timing and flat clock), every kit cell in both levels' GDS
+matches the kit's, and the hand-off views were built and read back. Two
+runs of its top give the same DEF from global placement through the routed
+repair. Release 1.3's layout with main's routed repair is SIGNOFF PASS with
+every goal met (`runs/extraction.rst`).
+
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
 the ECO's sign-off held the change to release 1.1's database in `[frozen]`
@@ -112,6 +158,11 @@ Open and estimated:
 
 | item | state |
 |---|---|
+| main's top fails four sign-off goals | `make signoff` at 1bae3d1: `clk` slow mean 3.1714 ns (at most 3.1218), `ring_clk` slow and typical 3.4439 and 2.1650 ns (at least 3.451 and 2.168), clock network 2.769 mW (at most 2.7); the routed balance stopped at its limit of four resizings and does not resize `ring_clk`, which the tree stage left 23 ps short (`runs/extraction.rst`); release 1.3's layout with the same repair passes every goal |
+| the 130 MHz grade: transforms | each stage's `phase` register drives 72 selects: -0.454 ns at 7.692 ns, 420 endpoints a core; a copy for each butterfly, or selects precomputed, costs no cycle and 24 registers a core (`runs/timing-130.rst`) |
+| the 130 MHz grade: streams | the input stream's `s_axis_tready` and first registers need the north pins and precomputed terms (-0.82 ns at the top, -0.96 ns flat); `m_axis_tready` needs a register slice at the east edge (-0.21 ns, one cycle of output latency) |
+| the 130 MHz grade: memories, constraints, power | `u_chk_lo` and `u_in_buf` capture 0.43 and 0.40 ns early and read +0.061 and +0.008 ns: each memory's capture registers belong on its last clock buffer; the core's port budget at 7.692 ns fails on `rst_n` (-0.199 ns) and needs deriving again with the reset apart; power at 130 MHz on release 1.3's layout 62.10 mW a core and 256.30 mW at the top, against the grade's planned 64.0 and 266.8 mW, with the BIST windows to derive again at 7.692 ns |
+| the top's repeat is shown from synthesis through the routed repair | two runs of 1bae3d1 on one machine at 8 threads, one beside other runs, give the same DEF at six stages (`runs/top-repeat.rst`); the core's stages, fill and GDS were not compared, and another machine only at the tree stage |
 | glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); the top's 0.198% drop leaves a wide margin to its 1.0% |
 | the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
 | `make power` propagates the activity of the combinational logic from the RTL's pins | on release 1.1's layout it reads 82.7 to 83.6 mW a core where sign-off's gate-level activity gives 54.2 mW; sign-off's figure is the peak (`doc/power_peak.rst`) |
@@ -120,12 +171,12 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the routed clock balance reads sign-off's port-register means through fixed offsets | the flow's extraction less 0.069 ns (slow) and plus 0.029 ns (fast), taken from five layouts within 5 ps (`flow/ldpc_top/route_repair.tcl`); a change to sign-off's extraction or corners needs them taken again |
+| the routed repair takes sign-off's capacitance scale from its SPEF units | 1.12 (slow) and 0.88 (fast), typed into `flow/ldpc_top/route_repair.tcl` (`runs/extraction.rst`); the balance then reads sign-off's own means to within 1.4 ps, with no offset; a change to sign-off's extraction or corners needs the factors read again; the core's routed repair still reads nominal capacitance |
 | the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
 | flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
-| the kit's memory GDS files share inner cell names with different contents | a merge of two memory GDS files stacks those inner cells; the top's GDS holds each kit cell once otherwise, checked on one cell against the kit |
+| release 1.3's hand-off GDS is a stream of its rebuild's databases | attempt 4's databases are gone; the rebuild of 88e1384 differs from attempt 4 at the top (figures above) and its databases were streamed by `make stream` at 1bae3d1; that stream is in no build folder that `make signoff` of 88e1384 writes, and is made by `make stream` at main from such a build |
 | shared ties are chosen within 30 um at placement | legalization moves some, and a tie can end up to about 43 um from a pin it drives; main's flow stopped on one at 43.47 um beside `u_in_buf`'s keep-out, and its check was loosened from 30 to 60 um (about 140 fF for a full tie net, against 300 fF) |
 | the ECO's router moves neighbours | 6 nets beside the used spares' pins were redrawn on Metal1 to Metal3 (`nets_rerouted` 50 against the 44 touched); holding them as special wires left 12 markers or moved 92 nets (`runs/release-1.2.rst`, trial routes) |
 | the ECO's stop on an antenna violation has not been seen to fail | it stops on a nonzero count from `check_antennas`, which read 0 in both attempts; no bad input with an antenna fault was made, and sign-off's antenna check judges the result |
@@ -157,11 +208,15 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run; the bad inputs of the kit-cell comparison and of the 130 MHz study's tables |
 | `make signoff` | both levels from a clean checkout to GDS with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views, the ten longest scan links (`make top-scan-links`) and every own check; stage ends in `build/signoff-stages.txt` |
 | `make top-trunk-check`, `make top-trunk-check-bad-input` | one pass of the detailed router on an unchanged copy of the final top with the clock trunk held at its drawn outline and rule: its markers on the trunk, the nets it redraws and the trunk's wires once released; and the same with the trunk's rule widened to 2 um, where it must fail |
 | `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` only says that `rtl/` holds the patch and that the next metal fix starts from release 1.3's routed top |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
+| `make stream STREAM_LEVEL=ldpc_core\|ldpc_top STREAM_ODB=FILE [STREAM_CORE_GDS=FILE]` | one level's database streamed again by the flow's merge, as flow variant `stream`, the kit's cells read from `make kit-cells`' file |
+| `make gds-kit`, `make gds-kit-bad-input` | every kit cell in both levels' final GDS (`GDS_KIT_CORE`, `GDS_KIT_TOP`), flattened, against the kit's GDS on every layer; and the core's kit files stacked as release 1.3's stream step read them, where it must fail |
+| `make top-repeat-check REPEAT_FIRST=DIR REPEAT_SECOND=DIR` | the top's six stages from global placement to the routed repair of two build folders, written as DEF and compared |
+| `make study-130` | release 1.3's final databases timed and powered at 7.692 ns by sign-off, flat timing at that period, and the study's tables (`runs/timing-130.rst`); `CLK_PERIOD_NS` sets the period of both constraint files (8.695 ns unless set) |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
 | `make flat`, `make power` | flat timing and clock of both levels' final netlists; the chip's power under the workload and under BIST |
 | `make handoff` | the views for the modem's top level, each read back (see `doc/integration.rst`): release 1.2's from the ECO's database at its commit, and at main from the top built from `rtl/` |
