@@ -2,7 +2,7 @@
 
 GDS_KIT_DIR := build/gds-kit
 
-$(KIT_CELLS): flow/scripts/kit_cells.py flow/scripts/kit_gds.mk
+$(KIT_CELLS): flow/scripts/kit_cells.py flow/scripts/gds_shapes.py flow/scripts/kit_gds.mk
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/scripts/kit_cells.py --gds $(KIT_GDS_FILES) --out $@ > $(@:.gds=.log) 2>&1 \
 	  || { tail -n 3 $(@:.gds=.log); exit 1; }

@@ -5,6 +5,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from gds_shapes import cell_counts  # noqa: E402
+
 
 def read(paths):
     layout = db.Layout()
@@ -13,31 +16,8 @@ def read(paths):
     return layout
 
 
-def shape_key(shape):
-    if shape.is_text():
-        geometry = "text", str(shape.text)
-    elif shape.is_box() or shape.is_polygon() or shape.is_simple_polygon():
-        geometry = "polygon", str(shape.polygon)
-    elif shape.is_path():
-        geometry = "path", str(shape.path)
-    elif shape.is_edge():
-        geometry = "edge", str(shape.edge)
-    else:
-        geometry = "other", str(shape)
-    return geometry + (repr(sorted(shape.properties().items())),)
-
-
 def content(layout, cell):
-    found = collections.Counter()
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        for shape in cell.shapes(layer).each():
-            found[(info.layer, info.datatype) + shape_key(shape)] += 1
-    for instance in cell.each_inst():
-        array = instance.cell_inst
-        found[("instance", layout.cell(instance.cell_index).name, str(array.cplx_trans), str(array.a), str(array.b),
-               array.na, array.nb, repr(sorted(instance.properties().items())))] += 1
-    return found
+    return cell_counts(layout, cell, lambda index: layout.cell(index).name)
 
 
 def layer_counts(layout, cell):

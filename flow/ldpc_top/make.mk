@@ -109,7 +109,7 @@ top-route: top-grt
 TOP_CORE_GDS := $(TOP_ABSTRACT)/ldpc_core.gds
 TOP_KIT_GDS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/*.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/*.gds)
 
-$(TOP_CORE_GDS): $(CORE_ECO_RESULTS)/6_final.gds flow/ldpc_top/core_gds.py $(KIT_CELLS)
+$(TOP_CORE_GDS): $(CORE_ECO_RESULTS)/6_final.gds flow/ldpc_top/core_gds.py flow/scripts/gds_shapes.py $(KIT_CELLS)
 	mkdir -p $(TOP_ABSTRACT)
 	merge="$$($(call orfs,ldpc_top) print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
 	  $(PYTHON) flow/ldpc_top/core_gds.py --core $< --merge $$merge --kit $(TOP_KIT_GDS) --out $@ \

@@ -6,32 +6,12 @@ import sys
 
 import klayout.db as db
 
-
-def shape_key(shape):
-    if shape.is_text():
-        geometry = "text", str(shape.text)
-    elif shape.is_box() or shape.is_polygon() or shape.is_simple_polygon():
-        geometry = "polygon", str(shape.polygon)
-    elif shape.is_path():
-        geometry = "path", str(shape.path)
-    elif shape.is_edge():
-        geometry = "edge", str(shape.edge)
-    else:
-        geometry = "other", str(shape)
-    return geometry + (repr(sorted(shape.properties().items())),)
+from gds_shapes import cell_counts
 
 
 # a cell's own shapes and its instances, each child by the name it is given here
 def signature(layout, cell, names):
-    found = collections.Counter()
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        for shape in cell.shapes(layer).each():
-            found[(info.layer, info.datatype) + shape_key(shape)] += 1
-    for instance in cell.each_inst():
-        array = instance.cell_inst
-        found[("instance", names[instance.cell_index], str(array.cplx_trans), str(array.a), str(array.b),
-               array.na, array.nb, repr(sorted(instance.properties().items())))] += 1
+    found = cell_counts(layout, cell, lambda index: names[index])
     return hashlib.sha256(repr(sorted(map(repr, found.items()))).encode()).hexdigest()
 
 
