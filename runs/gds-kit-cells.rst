@@ -96,6 +96,12 @@ Release 1.3's hand-off GDS is therefore the new stream of its databases
 its own run wrote. Its layout, netlists, extraction and sign-off figures
 are those of the rebuild, since only the stream changed.
 
+After these runs, a1c160d moved the shape key that ``kit_cells.py`` and
+``core_gds.py`` share into ``flow/scripts/gds_shapes.py``. Run again on the
+same inputs, both scripts write layouts that KLayout's layout comparison
+finds equal to those above (the kit's cells file, 711 cells; the top's copy
+of the core, 75 cells); the streams were not made again.
+
 Not run: sign-off's other checks on the new stream (they read the databases
 and netlists, which did not change); the hand-off read-back on the new
 stream (main's run of ``make signoff`` runs it on main's own stream).
