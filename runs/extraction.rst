@@ -257,6 +257,18 @@ full, on 8 flow threads and 6 sign-off threads:
      - 1.4719
      - 1.4716 to 1.5716
 
+.. figure:: top-layout-1.3-repair.png
+
+   Release 1.3's rebuilt top routed again with 1bae3d1's routed repair
+   (``scripts/layout_picture.py`` on its final DEF).
+
+Log lines of the two routed repairs (``5_2_route.log``)::
+
+   release 1.3: [INFO FLW-0967] clock balance: 1 resizings among 5 cells; sign-off's clk means read 3.180 and 1.377 ns before, 3.101 and 1.339 ns after (slow, fast)
+   release 1.3: [INFO FLW-0968] clock balance after the routed check: sign-off's means read 3.099 and 1.338 ns for clk, 3.536 and 1.511 ns for ring_clk (slow, fast)
+   main:        [INFO FLW-0967] clock balance: 4 resizings among 5 cells; sign-off's clk means read 3.209 and 1.379 ns before, 3.169 and 1.373 ns after (slow, fast)
+   main:        [INFO FLW-0968] clock balance after the routed check: sign-off's means read 3.170 and 1.373 ns for clk, 3.444 and 1.472 ns for ring_clk (slow, fast)
+
 The flow reads sign-off's figure to within 1.4 ps on both layouts, with
 no offset. Release 1.3's top rebuilt with the change is SIGNOFF PASS with
 every goal met, so the change stays in the flow:

@@ -83,6 +83,11 @@ Runs
      - same
      - 3294cbda5533d3d9
 
+.. figure:: top-layout-main.png
+
+   Main's top, routed (first run, 1bae3d1, ``scripts/layout_picture.py`` on
+   its final DEF); the second run's is the same layout.
+
 ``4_1_cts`` also equals, by the same digest, the tree stage of two runs of
 39cc4c9 in an earlier session on another machine, from the same
 synthesized netlist.

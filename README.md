@@ -95,7 +95,9 @@ Figures are from release 1.3's run (88e1384, attempt 4 of
 `runs/release-1.3.rst`): sign-off (`signoff run`, every configuration in
 full) and the project's own checks on the same final netlists; release
 1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
-from its ECO.
+from its ECO. The kit-cell row is of release 1.3's rebuild streamed again,
+and the last row of main's run at 1bae3d1, each as named; every row but
+the last is closed.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
@@ -123,6 +125,8 @@ from its ECO.
 | scan chains | ten, within 2% | 519 to 520 | 2,174, and 2,175 in chains 0 and 1 |
 | scan links, slow | 300 fF | | 172.7 fF at most, the longest 1,345 um |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| every kit cell in the GDS as in the kit's GDS, flat, every layer (`make gds-kit`) | match | match on the new stream of the rebuild's databases (1bae3d1, `runs/gds-kit-cells.rst`); attempt 4's own stream did not | match on the new stream, as for the core |
+| sign-off of main (1bae3d1, `make signoff`, first run of `runs/top-repeat.rst`); open | SIGNOFF PASS | SIGNOFF PASS, the core's figures as above | SIGNOFF FAIL on four goals (`clk` slow 3.1714 ns, `ring_clk` slow 3.4439 and typical 2.1650 ns, clock network 2.769 mW), now in `tb/pending`; setup +0.313 ns, hold +0.051 ns, 9,009 placed cells |
 
 ## Signed off and open
 
@@ -158,7 +162,7 @@ Open and estimated:
 
 | item | state |
 |---|---|
-| main's top fails four sign-off goals | `make signoff` at 1bae3d1: `clk` slow mean 3.1714 ns (at most 3.1218), `ring_clk` slow and typical 3.4439 and 2.1650 ns (at least 3.451 and 2.168), clock network 2.769 mW (at most 2.7); the routed balance stopped at its limit of four resizings and does not resize `ring_clk`, which the tree stage left 23 ps short (`runs/extraction.rst`); release 1.3's layout with the same repair passes every goal |
+| main's top fails four sign-off goals | listed in `tb/pending` after the run, which had none and read SIGNOFF FAIL; `make signoff` at 1bae3d1: `clk` slow mean 3.1714 ns (at most 3.1218), `ring_clk` slow and typical 3.4439 and 2.1650 ns (at least 3.451 and 2.168), clock network 2.769 mW (at most 2.7); the routed balance stopped at its limit of four resizings and does not resize `ring_clk`, which the tree stage left 23 ps short (`runs/extraction.rst`); release 1.3's layout with the same repair passes every goal |
 | the 130 MHz grade: transforms | each stage's `phase` register drives 72 selects: -0.454 ns at 7.692 ns, 420 endpoints a core; a copy for each butterfly, or selects precomputed, costs no cycle and 24 registers a core (`runs/timing-130.rst`) |
 | the 130 MHz grade: streams | the input stream's `s_axis_tready` and first registers need the north pins and precomputed terms (-0.82 ns at the top, -0.96 ns flat); `m_axis_tready` needs a register slice at the east edge (-0.21 ns, one cycle of output latency) |
 | the 130 MHz grade: memories, constraints, power | `u_chk_lo` and `u_in_buf` capture 0.43 and 0.40 ns early and read +0.061 and +0.008 ns: each memory's capture registers belong on its last clock buffer; the core's port budget at 7.692 ns fails on `rst_n` (-0.199 ns) and needs deriving again with the reset apart; power at 130 MHz on release 1.3's layout 62.10 mW a core and 256.30 mW at the top, against the grade's planned 64.0 and 266.8 mW, with the BIST windows to derive again at 7.692 ns |
