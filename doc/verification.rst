@@ -91,8 +91,11 @@ Checks made in every run:
      - the two ``edge`` frames
      -
 
-In ``bist`` and ``bist_faults``, done bits must be clear six cycles after the
-start, stay clear outside the selection, and be held after ``bist_run`` falls.
+In ``bist`` and ``bist_faults``, no done or fail bit may rise in the first six
+cycles of a run, done bits must be clear six cycles after the start, stay
+clear outside the selection, and be held after ``bist_run`` falls.
+``bist_faults`` ends with a run of memory 0 alone and then of memory 3, which
+failed in the run before, so an old fail bit seen at the start fails it.
 Fail bits must stay clear in ``bist``, and in ``bist_faults`` equal the faulty
 memory's bit alone. Each engine must be done between 10 d and 10 d + 256
 cycles after the start, d being its memory's depth (2,560 to 2,816 cycles for

@@ -269,9 +269,13 @@ module ldpc_core_tb;
                       input logic [3:0] expected_fail = '0);
     longint start;
     longint deadline;
+    logic [3:0] done_before;
+    logic [3:0] fail_before;
     do
       @(negedge clk);
     while (!stat_idle);
+    done_before = bist_done;
+    fail_before = bist_fail;
     bist_select = select;
     bist_run = 1'b1;
     start = cycle;
@@ -284,6 +288,10 @@ module ldpc_core_tb;
     deadline = start + (stop_after > 0 ? stop_after : 12000);
     while ((cycle <= start + 8 || (bist_done & select) != select) && cycle < deadline) begin
       @(negedge clk);
+      // done and fail bits are held until the start and then cleared, so none rises in the first cycles
+      if (cycle <= start + 6 && ((bist_done & ~done_before) != 0 || (bist_fail & ~fail_before) != 0))
+        fail($sformatf("bist_done %b, bist_fail %b rose at the start of a run (%b, %b before it)", bist_done,
+                       bist_fail, done_before, fail_before));
       if (cycle == start + 6 && bist_done != 0)
         fail($sformatf("bist_done %b not cleared at the start", bist_done));
       if (cycle > start + 6 && (bist_done & ~select) != 0)
@@ -544,6 +552,10 @@ module ldpc_core_tb;
       bist(4'b1111, 0, run_cycles, 4'(1 << m));
       check_faults_injected();
     end
+
+    // memory 3 failed last: left out of one run and selected again, it shows no old done or fail bit
+    bist(4'b0001, 0, run_cycles);
+    bist(4'b1000, 100, run_cycles);
   endtask
 
   // reset falls once at the start, so that it acts at once

@@ -144,14 +144,18 @@ module core_bist (
     .read_data      (check_hi_data)
   );
 
-  // results of the memories in the last selection only
+  // results of the memories in the last selection only, masked in the cycle an engine starts
+  logic [3:0] result_valid;
+
+  assign result_valid = selected & ~(engine_run & ~engine_run_seen);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 4'd0;
       fail <= 4'd0;
     end else begin
-      done <= engine_done & selected;
-      fail <= engine_fail & selected;
+      done <= engine_done & result_valid;
+      fail <= engine_fail & result_valid;
     end
   end
 
