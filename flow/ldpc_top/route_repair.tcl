@@ -61,41 +61,58 @@ route_changed $block $before
 # register and latch of the clock, midway between its early and late
 # arrival), read on sign-off's capacitance, so no offset is added.
 extract_again $spef
-set bounds {3.0218 3.1218 1.3289 1.4289}
-proc signoff_means {} {
-  return [list [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+
+# Bounds of the slow, typical and fast means (the goals of both clocks).
+# The flow has no typical corner, so the typical mean is read between the
+# fast and slow ones at release 1.2's proportion (about 0.36 for clk, 0.35
+# for ring_clk). On 1bae3d1's and release 1.3's tops this read ring_clk's
+# typical mean within 2 ps of sign-off's (2.166 for 2.1650, 2.224 for 2.2223 ns).
+set bounds {
+  clk {3.0218 3.1218 1.9366 2.0366 1.3289 1.4289}
+  ring_clk {3.4510 3.5510 2.1680 2.2680 1.4716 1.5716}
+}
+proc signoff_means {clock} {
+  return [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 proc room {means bounds} {
   lassign $means slow fast
-  lassign $bounds slow_min slow_max fast_min fast_max
-  return [expr {min($slow - $slow_min, $slow_max - $slow, $fast - $fast_min, $fast_max - $fast)}]
+  lassign $bounds slow_min slow_max typ_min typ_max fast_min fast_max
+  set share [expr {(($typ_min + $typ_max) - ($fast_min + $fast_max)) / (($slow_min + $slow_max) - ($fast_min + $fast_max))}]
+  set typ [expr {$fast + $share * ($slow - $fast)}]
+  return [expr {min($slow - $slow_min, $slow_max - $slow, $typ - $typ_min, $typ_max - $typ, $fast - $fast_min, $fast_max - $fast)}]
 }
-# the feed's delay cells, the feed, and the buffers that the top's root drives
-set feed [$block findInst clock_top_feed]
-set chain [list $feed]
-set net [[$feed findITerm A] getNet]
-while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
-  lappend chain [$driver getInst]
-  set net [[[$driver getInst] findITerm A] getNet]
+
+# cells that each balance may resize: a root, the delay cells ahead of it,
+# and for clk the buffers that the top's root drives
+proc delay_chain {inst} {
+  set chain [list $inst]
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
 }
+set chains [dict create clk [delay_chain [$block findInst clock_top_feed]] ring_clk [delay_chain [$block findInst clock_ring_root]]]
 foreach iterm [[[[$block findInst clock_top_root] findITerm X] getNet] getITerms] {
   if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend chain [$iterm getInst]
+    dict lappend chains clk [$iterm getInst]
   }
 }
 set buffers [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
 set delays [concat $buffers [lmap name {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]]
+
 # one resizing, the best on the present extraction, or none if none helps
-proc balance_step {chain buffers delays bounds} {
+proc balance_step {clock chain buffers delays bounds} {
   set best ""
-  set best_room [room [signoff_means] $bounds]
+  set best_room [room [signoff_means $clock] $bounds]
   foreach cell $chain {
     set kept [$cell getMaster]
     set masters [expr {[string match clock_delay_* [$cell getName]] ? $delays : $buffers}]
     foreach master $masters {
       if {$master eq $kept} continue
       $cell swapMaster $master
-      set score [room [signoff_means] $bounds]
+      set score [room [signoff_means $clock] $bounds]
       if {$score > $best_room + 0.001} {
         set best [list $cell $master]
         set best_room $score
@@ -113,25 +130,39 @@ proc balance_step {chain buffers delays bounds} {
 
 # Each resizing is judged on the extraction before it, and the routes that
 # follow move the means again (trial 16: 3.110 ns judged, 3.136 ns at
-# sign-off), so each is routed and extracted before the next, up to four.
-set start_means [signoff_means]
-set resized 0
-for {set step 0} {$step < 4 && [room [signoff_means] $bounds] < 0.010} {incr step} {
+# sign-off), so each round resizes at most one cell of each clock and is
+# routed and extracted before the next. Four rounds left main's clk 0.05 ns
+# over its bound (3.209 to 3.169 ns), so up to eight are run, while a clock
+# has less than 0.010 ns of room.
+foreach clock {clk ring_clk} {
+  set start_means($clock) [signoff_means $clock]
+  set resized($clock) 0
+}
+for {set round 0} {$round < 8} {incr round} {
   set before [pin_snapshot $block]
   global_route -start_incremental
-  if {![balance_step $chain $buffers $delays $bounds]} {
+  set changed 0
+  foreach clock {clk ring_clk} {
+    set clock_bounds [dict get $bounds $clock]
+    if {[room [signoff_means $clock] $clock_bounds] >= 0.010} continue
+    if {[balance_step $clock [dict get $chains $clock] $buffers $delays $clock_bounds]} {
+      incr resized($clock)
+      incr changed
+    }
+  }
+  if {$changed == 0} {
     global_route -end_incremental
     break
   }
-  incr resized
   detailed_placement
   check_placement -verbose
   route_changed $block $before
   extract_again $spef
 }
-set end_means [signoff_means]
-utl::info FLW 967 [format "clock balance: %d resizings among %d cells; sign-off's clk means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
-  $resized [llength $chain] {*}$start_means {*}$end_means]
+foreach clock {clk ring_clk} {
+  utl::info FLW 967 [format "clock balance: %s, %d resizings among %d cells; sign-off's means read %.3f and %.3f ns before, %.3f and %.3f ns after (slow, fast)" \
+    $clock $resized($clock) [llength [dict get $chains $clock]] {*}$start_means($clock) {*}[signoff_means $clock]]
+}
 
 # A buffer that repair puts on a routed net has no extraction yet, so repair
 # sizes it as if its net had no wire: in release 1.3's first run, five
@@ -224,7 +255,7 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 utl::info FLW 968 [format "clock balance after the routed check: sign-off's means read %.3f and %.3f ns for clk, %.3f and %.3f ns for ring_clk (slow, fast)" \
-  {*}[signoff_means] [mean_clock_arrival ring_clk slow] [mean_clock_arrival ring_clk fast]]
+  {*}[signoff_means clk] {*}[signoff_means ring_clk]]
 
 if {$routed_last} {
   utl::warn FLW 966 "routed check: the last of [expr {$round - 1}] rounds sized drivers, and no check read the result"
