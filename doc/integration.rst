@@ -293,6 +293,14 @@ about a fifth of a nanosecond at the fast corner (second table), so a
 neighbour that clocks its output registers earlier than the block's latency
 must add delay on that data.
 
+Resets
+======
+
+``rst_n``, ``ring_rst_n`` and ``trst_n`` must each be low at power-up, as
+"Resets" in :doc:`interface` requires. ``trst_n`` is the TAP's only reset,
+so it must come from the chip's power-on reset, or from a tester that drives
+it low at power-up, and must not be tied high.
+
 Spare cells
 ===========
 

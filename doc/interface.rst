@@ -87,8 +87,9 @@ Ports
      - out
      - 1, 1
      - south
-     - test data out, changed on the falling edge of ``tck``, and its
-       enable, high only in Shift-IR and Shift-DR
+     - test data out and its enable, both changed on the falling edge of
+       ``tck``. ``tdo_en`` is high from the falling edge in Shift-IR or
+       Shift-DR until the falling edge after the controller leaves it.
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
@@ -191,8 +192,9 @@ addressed to this node:
 
 Bytes between a marked byte and the next one that are not bytes 1 to 3 of a
 frame leave unchanged. A marker that arrives before a frame's byte 3 starts a
-new frame, and the earlier one is not acted on. While ``ring_rst_n`` is low,
-``ring_out_data`` and ``ring_out_mark`` are 0.
+new frame, and the earlier one is not acted on. ``ring_out_data`` and
+``ring_out_mark`` are 0 from the assertion of ``ring_rst_n`` until the first
+byte that arrived after the release leaves.
 
 Registers
 =========
@@ -234,7 +236,9 @@ read 0 and ignore writes.
      - 0x00
      - bits 3:0 core ``k`` busy, bit 4 a complete input frame waits, bit 5 a
        decoded frame waits for output, bit 6 BIST requested or running, bit
-       7 a frame was discarded (`Frame-discard flag`_)
+       7 a frame was discarded (`Frame-discard flag`_). Bit 6 is set from the
+       TAP's request until the run has ended and the TAP has seen the
+       acknowledge, which needs ``tck`` running.
    * - 0x05
      - ``FRAMES_IN``
      - RO
@@ -254,12 +258,14 @@ read 0 and ignore writes.
      - ``FRAMES_FAILED``
      - RO
      - 0x00
-     - output frames that did not converge, modulo 256
+     - output frames that did not converge, modulo 256, counted with
+       ``FRAMES_OUT`` when the frame's last beat is taken
    * - 0x09, 0x0A
      - ``BIST_CYCLES``
      - RO
      - 0x0000
-     - cycles of the last BIST run, low and high byte
+     - cycles of a BIST run, low and high byte. The count starts from 0
+       at the start of a run and holds at the run's end or at its cancel.
 
 ``MAX_ITER`` is sampled by a core at the first load beat of a frame, so a
 write changes only frames dispatched afterwards. A read of a counter in the
@@ -311,9 +317,11 @@ reset synchronizer, like the counter.
 Test access port
 ================
 
-The TAP follows IEEE 1149.1. Its instruction register is 4 bits long and
-captures 0101. Test-Logic-Reset, entered by ``trst_n`` or by five ``tms``
-highs, selects ``IDCODE``. Instructions and data are shifted least
+The TAP controller, its timing, the instruction register, ``IDCODE`` and
+``BYPASS`` follow IEEE 1149.1. The block has no boundary-scan register and
+no SAMPLE/PRELOAD or EXTEST instruction. The instruction register is 4 bits
+long and captures 0101. Test-Logic-Reset, entered by ``trst_n`` or by five
+``tms`` highs, selects ``IDCODE``. Instructions and data are shifted least
 significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
 ``tck``, and ``tdo`` changes on the falling edge.
 
@@ -467,11 +475,14 @@ Resets
      - what it leaves
    * - ``rst_n``
      - clears every ``clk`` register: input slots, cores, reorder slots,
-       counters, registers to their reset values and BIST status. A BIST run
-       stops at once and the memories' contents are undefined.
-       ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion until
-       the second rising edge of ``clk`` after the release. The ring node
-       answers accesses with not ready and drops a pending one.
+       counters, registers to their reset values and BIST status. A BIST
+       request pending in the ``clk`` domain, or a run, is ended at once and
+       not repeated, and the memories' contents are undefined. A request
+       that the TAP still holds at the release (made during the reset, or
+       not yet seen acknowledged by the TAP) is taken after it.
+       ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion
+       until the third rising edge of ``clk`` after the release. The ring
+       node answers accesses with not ready and drops a pending one.
      - the ring, which keeps moving, and the TAP state and instruction
    * - ``ring_rst_n``
      - clears the ring node, and a frame passing through is lost. An access
@@ -481,6 +492,12 @@ Resets
      - enters Test-Logic-Reset, selects ``IDCODE`` and sets ``tdo_en`` low.
        A pending or running BIST is cancelled as above.
      - decoding, registers, the ring
+
+``rst_n``, ``ring_rst_n`` and ``trst_n`` must each be low at power-up (for
+example from the chip's power-on reset). ``trst_n`` is the TAP's only reset.
+A TAP left in its power-up state can request a BIST of a random mask at
+once, which holds input for about 5,000 cycles, set ``STATUS`` bit 6, or
+drive ``tdo_en`` with ``tck`` stopped.
 
 The first beat offered after ``rst_n`` is released is taken as symbol 0 of a
 new frame as soon as ``s_axis_tready`` is high. The first ring frame that
@@ -506,7 +523,8 @@ Where requests meet
    * - two input frames complete while every core is busy
      - both wait in ``u_in_buf``, and the older is dispatched first
    * - several cores idle when a frame is ready
-     - the next idle core in round-robin order after the last one used
+     - the next idle core in round-robin order after the last one used,
+       core 0 first after a reset
    * - register write of ``MAX_ITER`` during a frame
      - frames already dispatched keep their limit, and later frames take the
        new one

@@ -297,27 +297,48 @@ Frame timing
    * - phase
      - budget
      - this design
-   * - load: 256 expanded symbols written to the posterior memory
+   * - load: 256 expanded symbols written to the posterior memory, and the
+       wait for the first read slot
      - 256 + 4
-     - 256 + 4
-   * - iterations, 7 at most
-     - 7 x 1,088 = 7,616
-     - 1,024 + 6 x 1,026 = 7,180
+     - 256 + 1
+   * - first iteration
+     - 1,088
+     - 1,024
+   * - each later iteration, the 2 stall cycles before its first read
+       included
+     - 1,088
+     - 1,026
    * - drain of the last check and stop decision
      - 40
-     - 40
-   * - unload: 128 symbols read, 4 to each 16-bit word, one word every 4 cycles
+     - 30
+   * - unload: 128 symbols read, one a cycle, 4 to each 16-bit word, and
+       the last word registered at the pins
      - 128 + 8
-     - 128 + 8
-   * - total at the iteration limit
+     - 128 + 3
+   * - frame stopped after its first iteration
+     - 1,524
+     - 1,442
+   * - frame stopped after ``n`` iterations
+     - 436 + 1,088 ``n``
+     - 1,442 + 1,026 (``n`` - 1)
+   * - frame at the iteration limit of 7
      - 8,052 (limit 8,600)
-     - 7,616
+     - 7,598
 
-The first iteration has no stall, since nothing is pending at the start of
-a frame. Each later one stalls 2 cycles at the boundary from layer 7 to
-layer 0 (`Code tables`_). The core bench measures 7,598 cycles from the first
-load beat at the core's pins to the last unload word, and 1,026 cycles an
-iteration.
+A frame is counted from the rising edge of ``clk`` that takes the first load
+beat into the core's input register to the one that takes the last unload
+word from its output register. The first iteration has no stall, since
+nothing is pending at the start of a frame. Each later one stalls 2 cycles
+at the boundary from layer 7 to layer 0 (`Code tables`_). A frame that
+converges after ``n`` iterations takes as long as one stopped at a limit of
+``n``.
+
+Reads are issued only in alternate cycles, on a two-cycle slot that runs
+freely from reset, so the first read of a frame can wait one cycle after the
+load. The design column counts that cycle. A frame whose load ends in the
+other phase of the slot takes one cycle less (1,441 cycles after one
+iteration, 7,597 after seven). The core bench measures 7,598 cycles at the
+iteration limit and 1,026 cycles an iteration.
 
 The check messages are not cleared at load. In the first iteration the
 check-message read data is replaced by zero, and the write stores the new
@@ -408,7 +429,8 @@ that core always takes.
    * - ``load_valid``
      - in
      - 1
-     - a load beat is on ``load_data``
+     - a load beat is on ``load_data``. Beats may be separated by idle
+       cycles.
    * - ``load_data``
      - in
      - 96
@@ -440,7 +462,8 @@ that core always takes.
    * - ``stat_idle``
      - out
      - 1
-     - the core can take a frame
+     - the core can take a frame. Rises in the cycle of the last unload
+       word, and falls two cycles after the first load beat.
    * - ``stat_frame_done``
      - out
      - 1
@@ -448,7 +471,12 @@ that core always takes.
    * - ``bist_run``
      - in
      - 1
-     - a rise starts the selected engines and a fall stops them
+     - a rise starts the selected engines and a fall stops them. Counted
+       from the edge at which the input register takes the fall, a stopped
+       engine makes its last memory access at the second edge and lowers
+       ``BIST_EN`` at the fourth. An engine that has made the last
+       operation of its test by the second edge completes, and sets its
+       done bit by the fifth edge. Any other engine's done bit stays 0.
    * - ``bist_select``
      - in
      - 4

@@ -104,7 +104,7 @@ the last is closed.
 | setup slack, every mode, slow corner | at least 0 | +0.549 ns (+0.282) | +0.172 ns (+0.176) |
 | hold slack, every mode, all corners | at least 0 | +0.008 ns (+0.015) | +0.040 ns (+0.031) |
 | data slew, slow corner | 0.75 ns (Liberty's before 1.3) | 0.551 ns at worst | 0.707 ns at worst |
-| flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.080 ns, hold +0.254 ns (all paths: +0.180 ns, +0.004 ns); release 1.2: +0.822, +0.273 |
+| flat timing of both levels' netlists, across the boundary | at least 0 | | boundary setup +1.109 ns, hold +0.283 ns (all paths: +0.041 ns, +0.003 ns); release 1.2: +0.822, +0.273 |
 | insertion and skew of `clk`, flat from the corner pin, slow corner | 5.1 ns, 0.8 ns | | 2.828 to 3.512 ns, 0.684 ns (2.823 to 3.331, 0.507) |
 | port registers from the mean clock arrival, slow | 0.5 ns | 0.210 ns (0.199) | 0.333 ns (0.049) |
 | mean port-register arrival of `clk`, slow, typical, fast (goal) | release 1.2's within 0.05 ns | | 3.108, 1.979, 1.346 ns (3.072, 1.987, 1.379) |
@@ -177,7 +177,7 @@ Open and estimated:
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
 | the routed repair takes sign-off's capacitance scale from its SPEF units | 1.12 (slow) and 0.88 (fast), typed into `flow/ldpc_top/route_repair.tcl` (`runs/extraction.rst`); the balance then reads sign-off's own means to within 1.4 ps, with no offset; a change to sign-off's extraction or corners needs the factors read again; the core's routed repair still reads nominal capacitance |
 | the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
-| flat `clk` skew from the corner pin | 0.688 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
+| flat `clk` skew from the corner pin | 0.684 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
 | the routed repair's extraction rewrites wires without the router's patches | the router therefore runs once more after a last round that only extracted (`flow/ldpc_top/route_repair.tcl`); trial 5 of `runs/release-1.3.rst` showed 7,277 Metal2 areas under the minimum without it |
 | release 1.3's hand-off GDS is a stream of its rebuild's databases | attempt 4's databases are gone; the rebuild of 88e1384 differs from attempt 4 at the top (figures above) and its databases were streamed by `make stream` at 1bae3d1; that stream is in no build folder that `make signoff` of 88e1384 writes, and is made by `make stream` at main from such a build |
