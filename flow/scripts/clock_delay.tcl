@@ -57,6 +57,13 @@ proc register_pins {net} {
   return $pins
 }
 
+# A delay cell is named after the cell that it feeds. Escaped brackets of a
+# generate block leave backslashes that the SPEF writer keeps and the reader
+# refuses (STA-1670), so they are dropped.
+proc delay_name {inst} {
+  return [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
+}
+
 # Delay cells, largest first, in front of the pin until the mean arrival of
 # the sinks is within the smallest step of the target. With short set, a cell
 # is kept only if the mean stays at or below the target, and the finer cells
@@ -79,10 +86,10 @@ proc match_delay {inst pin_name sinks target {side max} {short 0}} {
     while {[set shortfall [expr {$target - [mean_arrival $sinks $side]}]] > 0} {
       set upstream [$input getNet]
       set serial $count
-      while {[$block findInst "clock_delay_[string map {/ _ . _ [ _ ] _} [$inst getName]]_$serial"] ne "NULL"} {
+      while {[$block findInst "clock_delay_[delay_name $inst]_$serial"] ne "NULL"} {
         incr serial
       }
-      set name "clock_delay_[string map {/ _ . _ [ _ ] _} [$inst getName]]_$serial"
+      set name "clock_delay_[delay_name $inst]_$serial"
       start_change
       set cell [odb::dbInst_create $block $master $name]
       lassign [$inst getLocation] x y
