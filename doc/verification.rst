@@ -319,6 +319,27 @@ Checks made in every run:
        dropped, the next one decodes with sequence number 0, and the
        counters read 1 and 1
      -
+   * - ``bist_grant``
+     - with the block idle, BIST of all 18 memories is requested from the
+       TAP and the first beat of an ``iters`` frame is offered at one of the
+       25 ``clk`` edges from the first after the ``tck`` edge that ends
+       Update-DR, one edge for each try. Each try waits for the run and the
+       frame to finish. Every frame must decode correctly, either before the
+       run or after it, every run must pass, ``FRAMES_IN`` reads 25 at the
+       end, and the memory port assertions must stay silent
+     -
+   * - ``ring_abandon``
+     - from 1,000 ``clk`` cycles after the resets, a ``MAX_ITER`` write of 5,
+       frames cut short by a marker and a whole ``MAX_ITER`` read are sent
+       back to back with hop count 0. The cut frames are one read cut after
+       byte 1, directly after the write or one idle byte later, one read cut
+       after byte 2, and two reads cut after byte 1 with 0, 1 or 2 idle
+       bytes between them, directly after the write or 8 idle bytes later
+       (two idle bytes make the first read whole). Each of the nine cases
+       runs three times from an idle node with ``MAX_ITER`` at 7. Every cut
+       frame gets no reply, every whole frame is done, the last read
+       returns 5 in byte 2, and ``MAX_ITER`` reads 5 afterwards
+     -
 
 Figures
 -------

@@ -359,6 +359,7 @@ module ldpc_top_tb;
   int next_tag = 0;
   int ring_result [int];
   logic [7:0] ring_reply [int];
+  logic [7:0] ring_status [int];
 
   always @(negedge ring_clk) begin
     ring_byte_t item;
@@ -445,6 +446,7 @@ module ldpc_top_tb;
             ring_result[sent.tag] = 3;
           end
           ring_reply[sent.tag] = ring_data_out;
+          ring_status[sent.tag] = ring_out_data;
         end
         default:
           if (ring_out_mark !== 1'b0)
@@ -527,6 +529,19 @@ module ldpc_top_tb;
     reg_read(address, got);
     if (got !== value)
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, got, value));
+  endtask
+
+  // bytes queued back to back, {mark, data}, each frame under its own tag
+  task automatic ring_send(logic [8:0] bytes [$], output int tags [$]);
+    int tag = -1;
+    tags.delete();
+    foreach (bytes[i]) begin
+      if (bytes[i][8]) begin
+        tag = next_tag++;
+        tags.push_back(tag);
+      end
+      ring_queue.push_back('{bytes[i][7:0], bytes[i][8], tag});
+    end
   endtask
 
   // TAP model
@@ -1309,6 +1324,133 @@ module ldpc_top_tb;
     reg_expect(7'h07, 8'd1, "FRAMES_DROPPED after a reset in a frame");
   endtask
 
+  // A frame's first beat is offered at each clk edge from the one after the Update-DR that
+  // requests BIST. The beat must either be held off until the run ends or be decoded before it.
+  task automatic test_bist_grant();
+    realtime update_time;
+    load_set(ITERS);
+    watchdog_cycles = 400000;
+    for (int offset = 0; offset < 25; offset++) begin
+      int frame = offset % set_frames[ITERS];
+      fork
+        bist_request(ALL_MEMORIES);
+        begin
+          wait (tap_state == UPDATE_DR);
+          @(posedge tck);
+          update_time = $realtime;
+          repeat (offset)
+            @(posedge clk);
+          if (offset > 0)
+            @(negedge clk);
+          send(ITERS, frame);
+        end
+      join
+      bist_wait(20000);
+      bist_check(ALL_MEMORIES, 5120, 11999);
+      wait_frames_out(offset + 1, 8000);
+      $display("bist_grant: first beat offered at edge %0d after the Update-DR, taken %0.1f ns after it, BIST run of %0d cycles",
+               offset, first_beat_time[$] - update_time, bist_cycles);
+      wait_clk(20);
+    end
+    reg_expect(7'h05, 8'd25, "FRAMES_IN after the BIST grants");
+  endtask
+
+  // Register frames cut short by a marker, back to back on the ring with a MAX_ITER write before
+  // them and a whole MAX_ITER read after them.
+  task automatic test_ring_abandon();
+    logic [8:0] write_frame [$] = '{9'h100, 9'h083, 9'h005, 9'h060};
+    logic [8:0] read_frame [$] = '{9'h100, 9'h003, 9'h000, 9'h060};
+    logic [8:0] filler = 9'h000;
+    string case_name [9] = '{"abandoned read", "filler and abandoned read", "abandoned read of three bytes",
+                             "two abandoned reads", "two abandoned reads, one filler between",
+                             "read made whole by two fillers, abandoned read", "idle, two abandoned reads",
+                             "idle, two abandoned reads, one filler between",
+                             "idle, read made whole by two fillers, abandoned read"};
+    logic [8:0] bytes [$];
+    int tags [$];
+    int start [$];
+    int length;
+    int tag;
+    int result;
+    bit write;
+    logic [7:0] status;
+    logic [7:0] reply;
+    logic [7:0] expected_status;
+    longint deadline;
+    watchdog_cycles = 60000;
+
+    // microseconds after the resets, with clk running
+    wait_clk(1000);
+
+    foreach (case_name[index])
+      for (int attempt = 0; attempt < 3; attempt++) begin
+
+        // the write, the frames cut short, then a whole read
+        bytes = write_frame;
+        if (index == 1)
+          bytes.push_back(filler);
+        if (index >= 6)
+          repeat (8)
+            bytes.push_back(filler);
+        bytes.push_back(read_frame[0]);
+        bytes.push_back(read_frame[1]);
+        if (index == 2)
+          bytes.push_back(read_frame[2]);
+        if (index >= 3) begin
+          repeat (index % 3)
+            bytes.push_back(filler);
+          bytes.push_back(read_frame[0]);
+          bytes.push_back(read_frame[1]);
+        end
+        foreach (read_frame[i])
+          bytes.push_back(read_frame[i]);
+
+        // sent from an idle node
+        reg_write(7'h03, 8'h07);
+        reg_expect(7'h03, 8'h07, "MAX_ITER before a ring case");
+        ring_background = 1'b0;
+        while (ring_queue.size() != 0)
+          @(negedge ring_clk);
+        repeat (8 + attempt)
+          @(negedge ring_clk);
+        ring_send(bytes, tags);
+        deadline = ring_sample + bytes.size() + 20;
+        while (!ring_result.exists(tags[$]) && ring_sample < deadline)
+          @(negedge ring_clk);
+        ring_background = 1'b1;
+
+        // every frame of four bytes or more is answered, shorter ones are cut off
+        start.delete();
+        foreach (bytes[i])
+          if (bytes[i][8])
+            start.push_back(i);
+        foreach (tags[f]) begin
+          length = ((f == tags.size() - 1) ? bytes.size() : start[f + 1]) - start[f];
+          tag = tags[f];
+          write = bytes[start[f] + 1][7];
+          result = ring_result.exists(tag) ? ring_result[tag] : 0;
+          if (length < 4) begin
+            if (result != 4)
+              fail($sformatf("%s, try %0d: frame %0d of %0d bytes gave result %0d, expected cut off", case_name[index],
+                             attempt, f, length, result));
+            continue;
+          end
+          status = ring_status.exists(tag) ? ring_status[tag] : 8'h00;
+          reply = ring_reply.exists(tag) ? ring_reply[tag] : 8'h00;
+          expected_status = {bytes[start[f] + 3][7:2], 2'b01};
+          if (write && (result != 1 || status !== expected_status))
+            fail($sformatf("%s, try %0d: write of MAX_ITER gave result %0d, status %h, expected %h", case_name[index],
+                           attempt, result, status, expected_status));
+          if (!write && (result != 1 || status !== expected_status || reply !== 8'h05))
+            fail($sformatf("%s, try %0d: read of MAX_ITER (frame %0d) gave result %0d, status %h, byte 2 %h, expected %h and 05",
+                           case_name[index], attempt, f, result, status, reply, expected_status));
+        end
+        $display("ring_abandon: %s, try %0d, %0d bytes, last read result %0d, status %h, byte 2 %h", case_name[index],
+                 attempt, bytes.size(), result, status, reply);
+        reg_expect(7'h03, 8'h05, {"MAX_ITER after ", case_name[index]});
+      end
+  endtask
+
   // clk edges from an access's start in clk to the register file taking it, for the log only
   localparam int CROSSING = 2;
 
@@ -1699,6 +1841,8 @@ module ldpc_top_tb;
       "bist_traffic": test_bist_traffic();
       "limit": test_limit();
       "framing": test_framing();
+      "bist_grant": test_bist_grant();
+      "ring_abandon": test_ring_abandon();
       "discard_flag": test_discard_flag();
       default: fail({"unknown test ", test_name});
     endcase
