@@ -138,8 +138,9 @@ Second review
      - serious
      - Input stops at a frame boundary, every complete input frame is
        dispatched and decoded, and the start also requires an empty
-       ``u_in_buf``.
-     - ``top:bist_traffic``
+       ``u_in_buf`` and ``s_axis_tready`` low, so that no beat is taken in
+       the cycle of the grant.
+     - ``top:bist_traffic``, ``top:bist_grant``
    * - R2
      - A reset at beat 100 leaves the source mid-frame, and a 256-beat
        counter joins its last 156 beats to the next frame for good.

@@ -378,8 +378,9 @@ Top level
      - AXI4-Stream master, 8 bits, 64 beats a frame, status in TUSER, with
        its register slice at the east edge
    * - ``ring_node``, ``regfile``
-     - ring protocol on ``ring_clk`` and registers on ``clk``, with a
-       four-phase request and acknowledge handshake between them
+     - ring protocol on ``ring_clk`` and registers on ``clk``, with four
+       channels of four-phase request and acknowledge handshake between
+       them, each access taking the lowest idle one
    * - ``tap``, ``bist_ctrl``
      - IEEE 1149.1 TAP on ``tck``, and BIST request, quiet-block start, BIST
        engines of the two top memories and result collection on ``clk``

@@ -109,12 +109,12 @@ module ldpc_top (
   logic [7:0]  frames_failed;
 
   // registers and test
-  logic [1:0]      ring_request;
-  logic [1:0][6:0] ring_request_address;
-  logic [1:0]      ring_request_write;
-  logic [1:0][7:0] ring_request_data;
-  logic [1:0]      ring_acknowledge;
-  logic [1:0][7:0] ring_response_data;
+  logic [3:0]      ring_request;
+  logic [3:0][6:0] ring_request_address;
+  logic [3:0]      ring_request_write;
+  logic [3:0][7:0] ring_request_data;
+  logic [3:0]      ring_acknowledge;
+  logic [3:0][7:0] ring_response_data;
   logic            clk_not_ready;
   logic            bist_request;
   logic [17:0]     bist_mask;
@@ -433,8 +433,8 @@ module ldpc_top (
     .bist_cycles     (bist_cycles)
   );
 
-  // bist starts only once input is empty, every reorder slot is read out and every core is idle
-  assign block_quiet = input_empty & !(|slot_reserved) & !(|core_busy) & (&core_idle) & !stream_valid;
+  // bist starts only once input is empty and held off, every reorder slot is read out and every core is idle
+  assign block_quiet = input_empty & !s_axis_tready & !(|slot_reserved) & !(|core_busy) & (&core_idle) & !stream_valid;
 
   bist_ctrl u_bist_ctrl (
     .clk                    (clk),

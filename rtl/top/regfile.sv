@@ -1,12 +1,12 @@
 module regfile (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [1:0]      request,
-  input  logic [1:0][6:0] request_address,
-  input  logic [1:0]      request_write,
-  input  logic [1:0][7:0] request_data,
-  output logic [1:0]      acknowledge,
-  output logic [1:0][7:0] response_data,
+  input  logic [3:0]      request,
+  input  logic [3:0][6:0] request_address,
+  input  logic [3:0]      request_write,
+  input  logic [3:0][7:0] request_data,
+  output logic [3:0]      acknowledge,
+  output logic [3:0][7:0] response_data,
   output logic            not_ready,
   output logic            input_enable,
   output logic [2:0]      max_iter,
@@ -21,9 +21,10 @@ module regfile (
   localparam logic [7:0] BLOCK_ID = 8'h4C;
   localparam logic [7:0] DESIGN_VERSION = 8'h02;
 
-  logic [1:0] request_sync;
-  logic [1:0] serve;
-  logic       serve_channel;
+  logic [3:0] request_sync;
+  logic [3:0] pending;
+  logic [3:0] serve;
+  logic [1:0] serve_channel;
   logic [6:0] address;
   logic       write;
   logic [2:0] write_value;
@@ -34,7 +35,7 @@ module regfile (
   logic       frame_discarded;
 
   sync_2ff #(
-    .WIDTH(2)
+    .WIDTH(4)
   ) u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -42,13 +43,23 @@ module regfile (
     .q    (request_sync)
   );
 
-  // one access a cycle, channel 0 first
-  assign serve[0] = request_sync[0] & !acknowledge[0];
-  assign serve[1] = request_sync[1] & !acknowledge[1] & !serve[0];
-  assign serve_channel = !serve[0];
-  assign address = serve_channel ? request_address[1] : request_address[0];
-  assign write = serve_channel ? request_write[1] : request_write[0];
-  assign write_value = serve_channel ? request_data[1][2:0] : request_data[0][2:0];
+  // one access a cycle, the lowest channel first
+  assign pending = request_sync & ~acknowledge;
+
+  always_comb begin
+    serve = '0;
+    serve_channel = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (pending[index]) begin
+        serve = 4'(1) << index;
+        serve_channel = 2'(index);
+      end
+    end
+  end
+
+  assign address = request_address[serve_channel];
+  assign write = request_write[serve_channel];
+  assign write_value = request_data[serve_channel][2:0];
 
   always_comb begin
     case (address)
@@ -110,7 +121,7 @@ module regfile (
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < 4; index++) begin
       if (serve[index]) begin
         response_data[index] <= read_value;
       end

@@ -6,12 +6,12 @@ module ring_node (
   input  logic            ring_in_mark,
   output logic [7:0]      ring_out_data,
   output logic            ring_out_mark,
-  output logic [1:0]      request,
-  output logic [1:0][6:0] request_address,
-  output logic [1:0]      request_write,
-  output logic [1:0][7:0] request_data,
-  input  logic [1:0]      acknowledge,
-  input  logic [1:0][7:0] response_data
+  output logic [3:0]      request,
+  output logic [3:0][6:0] request_address,
+  output logic [3:0]      request_write,
+  output logic [3:0][7:0] request_data,
+  input  logic [3:0]      acknowledge,
+  input  logic [3:0][7:0] response_data
 );
 
   localparam int STAGES = 5;
@@ -19,7 +19,7 @@ module ring_node (
 
   logic       clk_in_reset;
   logic       clk_ready;
-  logic [1:0] acknowledge_sync;
+  logic [3:0] acknowledge_sync;
 
   logic [STAGES-1:0][7:0] line_data;
   logic [STAGES-1:0]      line_mark;
@@ -31,13 +31,12 @@ module ring_node (
   logic       write_hold;
   logic [7:0] data_hold;
   logic       frame_claimed;
-  logic       frame_channel;
-  logic       channel;
-  logic [1:0] done;
+  logic [1:0] frame_channel;
+  logic [3:0] done;
 
   logic [STAGES-1:PARSE+1] tag_status;
   logic [STAGES-1:PARSE+1] tag_acted;
-  logic [STAGES-1:PARSE+1] tag_channel;
+  logic [STAGES-1:PARSE+1][1:0] tag_channel;
   logic [STAGES-1:PARSE+2] tag_replace;
   logic                    tag_byte2;
 
@@ -46,12 +45,14 @@ module ring_node (
   logic       frame_byte1;
   logic       frame_byte2;
   logic       frame_byte3;
-  logic [1:0] channel_idle;
+  logic [3:0] channel_idle;
+  logic       channel_free;
+  logic [1:0] channel;
   logic       claim_read;
   logic       claim_write;
   logic       claim;
-  logic [1:0] done_now;
-  logic       out_channel;
+  logic [3:0] done_now;
+  logic [1:0] out_channel;
   logic       access_done;
   logic [7:0] out_data;
 
@@ -66,7 +67,7 @@ module ring_node (
   assign clk_ready = !clk_in_reset;
 
   sync_2ff #(
-    .WIDTH(2)
+    .WIDTH(4)
   ) u_acknowledge_sync (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),
@@ -112,27 +113,38 @@ module ring_node (
 
   // a read starts at byte 1, because it has no side effect and its data must be back for byte 2.
   // a write starts only once byte 3 shows that the frame is whole.
+  // A handshake holds its channel for six ring_clk cycles while clk runs, and claims come at
+  // least two cycles apart, so at most three channels are busy at a claim and a fourth is free.
   assign channel_idle = ~request & ~acknowledge_sync;
-  assign claim_read = frame_byte1 & !parse_data[7] & clk_ready & channel_idle[channel];
-  assign claim_write = frame_byte3 & write_hold & clk_ready & channel_idle[channel];
+  assign channel_free = |channel_idle;
+
+  always_comb begin
+    channel = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (channel_idle[index]) begin
+        channel = 2'(index);
+      end
+    end
+  end
+
+  assign claim_read = frame_byte1 & !parse_data[7] & clk_ready & channel_free;
+  assign claim_write = frame_byte3 & write_hold & clk_ready & channel_free;
   assign claim = claim_read | claim_write;
 
-  // two handshake channels used in turn, so that frames can follow each other at full rate
+  // an access takes the lowest idle channel, so that a claim finds one whatever frames came before
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= '0;
       done <= '0;
-      channel <= 1'b0;
       frame_claimed <= 1'b0;
-      frame_channel <= 1'b0;
+      frame_channel <= 2'd0;
     end else begin
-      channel <= channel ^ claim;
       if (!parse_mark && byte_index == 3'd1) begin
         frame_claimed <= claim_read;
         frame_channel <= channel;
       end
-      for (int index = 0; index < 2; index++) begin
-        if (claim && channel == 1'(index)) begin
+      for (int index = 0; index < 4; index++) begin
+        if (claim && channel == 2'(index)) begin
           request[index] <= 1'b1;
           done[index] <= 1'b0;
         end else if (request[index] && (acknowledge_sync[index] || !clk_ready)) begin
@@ -144,14 +156,18 @@ module ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (claim && channel == 1'(index)) begin
+    for (int index = 0; index < 4; index++) begin
+      if (claim && channel == 2'(index)) begin
         request_address[index] <= claim_read ? parse_data[6:0] : address_hold;
         request_write[index] <= claim_write;
         request_data[index] <= data_hold;
       end
     end
   end
+
+  // no access is refused for want of a channel while clk runs
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+    ((frame_byte1 && !parse_data[7]) || (frame_byte3 && write_hold)) && clk_ready |-> channel_free);
 
   // tags of the bytes that leave changed
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
