@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=order", "+test=backpressure", "+test=reset_clk", "+test=reset_ring", "+test=reset_tap", "+test=registers", "+test=tap", "+test=bist", "+test=bist_traffic", "+test=limit", "+test=framing", "+test=bist_grant", "+test=ring_abandon"]
+    "plusargs": ["+test=workload", "+test=order", "+test=backpressure", "+test=reset_clk", "+test=reset_ring", "+test=reset_tap", "+test=registers", "+test=tap", "+test=bist", "+test=bist_traffic", "+test=limit", "+test=framing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",

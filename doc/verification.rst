@@ -270,7 +270,17 @@ Checks made in every run:
        waiting, 0x00 when empty. ``FRAMES_IN``, ``FRAMES_OUT``,
        ``FRAMES_DROPPED`` and ``FRAMES_FAILED`` match the bench's counts.
        Five single frames sent one after another each make exactly one
-       ``STATUS`` busy bit high, in round-robin order
+       ``STATUS`` busy bit high, in round-robin order. Then, from 1,000
+       ``clk`` cycles later, a ``MAX_ITER`` write of 5, frames cut short by
+       a marker and a whole ``MAX_ITER`` read are sent back to back with hop
+       count 0. The cut frames are one read cut after byte 1, directly after
+       the write or one idle byte later, one read cut after byte 2, and two
+       reads cut after byte 1 with 0, 1 or 2 idle bytes between them,
+       directly after the write or 8 idle bytes later (two idle bytes make
+       the first read whole). Each of the nine cases runs three times from
+       an idle node with ``MAX_ITER`` at 7. Every cut frame gets no reply,
+       every whole frame is done, the last read returns 5 in byte 2, and
+       ``MAX_ITER`` reads 5 afterwards
      -
    * - ``tap``
      - ``IDCODE`` after ``trst_n``, after loading 0001, after five ``tms``
@@ -294,7 +304,14 @@ Checks made in every run:
        captures the last accepted mask in bits 17:0 and 0 in bit 18: all
        memories after the ignored request, the pair after its run, and
        0x0AB05 after five ``tms`` highs that follow its run. Then a frame
-       decodes
+       decodes. Then, with the block idle, BIST of all 18 memories is
+       requested again 25 times, and the first beat of an ``iters`` frame
+       is offered at one of the 25 ``clk`` edges from the first after the
+       ``tck`` edge that ends Update-DR, one edge for each try. Each try
+       waits for the run and the frame to finish. Every frame must decode
+       correctly, either before the run or after it, every run must pass,
+       ``FRAMES_IN`` counts 25 more, and the memory port assertions must
+       stay silent
      - ``bist_cycles``
    * - ``bist_traffic``
      - four ``low_snr`` frames keep the cores busy, a fifth frame waits in
@@ -318,27 +335,6 @@ Checks made in every run:
        offering it and finishes it after the release: that frame is
        dropped, the next one decodes with sequence number 0, and the
        counters read 1 and 1
-     -
-   * - ``bist_grant``
-     - with the block idle, BIST of all 18 memories is requested from the
-       TAP and the first beat of an ``iters`` frame is offered at one of the
-       25 ``clk`` edges from the first after the ``tck`` edge that ends
-       Update-DR, one edge for each try. Each try waits for the run and the
-       frame to finish. Every frame must decode correctly, either before the
-       run or after it, every run must pass, ``FRAMES_IN`` reads 25 at the
-       end, and the memory port assertions must stay silent
-     -
-   * - ``ring_abandon``
-     - from 1,000 ``clk`` cycles after the resets, a ``MAX_ITER`` write of 5,
-       frames cut short by a marker and a whole ``MAX_ITER`` read are sent
-       back to back with hop count 0. The cut frames are one read cut after
-       byte 1, directly after the write or one idle byte later, one read cut
-       after byte 2, and two reads cut after byte 1 with 0, 1 or 2 idle
-       bytes between them, directly after the write or 8 idle bytes later
-       (two idle bytes make the first read whole). Each of the nine cases
-       runs three times from an idle node with ``MAX_ITER`` at 7. Every cut
-       frame gets no reply, every whole frame is done, the last read
-       returns 5 in byte 2, and ``MAX_ITER`` reads 5 afterwards
      -
 
 Figures

@@ -1328,8 +1328,9 @@ module ldpc_top_tb;
   // requests BIST. The beat must either be held off until the run ends or be decoded before it.
   task automatic test_bist_grant();
     realtime update_time;
+    int frames_before = frames_out;
     load_set(ITERS);
-    watchdog_cycles = 400000;
+    watchdog_cycles = cycle + 400000;
     for (int offset = 0; offset < 25; offset++) begin
       int frame = offset % set_frames[ITERS];
       fork
@@ -1347,12 +1348,12 @@ module ldpc_top_tb;
       join
       bist_wait(20000);
       bist_check(ALL_MEMORIES, 5120, 11999);
-      wait_frames_out(offset + 1, 8000);
+      wait_frames_out(frames_before + offset + 1, 8000);
       $display("bist_grant: first beat offered at edge %0d after the Update-DR, taken %0.1f ns after it, BIST run of %0d cycles",
                offset, first_beat_time[$] - update_time, bist_cycles);
       wait_clk(20);
     end
-    reg_expect(7'h05, 8'd25, "FRAMES_IN after the BIST grants");
+    reg_expect(7'h05, 8'(frames_before + 25), "FRAMES_IN after the BIST grants");
   endtask
 
   // Register frames cut short by a marker, back to back on the ring with a MAX_ITER write before
@@ -1377,7 +1378,7 @@ module ldpc_top_tb;
     logic [7:0] reply;
     logic [7:0] expected_status;
     longint deadline;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
 
     // microseconds after the resets, with clk running
     wait_clk(1000);
@@ -1835,14 +1836,18 @@ module ldpc_top_tb;
       "reset_clk": test_reset_clk();
       "reset_ring": test_reset_ring();
       "reset_tap": test_reset_tap();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_ring_abandon();
+      end
       "tap": test_tap();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_grant();
+      end
       "bist_traffic": test_bist_traffic();
       "limit": test_limit();
       "framing": test_framing();
-      "bist_grant": test_bist_grant();
-      "ring_abandon": test_ring_abandon();
       "discard_flag": test_discard_flag();
       default: fail({"unknown test ", test_name});
     endcase
