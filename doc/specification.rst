@@ -378,7 +378,7 @@ Top level
      - AXI4-Stream master, 8 bits, 64 beats a frame, status in TUSER, with
        its register slice at the east edge
    * - ``ring_node``, ``regfile``
-     - ring protocol on ``ring_clk`` and registers on ``clk``, with four
+     - ring protocol on ``ring_clk`` and registers on ``clk``, with three
        channels of four-phase request and acknowledge handshake between
        them, each access taking the lowest idle one
    * - ``tap``, ``bist_ctrl``

@@ -109,12 +109,12 @@ module ldpc_top (
   logic [7:0]  frames_failed;
 
   // registers and test
-  logic [3:0]      ring_request;
-  logic [3:0][6:0] ring_request_address;
-  logic [3:0]      ring_request_write;
-  logic [3:0][7:0] ring_request_data;
-  logic [3:0]      ring_acknowledge;
-  logic [3:0][7:0] ring_response_data;
+  logic [2:0]      ring_request;
+  logic [2:0][6:0] ring_request_address;
+  logic [2:0]      ring_request_write;
+  logic [2:0][7:0] ring_request_data;
+  logic [2:0]      ring_acknowledge;
+  logic [2:0][7:0] ring_response_data;
   logic            clk_not_ready;
   logic            bist_request;
   logic [17:0]     bist_mask;

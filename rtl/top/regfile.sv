@@ -1,12 +1,12 @@
 module regfile (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [3:0]      request,
-  input  logic [3:0][6:0] request_address,
-  input  logic [3:0]      request_write,
-  input  logic [3:0][7:0] request_data,
-  output logic [3:0]      acknowledge,
-  output logic [3:0][7:0] response_data,
+  input  logic [2:0]      request,
+  input  logic [2:0][6:0] request_address,
+  input  logic [2:0]      request_write,
+  input  logic [2:0][7:0] request_data,
+  output logic [2:0]      acknowledge,
+  output logic [2:0][7:0] response_data,
   output logic            not_ready,
   output logic            input_enable,
   output logic [2:0]      max_iter,
@@ -21,9 +21,9 @@ module regfile (
   localparam logic [7:0] BLOCK_ID = 8'h4C;
   localparam logic [7:0] DESIGN_VERSION = 8'h02;
 
-  logic [3:0] request_sync;
-  logic [3:0] pending;
-  logic [3:0] serve;
+  logic [2:0] request_sync;
+  logic [2:0] pending;
+  logic [2:0] serve;
   logic [1:0] serve_channel;
   logic [6:0] address;
   logic       write;
@@ -35,7 +35,7 @@ module regfile (
   logic       frame_discarded;
 
   sync_2ff #(
-    .WIDTH(4)
+    .WIDTH(3)
   ) u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -49,9 +49,9 @@ module regfile (
   always_comb begin
     serve = '0;
     serve_channel = 2'd0;
-    for (int index = 3; index >= 0; index--) begin
+    for (int index = 2; index >= 0; index--) begin
       if (pending[index]) begin
-        serve = 4'(1) << index;
+        serve = 3'(1) << index;
         serve_channel = 2'(index);
       end
     end
@@ -121,7 +121,7 @@ module regfile (
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 3; index++) begin
       if (serve[index]) begin
         response_data[index] <= read_value;
       end

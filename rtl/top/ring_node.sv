@@ -6,12 +6,12 @@ module ring_node (
   input  logic            ring_in_mark,
   output logic [7:0]      ring_out_data,
   output logic            ring_out_mark,
-  output logic [3:0]      request,
-  output logic [3:0][6:0] request_address,
-  output logic [3:0]      request_write,
-  output logic [3:0][7:0] request_data,
-  input  logic [3:0]      acknowledge,
-  input  logic [3:0][7:0] response_data
+  output logic [2:0]      request,
+  output logic [2:0][6:0] request_address,
+  output logic [2:0]      request_write,
+  output logic [2:0][7:0] request_data,
+  input  logic [2:0]      acknowledge,
+  input  logic [2:0][7:0] response_data
 );
 
   localparam int STAGES = 5;
@@ -19,7 +19,7 @@ module ring_node (
 
   logic       clk_in_reset;
   logic       clk_ready;
-  logic [3:0] acknowledge_sync;
+  logic [2:0] acknowledge_sync;
 
   logic [STAGES-1:0][7:0] line_data;
   logic [STAGES-1:0]      line_mark;
@@ -32,7 +32,7 @@ module ring_node (
   logic [7:0] data_hold;
   logic       frame_claimed;
   logic [1:0] frame_channel;
-  logic [3:0] done;
+  logic [2:0] done;
 
   logic [STAGES-1:PARSE+1] tag_status;
   logic [STAGES-1:PARSE+1] tag_acted;
@@ -45,13 +45,13 @@ module ring_node (
   logic       frame_byte1;
   logic       frame_byte2;
   logic       frame_byte3;
-  logic [3:0] channel_idle;
+  logic [2:0] channel_idle;
   logic       channel_free;
   logic [1:0] channel;
   logic       claim_read;
   logic       claim_write;
   logic       claim;
-  logic [3:0] done_now;
+  logic [2:0] done_now;
   logic [1:0] out_channel;
   logic       access_done;
   logic [7:0] out_data;
@@ -67,7 +67,7 @@ module ring_node (
   assign clk_ready = !clk_in_reset;
 
   sync_2ff #(
-    .WIDTH(4)
+    .WIDTH(3)
   ) u_acknowledge_sync (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),
@@ -114,13 +114,13 @@ module ring_node (
   // a read starts at byte 1, because it has no side effect and its data must be back for byte 2.
   // a write starts only once byte 3 shows that the frame is whole.
   // A handshake holds its channel for six ring_clk cycles while clk runs, and claims come at
-  // least two cycles apart, so at most three channels are busy at a claim and a fourth is free.
+  // least two cycles apart, so at most two channels are busy at a claim and a third is idle.
   assign channel_idle = ~request & ~acknowledge_sync;
   assign channel_free = |channel_idle;
 
   always_comb begin
     channel = 2'd0;
-    for (int index = 3; index >= 0; index--) begin
+    for (int index = 2; index >= 0; index--) begin
       if (channel_idle[index]) begin
         channel = 2'(index);
       end
@@ -143,7 +143,7 @@ module ring_node (
         frame_claimed <= claim_read;
         frame_channel <= channel;
       end
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < 3; index++) begin
         if (claim && channel == 2'(index)) begin
           request[index] <= 1'b1;
           done[index] <= 1'b0;
@@ -156,7 +156,7 @@ module ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 3; index++) begin
       if (claim && channel == 2'(index)) begin
         request_address[index] <= claim_read ? parse_data[6:0] : address_hold;
         request_write[index] <= claim_write;
