@@ -11,31 +11,9 @@ set ::env(HOLD_SLACK_MARGIN) 0.05
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
-# Sign-off extracts with the same rules and then scales every capacitance by
-# 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF
-# files), so each corner here reads a copy with that unit. On release 1.3's
-# final top the copies equal sign-off's files but for the date.
+# every corner reads the routed extraction at sign-off's capacitance
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-set ::capacitance_scale {slow 1.12 fast 0.88}
 define_process_corner -ext_model_index 0 X
-proc extract_again {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  foreach corner $::env(CORNERS) {
-    set unit "*C_UNIT [dict get $::capacitance_scale $corner] PF"
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit scaled]} {
-      utl::error FLW 969 "$spef has no C_UNIT of 1 PF to scale"
-    }
-    set corner_spef [file rootname $spef]_$corner.spef
-    set file [open $corner_spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $corner_spef
-  }
-}
 extract_again $spef
 
 set before [pin_snapshot $block]

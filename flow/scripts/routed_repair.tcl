@@ -1,6 +1,7 @@
 # Procedures of the routed repairs at both levels: the pins of every net before
-# a repair, the memory inputs whose drivers are made stronger, and the nets
-# whose pins changed or moved, which lose their wires to be routed again.
+# a repair, the memory inputs whose drivers are made stronger, the nets whose
+# pins changed or moved, which lose their wires to be routed again, and the
+# extraction that each corner reads.
 
 proc net_pins {net} {
   set pins {}
@@ -78,5 +79,30 @@ proc route_changed {block before} {
   detailed_route {*}$route_args
   if {[repair_antennas]} {
     detailed_route {*}$route_args
+  }
+}
+
+# Sign-off extracts with the same rules and then scales every capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF
+# files), so each corner here reads a copy with that unit. On release 1.3's
+# final top the copies equal sign-off's files but for the date. The caller
+# defines the extraction corner once.
+set ::capacitance_scale {slow 1.12 fast 0.88}
+proc extract_again {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $::env(CORNERS) {
+    set unit "*C_UNIT [dict get $::capacitance_scale $corner] PF"
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text $unit scaled]} {
+      utl::error FLW 969 "$spef has no C_UNIT of 1 PF to scale"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $corner_spef
   }
 }
