@@ -196,6 +196,13 @@ new frame, and the earlier one is not acted on. ``ring_out_data`` and
 ``ring_out_mark`` are 0 from the assertion of ``ring_rst_n`` until the first
 byte that arrived after the release leaves.
 
+If ``clk`` stops while ``rst_n`` is high, bytes 1 and 2 of every access
+leave unchanged and byte 3 with bit 1 set and bit 0 clear, and the access
+waits in one of the node's three handshake channels to ``clk``. Waiting
+accesses are made once ``clk`` runs again, in the order of arrival unless
+``clk`` stopped within six ``ring_clk`` cycles of an earlier access, and an
+access that arrives while all three channels wait is not made.
+
 Registers
 =========
 

@@ -280,7 +280,11 @@ Checks made in every run:
        the first read whole). Each of the nine cases runs three times from
        an idle node with ``MAX_ITER`` at 7. Every cut frame gets no reply,
        every whole frame is done, the last read returns 5 in byte 2, and
-       ``MAX_ITER`` reads 5 afterwards
+       ``MAX_ITER`` reads 5 afterwards. Last, four writes sent back to back
+       with ``clk`` held low and ``rst_n`` high (``CONTROL`` 0, then
+       ``MAX_ITER`` 2, 4 and 6) must all leave not ready, and once ``clk``
+       runs again ``CONTROL`` reads 0 and ``MAX_ITER`` 4, so the first three
+       are made in order and the fourth is not
      -
    * - ``tap``
      - ``IDCODE`` after ``trst_n``, after loading 0001, after five ``tms``

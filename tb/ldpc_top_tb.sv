@@ -80,6 +80,7 @@ module ldpc_top_tb;
   longint cycle = 0;
   longint watchdog_cycles = 100000;
   bit judging = 1'b0;
+  bit clk_stopped = 1'b0;
 
   task automatic fail(string message);
     errors++;
@@ -94,7 +95,7 @@ module ldpc_top_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = !clk && !clk_stopped;
   end
 
   initial begin
@@ -1452,6 +1453,71 @@ module ldpc_top_tb;
       end
   endtask
 
+  // Four register writes sent back to back while clk is held low out of reset. The first three
+  // wait in the three channels and are made once clk runs again, and the fourth finds no channel.
+  task automatic test_ring_clk_stopped();
+    logic [8:0] bytes [$] = '{9'h100, 9'h082, 9'h000, 9'h0A0,
+                              9'h100, 9'h083, 9'h002, 9'h0A4,
+                              9'h100, 9'h083, 9'h004, 9'h0A8,
+                              9'h100, 9'h083, 9'h006, 9'h0AC};
+    int tags [$];
+    int result;
+    logic [7:0] status;
+    logic [7:0] expected_status;
+    longint deadline;
+    watchdog_cycles = cycle + 20000;
+
+    // idle node, CONTROL and MAX_ITER at their reset values
+    reg_write(7'h03, 8'h07);
+    reg_expect(7'h02, 8'h01, "CONTROL before clk stops");
+    reg_expect(7'h03, 8'h07, "MAX_ITER before clk stops");
+    ring_background = 1'b0;
+    while (ring_queue.size() != 0)
+      @(negedge ring_clk);
+    repeat (10)
+      @(negedge ring_clk);
+
+    // clk low from here, rst_n high
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    repeat (4)
+      @(negedge ring_clk);
+    ring_send(bytes, tags);
+    deadline = ring_sample + bytes.size() + 20;
+    while (!ring_result.exists(tags[$]) && ring_sample < deadline)
+      @(negedge ring_clk);
+
+    // every write leaves not ready with byte 2 unchanged, the first three too
+    foreach (tags[f]) begin
+      result = ring_result.exists(tags[f]) ? ring_result[tags[f]] : 0;
+      status = ring_status.exists(tags[f]) ? ring_status[tags[f]] : 8'h00;
+      expected_status = {bytes[4 * f + 3][7:2], 2'b10};
+      if (result != 2 || status !== expected_status)
+        fail($sformatf("write %0d with clk stopped gave result %0d, status %h, expected not ready and %h", f, result,
+                       status, expected_status));
+    end
+    repeat (20)
+      @(negedge ring_clk);
+
+    // The first write must have been made, and MAX_ITER must hold the third write's value, so the
+    // second was not made after the third and the fourth was not made at all.
+    clk_stopped = 1'b0;
+    wait_clk(20);
+    repeat (10)
+      @(negedge ring_clk);
+    reg_expect(7'h02, 8'h00, "CONTROL after clk runs again");
+    reg_expect(7'h03, 8'h04, "MAX_ITER after clk runs again");
+    $display("ring_clk_stopped: replies %h %h %h %h, CONTROL and MAX_ITER checked once clk runs",
+             ring_status[tags[0]], ring_status[tags[1]], ring_status[tags[2]], ring_status[tags[3]]);
+
+    // back to reset values
+    ring_background = 1'b1;
+    reg_write(7'h02, 8'h01);
+    reg_write(7'h03, 8'h07);
+    reg_expect(7'h02, 8'h01, "CONTROL after the clk stop");
+    reg_expect(7'h03, 8'h07, "MAX_ITER after the clk stop");
+  endtask
+
   // clk edges from an access's start in clk to the register file taking it, for the log only
   localparam int CROSSING = 2;
 
@@ -1839,6 +1905,7 @@ module ldpc_top_tb;
       "registers": begin
         test_registers();
         test_ring_abandon();
+        test_ring_clk_stopped();
       end
       "tap": test_tap();
       "bist": begin
