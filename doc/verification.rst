@@ -280,7 +280,11 @@ Checks made in every run:
        the first read whole). Each of the nine cases runs three times from
        an idle node with ``MAX_ITER`` at 7. Every cut frame gets no reply,
        every whole frame is done, the last read returns 5 in byte 2, and
-       ``MAX_ITER`` reads 5 afterwards
+       ``MAX_ITER`` reads 5 afterwards. Last, four writes sent back to back
+       with ``clk`` held low and ``rst_n`` high (``CONTROL`` 0, then
+       ``MAX_ITER`` 2, 4 and 6) must all leave not ready, and once ``clk``
+       runs again ``CONTROL`` reads 0 and ``MAX_ITER`` 4, so the first three
+       are made in order and the fourth is not
      -
    * - ``tap``
      - ``IDCODE`` after ``trst_n``, after loading 0001, after five ``tms``
@@ -810,9 +814,11 @@ RTL assertions
 --------------
 
 The RTL contains immediate assertions of the SRAM datasheet rules
-(``sram_port_rules``) and concurrent assertions of the check loop and the
-memory pins (``core_ctrl``). The sign-off bench is built without
-``--assert``, so the project's own script checks them. It builds each bench with Verilator and ``--assert``, the kit's
+(``sram_port_rules``), concurrent assertions of the check loop and the
+memory pins (``core_ctrl``) and one of the ring node's channels
+(``ring_node``). Sign-off's bench reports a failed assertion too, and the
+project's own script runs them with the kit's memory models. It builds each
+bench with Verilator and ``--assert``, the kit's
 behavioural SRAM models under ``FUNCTIONAL`` and a simulation model of the
 clock gate cell (``scripts/models/sg13g2_slgcp_1.v``), and runs every
 ``plusargs`` entry at ``+period_ns=8.695``. A run fails on an assertion

@@ -165,9 +165,13 @@ module ring_node (
     end
   end
 
-  // no access is refused for want of a channel while clk runs
+  // No access is refused for want of a channel while clk runs. A request or an acknowledge
+  // held for four ring_clk cycles, one more than a handshake takes, shows that clk has stopped.
   assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
-    ((frame_byte1 && !parse_data[7]) || (frame_byte3 && write_hold)) && clk_ready |-> channel_free);
+    ((frame_byte1 && !parse_data[7]) || (frame_byte3 && write_hold)) && clk_ready
+    && !(|(request & $past(request) & $past(request, 2) & $past(request, 3)))
+    && !(|(acknowledge_sync & $past(acknowledge_sync) & $past(acknowledge_sync, 2) & $past(acknowledge_sync, 3)))
+    |-> channel_free);
 
   // tags of the bytes that leave changed
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
