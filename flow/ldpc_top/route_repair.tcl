@@ -61,7 +61,9 @@ proc room {means bounds} {
 }
 
 # cells that each balance may resize: a root, the delay cells ahead of it,
-# and for clk the buffers that the top's root drives
+# and the buffers that the top's root or the ring's root drives. A delay
+# cell's smallest step moved main's ring_clk by 0.29 ns at the slow corner,
+# and a buffer below the ring's root by 0.018 ns.
 proc delay_chain {inst} {
   set chain [list $inst]
   set net [[$inst findITerm A] getNet]
@@ -72,9 +74,11 @@ proc delay_chain {inst} {
   return $chain
 }
 set chains [dict create clk [delay_chain [$block findInst clock_top_feed]] ring_clk [delay_chain [$block findInst clock_ring_root]]]
-foreach iterm [[[[$block findInst clock_top_root] findITerm X] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend chains clk [$iterm getInst]
+foreach {clock root} {clk clock_top_root ring_clk clock_ring_root} {
+  foreach iterm [[[[$block findInst $root] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend chains $clock [$iterm getInst]
+    }
   }
 }
 set buffers [lmap name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
@@ -108,10 +112,11 @@ proc balance_step {clock chain buffers delays bounds} {
 
 # Each resizing is judged on the extraction before it, and the routes that
 # follow move the means again (trial 16: 3.110 ns judged, 3.136 ns at
-# sign-off), so each round resizes at most one cell of each clock and is
-# routed and extracted before the next. Four rounds left main's clk 0.05 ns
-# over its bound (3.209 to 3.169 ns), so up to eight are run, while a clock
-# has less than 0.010 ns of room.
+# sign-off), so a round resizes one cell of each clock and is routed and
+# extracted before the next. A clock still more than 0.030 ns outside its
+# bounds takes further resizings in the same round, up to four: main's clk
+# came from the tree stage 0.22 ns over and used all eight rounds (3.343 to
+# 3.119 ns). Rounds run while a clock has less than 0.010 ns of room.
 foreach clock {clk ring_clk} {
   set start_means($clock) [signoff_means $clock]
   set resized($clock) 0
@@ -122,10 +127,11 @@ for {set round 0} {$round < 8} {incr round} {
   set changed 0
   foreach clock {clk ring_clk} {
     set clock_bounds [dict get $bounds $clock]
-    if {[room [signoff_means $clock] $clock_bounds] >= 0.010} continue
-    if {[balance_step $clock [dict get $chains $clock] $buffers $delays $clock_bounds]} {
+    for {set step 0} {$step < 4 && [room [signoff_means $clock] $clock_bounds] < 0.010} {incr step} {
+      if {![balance_step $clock [dict get $chains $clock] $buffers $delays $clock_bounds]} break
       incr resized($clock)
       incr changed
+      if {[room [signoff_means $clock] $clock_bounds] >= -0.030} break
     }
   }
   if {$changed == 0} {
