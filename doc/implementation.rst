@@ -336,8 +336,13 @@ at both corners, repairs slew and hold with the flow's margins, and routes
 again only the nets whose pins changed or moved. A small buffer that drives a
 memory input is then swapped for ``sg13g2_buf_4`` where the slew there is
 past 85% of the limit, or where the repair made or changed the net, whose
-extracted parasitics are then missing or stale. The final report and GDS of
-variant ``eco`` are the core's sign-off layout.
+extracted parasitics are then missing or stale. Routing changes the
+repaired nets' wires, and a memory's hold time rises as its input slew
+falls, so the routed core is then extracted as sign-off extracts (the kit's
+rules, the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one) and hold is repaired again, for up to four rounds, each routed
+before the next (FLW-997). The final report and GDS of variant ``eco`` are
+the core's sign-off layout.
 
 Core port budgets
 =================
@@ -603,14 +608,12 @@ the straps to the stripes and to the TopMetal2 straps above. pdngen reports
 four crossings in the memories' control columns where a strap overlaps a
 pin by less than a via, and leaves them without one. ``check_power_grid`` finds every shape of both nets connected.
 
-The taps are twelve per rail, on TopMetal2, three on each side of the die
-(``flow/ldpc_top/supply_taps.tcl``). Each is a pin 60 um long, the size of a
-bump. On the north and south edges they stand on that net's ring side over
-the spine, at 300 um steps from the spine's centre line, VDD 50 um west and
-VSS 50 um east of each step, and the current runs north and south on the
-spine's TopMetal1 straps. On the west and east edges they end the TopMetal2
-straps nearest the centre lines of the two core rows and of the channel, so
-that the current reaches the outer cores from both ends of their straps.
+The taps are six per rail on TopMetal2, three on the north edge and three
+on the south edge (``flow/ldpc_top/supply_taps.tcl``). Each is a pin 60 um
+long, the size of a bump, on that net's ring side over the spine, at 300 um
+steps from the spine's centre line, VDD 50 um west and VSS 50 um east of each
+step. The current runs north and south on the spine's TopMetal1 straps and
+then east and west on the TopMetal2 straps to the cores.
 
 .. list-table::
    :header-rows: 1
@@ -727,18 +730,22 @@ next. Each match stops at or short of its target, adding the largest delay
 cells first and then smaller ones down to ``sg13g2_buf_1``, and then resizes
 its cells, one at a time, to land nearest short of the target.
 
-The routed repair then balances ``clk``'s mean port-register arrival on the
-extraction (``flow/ldpc_top/route_repair.tcl``). It extracts as sign-off
+The routed repair then balances the mean port-register arrivals of ``clk``
+and ``ring_clk`` on the extraction (``flow/ldpc_top/route_repair.tcl``). It extracts as sign-off
 does, with the kit's rules and the capacitance scaled by 1.12 at the slow
 corner and 0.88 at the fast one, and takes sign-off's own mean
 (``mean_clock_arrival``, every register and latch of the clock, midway
 between early and late), so on release 1.3's final top it reads sign-off's
-figures exactly (``runs/extraction.rst``). The feed, its delay cells and the
-buffers that the top's root drives are resized one at a time, each routed
-and extracted before the next, until sign-off's slow and fast means lie at
-least 10 ps inside release 1.2's 0.05 ns (up to four resizings). The log
-gives the means of ``clk`` and ``ring_clk`` after the routed check
-(FLW-968). The whole routed repair, hold and the slew check included, reads
+figures exactly (``runs/extraction.rst``). For ``clk`` the feed, its delay
+cells and the buffers that the top's root drives are resized, for
+``ring_clk`` the ring's root, its delay cells and the buffers below it. Each
+round resizes one cell of each clock, or up to four while a clock lies more
+than 30 ps outside its bounds, and is routed and extracted before the next,
+for up to eight rounds, until the slow, typical and fast means lie at least
+10 ps inside release 1.2's 0.05 ns. The flow has no typical corner, so the
+typical mean is read between the fast and slow ones at release 1.2's
+proportion. The log gives each clock's resizings and means (FLW-967) and the
+means after the routed check (FLW-968). The whole routed repair, hold and the slew check included, reads
 this extraction.
 Delay sits on the common path, so the derates between the top's registers
 cost little. Up to release 1.3's attempt 3 the output slice was set up to

@@ -74,20 +74,20 @@ route_changed $block $before
 # the memories' inputs, whose hold times rise as the slew falls: u_post_lo's
 # A_ADDR[0] read +0.040 ns before the repair and -0.049 ns at sign-off, its
 # wire rerouted from 150 to 106 fF. Hold is therefore repaired again on the
-# routed extraction at sign-off's capacitance, for up to three rounds, and
+# routed extraction at sign-off's capacitance, for up to four rounds, and
 # the router runs once more after a last round that only extracted, since
 # the extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 set spef $::env(RESULTS_DIR)/5_4_eco_repair.spef
 set routed_last 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   extract_again $spef
   set cells [llength [$block getInsts]]
   set before [pin_snapshot $block]
   global_route -start_incremental
   repair_timing_helper -hold
   set added [expr {[llength [$block getInsts]] - $cells}]
-  utl::info FLW 997 "routed hold check $round: $added hold buffers"
+  utl::info FLW 997 "routed hold check $round: $added cells added"
   if {$added == 0} {
     global_route -end_incremental
     set routed_last 0
@@ -99,7 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set routed_last 1
 }
 if {$routed_last} {
-  utl::warn FLW 998 "routed hold check: the last of [expr {$round - 1}] rounds added buffers, and no check read the result"
+  utl::warn FLW 998 "routed hold check: the last of [expr {$round - 1}] rounds added cells, and no check read the result"
 } else {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
