@@ -6,10 +6,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
-source $::env(LEVEL_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+source $::env(LEVEL_SDC_FILE)
 
 source $::env(PROJECT_ROOT)/flow/scripts/routed_repair.tcl
 

@@ -86,7 +86,7 @@ proc route_changed {block before} {
 # 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF
 # files), so each corner here reads a copy with that unit. On release 1.3's
 # final top the copies equal sign-off's files but for the date. The caller
-# defines the extraction corner once.
+# defines the extraction corner once and sets ::clock_tree_built.
 set ::capacitance_scale {slow 1.12 fast 0.88}
 proc extract_again {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -105,4 +105,9 @@ proc extract_again {spef} {
     close $file
     read_spef -corner $corner $corner_spef
   }
+
+  # Port budgets count from the register nearest the mean clock arrival, which
+  # the extraction moves. Chosen before it, on the core's repair at main, that
+  # register left 15 input-port hold misses of up to 0.010 ns unseen.
+  source $::env(LEVEL_SDC_FILE)
 }
