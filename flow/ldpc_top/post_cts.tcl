@@ -367,12 +367,8 @@ set target [expr {[mean_arrival [get_pins u_core*/clk]] + $core_middle}]
 # window is about 0.05 ns wide; here the sizing reads 0.137 ns short of
 # sign-off (trial 13: the sinks 0.020 ns earlier here, 0.157 ns there), so
 # the sinks are matched 0.40 ns later (trial 14, 0.38 ns and the feed 0.019 ns
-# short: 3.081, 1.963 and 1.330 ns). ring_clk, matched at the fast corner,
-# follows clk's view here, which runs early of sign-off's by as much: matched
-# 0.06 ns earlier than clk's sinks (trial 14) it read 3.443, 2.164 and
-# 1.471 ns, about 0.03 ns early, and it is matched 0.03 ns earlier.
+# short: 3.081, 1.963 and 1.330 ns).
 set top_offset 0.40
-set ring_offset -0.03
 set target [expr {$target + $top_offset}]
 # The feed is matched on the top root's sinks, because the slice's are
 # matched after it on their own root: with them (attempt 3) the root's 705
@@ -407,13 +403,18 @@ foreach pin $slice_sinks {
 }
 utl::info FLW 951 [format "output slice: setup slack %.3f ns here, matched with the rest" $slice_slack]
 
-# ring_clk is matched to the top's clk sinks at the fast corner (the earliest
-# arrivals), because in shift the two are in phase and the paths between the
-# ring node and the register file then bind on hold.
-set top_sinks [register_pins [[[$block findInst clock_top_feed] findITerm X] getNet]]
+# ring_clk is matched at the fast corner on its own goal. It followed clk's
+# sinks here until main's layout, whose routed balance moved clk 0.22 ns
+# (slow) while ring_clk, which it moves in steps of 0.018 ns, stayed 0.057 ns
+# over its bound. This tree scales 2.34 times from fast to slow (main's two
+# runs, against release 1.2's 2.30), so both means lie within 0.05 ns of
+# release 1.2's for a fast mean of 1.475 to 1.518 ns, and this stage reads
+# the fast mean 0.016 to 0.021 ns later than sign-off: it is matched to
+# 1.514 ns. In shift clk and ring_clk are in phase, and the paths between the
+# ring node and the register file are repaired for hold in that mode.
 set ring_root [$block findInst clock_ring_root]
 set ring_sinks [register_pins [[$ring_root findITerm X] getNet]]
-set ring_target [expr {[mean_arrival $top_sinks min] + $ring_offset}]
+set ring_target 1.514
 match_delay $ring_root A $ring_sinks $ring_target min 1
 finish_match $ring_root A $ring_sinks $ring_target min
 foreach gate [$block getInsts] {
