@@ -148,6 +148,21 @@ foreach clock {clk ring_clk} {
     $clock $resized($clock) [llength [dict get $chains $clock]] {*}$start_means($clock) {*}[signoff_means $clock]]
 }
 
+# The balance moves clk's sinks against ring_clk's, and in shift the two are
+# timed in phase: on main's layout it took clk 0.094 ns earlier and ring_clk
+# 0.022 ns later at the fast corner, and sign-off read -0.050 ns of shift hold
+# from the register file's acknowledges to the ring node. Hold is therefore
+# repaired again, in both the flow's mode and shift.
+if {$resized(clk) + $resized(ring_clk) > 0} {
+  set before [pin_snapshot $block]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  source $::env(PROJECT_ROOT)/flow/ldpc_top/shift_hold.tcl
+  detailed_placement
+  check_placement -verbose
+  route_changed $block $before
+}
+
 # A buffer that repair puts on a routed net has no extraction yet, so repair
 # sizes it as if its net had no wire: in release 1.3's first run, five
 # sg13g2_buf_1 drove the spine's 1.7 mm channel crossings at 524 fF and
