@@ -202,9 +202,10 @@ Review of the first full pass
        96.65 mW when only the RTL's pins keep it, so the difference is the
        propagated activity of the combinational logic. BIST is lower by
        sign-off's method too (54.65 mW a core, top drop 0.635%), so the
-       peak is the workload at sign-off's figures. Taps on the west and
-       east edges, added while the figure was open, stay: they hold the
-       cores' drop to an estimated 0.28% even at 96.6 mW a core.
+       peak is the workload at sign-off's figures. The top has the six
+       taps a rail of the requirements, north and south, and sign-off
+       reads 0.624% on VSS at 54.80 mW a core, which leaves the 1.0% share
+       up to about 88 mW a core.
      - ``make power-compare``; ``signoff run`` power and ir at both levels,
        and their BIST variants (:doc:`power_peak`)
    * - R7

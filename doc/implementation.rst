@@ -620,26 +620,27 @@ then east and west on the TopMetal2 straps to the cores.
 
    * - taps
      - power of a core
-     - static drop, VSS
+     - static drop
    * - north and south, 10 um straps, 30 um taps
-     - 67.05 mW (sign-off's)
-     - 1.17% at ``u_core1``, 11.6 mV of its 14 mV at the spine's centre line
+     - 67.05 mW (sign-off's, release 1.0)
+     - 1.17% on VSS at ``u_core1``, 11.6 mV of its 14 mV at the spine's
+       centre line (estimate)
    * - north and south, the straps above
-     - 67.05 mW (sign-off's)
-     - 0.76% (VDD 0.69%)
+     - 67.05 mW (sign-off's, release 1.0)
+     - 0.76% on VSS, 0.69% on VDD (estimate)
    * - north and south, the straps above
      - 96.6 mW (``make power``)
-     - 1.07%, cores only
-   * - all four sides, the straps above
-     - 96.6 mW (``make power``)
-     - 0.28%, cores only
+     - 1.07%, cores only (estimate)
+   * - north and south, the straps above, main's layout
+     - 54.80 mW (sign-off's)
+     - 0.624% on VSS (7.49 mV, at ``u_core1``), 0.565% on VDD (at
+       ``u_core2``), sign-off
 
-Sign-off of release 1.0, with the taps on all four sides and each core at
-its own 67.22 mW, reads 0.244% on VDD (at ``u_core2``) and 0.200% on VSS.
-The third and fourth rows above are estimates from ``analyze_power_grid`` on
-the layout of 371b523 with the layer resistances of the kit and each core's power placed
-at its instance, the top's own cells left out. The top's share of the limit
-is 1.0%.
+The estimates are from ``analyze_power_grid`` on the layout of 371b523 with
+the layer resistances of the kit and each core's power placed at its
+instance, the top's own cells left out. The last row is sign-off's, with
+each core at its own figure (``runs/main-layout.rst``). The top's share of
+the limit is 1.0%, which the drop reaches at about 88 mW a core.
 
 Top clock
 =========

@@ -474,12 +474,11 @@ a replay of this sequence.
 Supply
 ======
 
-``VDD`` and ``VSS`` each have twelve taps on TopMetal2, each 60 um long,
-three on each side of the die: north and south over the spine, west and
-east at the ends of the TopMetal2 straps at the heights of the two core rows
-and the channel. Their positions are in the pin table. The static drop is
-limited to 2% per rail at 1.25 times the peak power, shared as 0.6% in the
-core and 1.0% at the top.
+``VDD`` and ``VSS`` each have six taps on TopMetal2, each 60 um long, three
+on the north edge and three on the south edge, over the spine. Their
+positions are in the pin table. The modem's top level feeds the block from
+those edges alone. The static drop is limited to 2% per rail at 1.25 times
+the peak power, shared as 0.6% in the core and 1.0% at the top.
 
 .. list-table::
    :header-rows: 1
@@ -488,17 +487,21 @@ core and 1.0% at the top.
      - value
      - source
    * - peak power, whole block: the low-SNR workload at the iteration limit
-     - 226.6 mW (four cores at 54.22 mW and the top's own logic)
+     - 226.4 mW (four cores at 54.80 mW and the top's own logic)
      - sign-off of ``ldpc_top``, each core at its own figure (see :doc:`power_peak`)
    * - power of one core, workload
-     - 54.22 mW
+     - 54.80 mW
      - sign-off of ``ldpc_core``, gate-level activity
    * - worst static drop, top, at the workload's power
-     - 0.198% on VDD (2.38 mV, at ``u_core2``), 0.165% on VSS
+     - 0.624% on VSS (7.49 mV, at ``u_core1``), 0.565% on VDD
      - sign-off of ``ldpc_top``
    * - worst static drop, core, at the workload's power
-     - 0.025% (0.30 mV)
+     - 0.028% (0.34 mV)
      - sign-off of ``ldpc_core``
+
+These figures are main's (``runs/main-layout.rst``). Releases 1.0 to 1.3
+have twelve taps a rail, three on each side of the die, and their drop at
+the top is under 0.25%.
 
 All 18 memories under BIST draw less than the workload by sign-off's own
 method (:doc:`power_peak`).

@@ -681,7 +681,13 @@ Mutants
 
 The mutant check passes at both levels in the runs named above. At the top
 all 30 mutants drawn over all modules and all 20 in control logic are
-caught. Two more are proved equivalent and one is set aside by rule. In the
+caught, and one more is proved equivalent. Two mutants of the ring node
+survived a draw with four handshake channels: a channel's synchronized
+acknowledge inverted, which left the three channels that the ring needs, and
+``channel_free`` stuck at 1. With three channels the ``registers`` run's
+frames cut short by a marker catch the first, and its writes with ``clk``
+stopped catch the second, whose fourth write takes channel 0 from the first
+(``CONTROL`` stays 1). In the
 core 28 of the 30 (93.3%) and 19 of the 20 (95%) are caught. One more of
 each draw is proved equivalent and one of the 30 is set aside, which leaves
 the three survivors below.

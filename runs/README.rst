@@ -680,3 +680,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 at both levels (DRC and LVS pass)
      - unchanged; every kit cell matches the kit's GDS; only layer 235/4 differs from the old stream
      - 1bae3d1 on 88e1384's rebuild
+   * - :doc:`main-layout`
+     - ``ldpc_core``, ``ldpc_top``
+     - main's RTL (three faults mended) and six supply taps a rail: ``make signoff`` twice, then the top again from its tree stage and from its routed repair
+     - +0.363 (core), +0.155 (top)
+     - 0
+     - +0.007 (core), +0.057 (top)
+     - 0
+     - 0 (sign-off's DRC clean)
+     - core 34,374 cells, SIGNOFF PASS; top 9,146 cells, SIGNOFF OPEN on one data slew (``wire8905/A`` 0.7566 ns); earlier runs failed core hold (-0.049 ns), ``ring_clk``'s goal and top shift hold
+     - 1e953ac, d4ab6ae, 1abe8ad, 42bd492

@@ -75,9 +75,16 @@ picture of release 1.3 at 7.692 ns (`runs/timing-130.rst`), a top tree
 stage that repeats (`runs/top-repeat.rst`), a routed repair that extracts
 as sign-off does (`runs/extraction.rst`), and a stream step that draws each
 kit cell as the kit does, compared cell by cell (`runs/gds-kit-cells.rst`).
-Main's `make signoff` at 1bae3d1 signs off the core (SIGNOFF PASS); its
-top, a new layout since `IDCODE` changes the synthesized netlist, is
-SIGNOFF FAIL on four goals (below), every other check passing.
+Main also mends three RTL faults that releases 1.0 to 1.3 carry (a frame
+whose first beat meets a BIST grant is taken into the run and overwritten,
+a ring access after a read cut short by a marker is answered not ready, and
+the core's BIST done and fail bits show an older run's result for a cycle
+at the start of a run), and feeds the top from the six supply taps a rail
+of the requirements, three on the north edge and three on the south, where
+the releases have twelve. Its layout (42bd492, `runs/main-layout.rst`) is
+new at both levels: the core SIGNOFF PASS, and the top SIGNOFF OPEN on one
+data slew 6.6 ps over its limit, listed in `tb/pending`, every other check
+and goal passing.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -96,8 +103,8 @@ Figures are from release 1.3's run (88e1384, attempt 4 of
 full) and the project's own checks on the same final netlists; release
 1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
 from its ECO. The kit-cell row is of release 1.3's rebuild streamed again,
-and the last row of main's run at 1bae3d1, each as named; every row but
-the last is closed.
+and the last two rows of main's layout (42bd492), each as named; every row
+but the last is closed.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
@@ -126,7 +133,8 @@ the last is closed.
 | scan links, slow | 300 fF | | 172.7 fF at most, the longest 1,345 um |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | every kit cell in the GDS as in the kit's GDS, flat, every layer (`make gds-kit`) | match | match on the new stream of the rebuild's databases (1bae3d1, `runs/gds-kit-cells.rst`); attempt 4's own stream did not | match on the new stream, as for the core |
-| sign-off of main (1bae3d1, `make signoff`, first run of `runs/top-repeat.rst`); open | SIGNOFF PASS | SIGNOFF PASS, the core's figures as above | SIGNOFF FAIL on four goals (`clk` slow 3.1714 ns, `ring_clk` slow 3.4439 and typical 2.1650 ns, clock network 2.769 mW), now in `tb/pending`; setup +0.313 ns, hold +0.051 ns, 9,009 placed cells |
+| main's layout (42bd492, `runs/main-layout.rst`): setup, hold, port skew, IR drop, clock network | as above | +0.363 ns, +0.007 ns, 0.253 ns, 0.028%, 6.75 mW; 54.80 mW, 34,374 placed cells | +0.155 ns, +0.057 ns, 0.204 ns, 0.624% on VSS with six taps a rail, 2.64 mW; 226.36 mW, 9,146 placed cells; `clk` 3.102, 1.974, 1.342 ns and `ring_clk` 3.526, 2.218, 1.500 ns (goals met) |
+| sign-off of main's layout (42bd492); open | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: data slew at `wire8905/A` 0.7566 ns (limit 0.75), in `tb/pending`; every other check passes |
 
 ## Signed off and open
 
@@ -142,16 +150,13 @@ on release 1.3's top: `make top-trunk-check` reads no marker on the held
 trunk and redraws no net (attempts 3 and 4), and its bad input, the rule
 widened to 2 um, reads 1,439 markers on the trunk (attempt 3).
 
-Main (1bae3d1, `make signoff` on a fresh clone with an empty build folder,
-beside another `make signoff`, first run of `runs/top-repeat.rst`): the
-core SIGNOFF PASS; the top SIGNOFF FAIL on four goals and passing every
-other check (setup +0.313 ns, hold +0.051 ns, port skew 0.285 ns). Own
-checks pass on its netlists (scan flush, four-state, BIST with and without
-faults, flat timing and flat clock), every kit cell in both levels' GDS
-matches the kit's, and the hand-off views were built and read back. Two
-runs of its top give the same DEF from global placement through the routed
-repair. Release 1.3's layout with main's routed repair is SIGNOFF PASS with
-every goal met (`runs/extraction.rst`).
+Main's layout (42bd492, `runs/main-layout.rst`): the core signed off in
+full (SIGNOFF PASS); the top SIGNOFF OPEN on one data slew, every other
+check and every goal passing. It was built in four runs on one build
+folder: `make signoff` twice (1e953ac, d4ab6ae), then the top again from
+its tree stage (1abe8ad) and from its routed repair (42bd492), each stage
+on inputs equal to 42bd492's. A single `make signoff` of 42bd492 was not
+run.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -162,12 +167,15 @@ Open and estimated:
 
 | item | state |
 |---|---|
-| main's top fails four sign-off goals | listed in `tb/pending` after the run, which had none and read SIGNOFF FAIL; `make signoff` at 1bae3d1: `clk` slow mean 3.1714 ns (at most 3.1218), `ring_clk` slow and typical 3.4439 and 2.1650 ns (at least 3.451 and 2.168), clock network 2.769 mW (at most 2.7); the routed balance stopped at its limit of four resizings and does not resize `ring_clk`, which the tree stage left 23 ps short (`runs/extraction.rst`); release 1.3's layout with the same repair passes every goal |
+| main's top: one data slew over its limit | `wire8905/A` 0.7566 ns against 0.75 at the slow corner, listed in `tb/pending`: the load of a 1.7 mm channel crossing whose driver is already an `sg13g2_buf_16`; the channel has no rows for a repeater, and the routed check only sizes drivers; a smaller load buffer reads 0.7487 ns on sign-off's extraction but was not made (`runs/main-layout.rst`) |
+| releases 1.0 to 1.3 carry three RTL faults that main mends | a frame whose first beat is taken in the cycle of a BIST grant is overwritten by the run and decoded from what March C- left (hold input off, or wait until `s_axis_tready` is low, before a BIST request); a ring access after a read cut short by a marker can be answered not ready (send whole frames); the core's done and fail bits show an older run's result for one cycle at the start of a run, which the top's BIST controller ignores |
+| releases 1.0 to 1.3 have twelve supply taps a rail | three on each side of the die; main has the six of the requirements, north and south, and the modem's top level feeds it from those edges alone |
+| static drop at `make power`'s figure | with six taps the top's drop reaches its 1.0% share at about 88 mW a core; sign-off's 54.80 mW gives 0.624%, `make power`'s propagated 96.6 mW would give about 1.1% (`doc/implementation.rst`, Top power grid) |
 | the 130 MHz grade: transforms | each stage's `phase` register drives 72 selects: -0.454 ns at 7.692 ns, 420 endpoints a core; a copy for each butterfly, or selects precomputed, costs no cycle and 24 registers a core (`runs/timing-130.rst`) |
 | the 130 MHz grade: streams | the input stream's `s_axis_tready` and first registers need the north pins and precomputed terms (-0.82 ns at the top, -0.96 ns flat); `m_axis_tready` needs a register slice at the east edge (-0.21 ns, one cycle of output latency) |
 | the 130 MHz grade: memories, constraints, power | `u_chk_lo` and `u_in_buf` capture 0.43 and 0.40 ns early and read +0.061 and +0.008 ns: each memory's capture registers belong on its last clock buffer; the core's port budget at 7.692 ns fails on `rst_n` (-0.199 ns) and needs deriving again with the reset apart; power at 130 MHz on release 1.3's layout 62.10 mW a core and 256.30 mW at the top, against the grade's planned 64.0 and 266.8 mW, with the BIST windows to derive again at 7.692 ns |
 | the top's repeat is shown from synthesis through the routed repair | two runs of 1bae3d1 on one machine at 8 threads, one beside other runs, give the same DEF at six stages (`runs/top-repeat.rst`); the core's stages, fill and GDS were not compared, and another machine only at the tree stage |
-| glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); the top's 0.198% drop leaves a wide margin to its 1.0% |
+| glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); main's 0.624% drop at the top leaves a margin of about 60% of the cores' power to its 1.0% |
 | the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
 | `make power` propagates the activity of the combinational logic from the RTL's pins | on release 1.1's layout it reads 82.7 to 83.6 mW a core where sign-off's gate-level activity gives 54.2 mW; sign-off's figure is the peak (`doc/power_peak.rst`) |
 | three core mutants survive | each is shown in `doc/verification.rst` to change nothing that a port can observe |
@@ -175,7 +183,7 @@ Open and estimated:
 | four-state run of the core alone holds its inputs at 0 | it cannot show an unknown that a reset-less register loads from an input |
 | the top's timing reads each core as its abstract | the boundary is judged by flat timing of both netlists (`doc/flat_checks.rst`) |
 | spare flip-flops are not held against repair | the tree builder stops on a held flip-flop; no step of the flow removes unloaded cells, and the spare table is written from the final databases |
-| the routed repair takes sign-off's capacitance scale from its SPEF units | 1.12 (slow) and 0.88 (fast), typed into `flow/ldpc_top/route_repair.tcl` (`runs/extraction.rst`); the balance then reads sign-off's own means to within 1.4 ps, with no offset; a change to sign-off's extraction or corners needs the factors read again; the core's routed repair still reads nominal capacitance |
+| the routed repair takes sign-off's capacitance scale from its SPEF units | 1.12 (slow) and 0.88 (fast), typed into `flow/scripts/routed_repair.tcl` (`runs/extraction.rst`); the balance then reads sign-off's own means to within 1.4 ps, with no offset; a change to sign-off's extraction or corners needs the factors read again; the core's routed repair reads nominal capacitance in its first round and sign-off's in its hold rounds |
 | the detailed router reads a routed wire of a non-default rule at the layer's default width | in a new session it sees the trunk's 1 um wire 0.2 um wide, reads its jogs as same-net spacing faults (28 markers on release 1.3's top) and redraws it; `make top-trunk-check` and a metal fix on release 1.3 therefore hold the trunk off the router, blocked at its drawn outline grown by the rule's spacing with cut corners (`flow/ldpc_top/trunk_hold.tcl`), which holds a neighbour off a corner to 0.415 um where the rule asks 0.42; the hold with a change has not been routed, since no fix is made |
 | flat `clk` skew from the corner pin | 0.684 ns at the slow corner (limit 0.8; release 1.2: 0.507): the top's registers run later and wider than release 1.2's, the output slice 0.25 ns late |
 | port skew at the tree stage | sign-off reads 0.410 ns (limit 0.5); the aim of 0.35 ns at the tree stage was not judged separately, since the tree stage's parasitics misjudge the top's tree by about 0.4 ns |
