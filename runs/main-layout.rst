@@ -183,3 +183,23 @@ sign-off were not made. The miss stands in ``tb/pending``.
 
 ``runs/top-layout-main.png`` is this run's top, from its final DEF
 (``scripts/layout_picture.py``).
+
+Own checks and flat timing of the fourth run:
+
+.. code-block:: text
+
+   corner  mode     setup top_to_core  setup core_to_top  setup core_to_core  setup all  hold top_to_core  hold core_to_top  hold core_to_core  hold all
+   slow    func     3.842              1.716              1.180               -0.151     0.592             0.995             5.616              0.067
+   fast    func     6.671              3.186              2.919               2.502      0.167             0.399             4.784              -0.005
+   FLAT TIMING FAIL (8 of 8 reports)
+   FLAT CLOCK PASS (8 of 8 reports)
+
+Scan flush, four-state, clock figures, BIST with and without faults, the
+kit cells of both GDS files and the hand-off read-back passed; ``make
+flat-clock`` was run on its own after flat timing had failed. The flat
+setup miss is ``s_axis_tvalid`` to ``u_axis_in.s_axis_tready``: flat
+timing counts the input delay from the register nearest the mean of all
+registers, a core's, which the new core tree puts about 0.26 ns later than
+the top's own port registers. The flat hold miss lies inside ``u_core2``,
+``u_update/post_write_data[34]`` to ``u_post_lo``'s data input, 12 ps worse
+than the core's own sign-off (+0.007 ns). Neither was mended.

@@ -156,7 +156,12 @@ check and every goal passing. It was built in four runs on one build
 folder: `make signoff` twice (1e953ac, d4ab6ae), then the top again from
 its tree stage (1abe8ad) and from its routed repair (42bd492), each stage
 on inputs equal to 42bd492's. A single `make signoff` of 42bd492 was not
-run.
+run. Own checks on its netlists pass: scan flush of every chain, four-state
+reset, clock figures, BIST with and without injected memory faults, every
+kit cell in both GDS files, the power peak (344.6 mW by `make power`), the
+hand-off views read back, and flat clock (`clk` 2.967 to 3.623 ns, 0.656 ns
+skew at the slow corner). Flat timing fails (below): the boundary paths
+pass (setup +1.180 ns, hold +0.167 ns), paths within one level do not.
 
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
@@ -167,6 +172,7 @@ Open and estimated:
 
 | item | state |
 |---|---|
+| main's flat timing within one level | setup -0.151 ns from `s_axis_tvalid` to `s_axis_tready`'s register: flat timing counts the port's input delay from the register nearest the mean of all registers, a core's, about 0.26 ns later than the top's own (+0.155 ns at sign-off); hold -0.005 ns inside `u_core2` at `u_post_lo`'s data input, where the core alone reads +0.007 ns; boundary paths pass; release 1.3's flat run read +0.041 and +0.003 ns; no change was made (`runs/main-layout.rst`) |
 | main's top: one data slew over its limit | `wire8905/A` 0.7566 ns against 0.75 at the slow corner, listed in `tb/pending`: the load of a 1.7 mm channel crossing whose driver is already an `sg13g2_buf_16`; the channel has no rows for a repeater, and the routed check only sizes drivers; a smaller load buffer reads 0.7487 ns on sign-off's extraction but was not made (`runs/main-layout.rst`) |
 | releases 1.0 to 1.3 carry three RTL faults that main mends | a frame whose first beat is taken in the cycle of a BIST grant is overwritten by the run and decoded from what March C- left (hold input off, or wait until `s_axis_tready` is low, before a BIST request); a ring access after a read cut short by a marker can be answered not ready (send whole frames); the core's done and fail bits show an older run's result for one cycle at the start of a run, which the top's BIST controller ignores |
 | releases 1.0 to 1.3 have twelve supply taps a rail | three on each side of the die; main has the six of the requirements, north and south, and the modem's top level feeds it from those edges alone |
