@@ -83,8 +83,9 @@ at the start of a run), and feeds the top from the six supply taps a rail
 of the requirements, three on the north edge and three on the south, where
 the releases have twelve. Its layout (42bd492, `runs/main-layout.rst`) is
 new at both levels: the core SIGNOFF PASS, and the top SIGNOFF OPEN on one
-data slew 6.6 ps over its limit, listed in `tb/pending`, every other check
-and goal passing.
+data slew 6.6 ps over its limit, every other sign-off check and goal
+passing. The project's flat timing fails on paths within one level; both
+misses are listed in `tb/pending`.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
