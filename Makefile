@@ -180,7 +180,7 @@ ci-signoff:
 
 ci-flow: core-check core-bad-input core-early
 
-ci: ci-signoff ci-flow top-early assertions fourstate gds-kit-bad-input study-130-bad-input
+ci: ci-signoff ci-flow top-early assertions fourstate gds-kit-bad-input wide-space-bad-input study-130-bad-input
 
 # The whole run, on release 1.1's flow with the RTL of rtl/: the core to its
 # repaired GDS, then the core's sign-off beside the top's flow. The top's

@@ -1,4 +1,4 @@
-.PHONY: kit-cells stream gds-kit gds-kit-bad-input
+.PHONY: kit-cells stream gds-kit gds-kit-bad-input wide-space-bad-input
 
 GDS_KIT_DIR := build/gds-kit
 
@@ -75,3 +75,23 @@ gds-kit-bad-input:
 	  echo "check_kit_cells.py fails on $$gds, as it must: $$(tail -n 1 $$log)"; \
 	  grep " on layer 235/4" $$log; \
 	done
+
+# The sign-off's own deck of TopMetal2's wide-line space (TM2.bR) on pairs of
+# lines drawn for it: it must mark exactly the two bad pairs, 7 um lines 2 and
+# 4.9 um apart over 100 um, and neither the pair 5 um apart, the 5 um lines,
+# nor the pair over a 50 um run.
+WIDE_SPACE_DIR := build/wide-space
+WIDE_SPACE_DECK := signoff/decks/topmetal2_wide_space.drc
+KLAYOUT ?= klayout
+
+wide-space-bad-input:
+	mkdir -p $(WIDE_SPACE_DIR)
+	$(PYTHON) tests/cases/topmetal2_wide_space.py --out $(WIDE_SPACE_DIR)/pairs.gds
+	rm -f $(WIDE_SPACE_DIR)/pairs.lyrdb
+	$(KLAYOUT) -b -r $(WIDE_SPACE_DECK) -rd input=$(abspath $(WIDE_SPACE_DIR))/pairs.gds -rd top_cell=wide_space \
+	  -rd report=$(abspath $(WIDE_SPACE_DIR))/pairs.lyrdb > $(WIDE_SPACE_DIR)/pairs.log 2>&1 || { tail -n 3 $(WIDE_SPACE_DIR)/pairs.log; exit 1; }
+	@test -f $(WIDE_SPACE_DIR)/pairs.lyrdb || { echo "$(WIDE_SPACE_DECK) wrote no report"; exit 1; }
+	@found="$$(grep -o '<value>edge-pair: [^<]*' $(WIDE_SPACE_DIR)/pairs.lyrdb | sed 's/<value>edge-pair: //' | xargs)"; \
+	  want="(0,7;100,7)|(100,9;0,9) (0,43;100,43)|(100,47.9;0,47.9)"; \
+	  [ "$$found" = "$$want" ] || { echo "$(WIDE_SPACE_DECK) marks \"$$found\", not \"$$want\""; exit 1; }; \
+	  echo "$(WIDE_SPACE_DECK) marks the two bad pairs and no other, as it must: $$found"

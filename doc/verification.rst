@@ -982,6 +982,25 @@ the 512x32's shapes on that layer. ``GDS_KIT_BAD`` names further
 ``GDS:TOP`` pairs that must fail in the same way, such as release 1.3's own
 GDS files.
 
+TopMetal2 wide-line space
+-------------------------
+
+The kit's rule TM2.bR asks 5 um between TopMetal2 lines where at least one is
+wider than 5 um and the parallel run is more than 50 um. The kit's deck
+marks a line beside a wide one only where the line is itself no wider than
+5 um, and the sign-off's drc runs that deck. The top's sign-off therefore
+also runs an own deck (``signoff/decks/topmetal2_wide_space.drc``, item
+``own/topmetal2_wide_space/TM2.bR``): the wide parts of TopMetal2 outside
+IND (shrunk and grown by 2.5 um) are checked for space among themselves and
+against every TopMetal2 line, both at 5 um over a projected run of more than
+50 um.
+
+The bad input (``make wide-space-bad-input``) is
+``tests/cases/topmetal2_wide_space.py``: five pairs of TopMetal2 lines. The
+deck must mark exactly the two pairs of 7 um lines 2 um and 4.9 um apart
+over 100 um, and neither the pair 5 um apart, the pair of 5 um lines 2 um
+apart, nor the pair 2 um apart over a run of 50 um.
+
 Clock insertion
 ---------------
 

@@ -66,6 +66,10 @@ sdc = ["sdc/ldpc_top.sdc"]
 name = "bist"
 sdc = ["sdc/ldpc_top.sdc"]
 
+# the kit's TM2.bR, which the kit's deck does not mark between two wide lines
+[decks]
+own = ["signoff/decks/topmetal2_wide_space.drc"]
+
 [files]
 synth = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/1_2_yosys.v"
 odb = "build/ldpc_top/results/ihp-sg13g2/ldpc_top/base/6_final.odb"

@@ -254,13 +254,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run; the bad inputs of the kit-cell comparison and of the 130 MHz study's tables |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels; the core flow through global placement with its checks; the early sign-off run of both levels; RTL assertions and the four-state run; the bad inputs of the kit-cell comparison, of the TopMetal2 wide-line deck and of the 130 MHz study's tables |
 | `make signoff` | both levels from a clean checkout to GDS with the RTL of `rtl/`, the core's repair, both sign-off runs (their figures go to `runs/signoff.csv`), the hand-off views, the ten longest scan links (`make top-scan-links`) and every own check; stage ends in `build/signoff-stages.txt` |
 | `make top-trunk-check`, `make top-trunk-check-bad-input` | one pass of the detailed router on an unchanged copy of the final top with the clock trunk held at its drawn outline and rule: its markers on the trunk, the nets it redraws and the trunk's wires once released; and the same with the trunk's rule widened to 2 um, where it must fail |
 | `make eco-src`, `make eco-gds`, `make eco-report`, `make eco-bad-input`, `make eco-picture` | release 1.2, at its commit 3ec510f: the patched RTL and bench in `build/eco/src`; the ECO on the top's routed database; its nets' wires and slews; the release check on a database with a moved spare; the picture of the changed wiring. At main, `make eco-src` only says that `rtl/` holds the patch and that the next metal fix starts from release 1.3's routed top |
 | `make core-gds`, `make core-eco`, `make top-gds` | one level's flow to GDS; the core's repair on its routed database |
 | `make stream STREAM_LEVEL=ldpc_core\|ldpc_top STREAM_ODB=FILE [STREAM_CORE_GDS=FILE]` | one level's database streamed again by the flow's merge, as flow variant `stream`, the kit's cells read from `make kit-cells`' file |
 | `make gds-kit`, `make gds-kit-bad-input` | every kit cell in both levels' final GDS (`GDS_KIT_CORE`, `GDS_KIT_TOP`), flattened, against the kit's GDS on every layer; and the core's kit files stacked as release 1.3's stream step read them, where it must fail |
+| `make wide-space-bad-input` | the top sign-off's own TopMetal2 wide-line deck (`signoff/decks/topmetal2_wide_space.drc`, the kit's TM2.bR) on five pairs of lines, where it must mark exactly the two bad pairs |
 | `make top-repeat-check REPEAT_FIRST=DIR REPEAT_SECOND=DIR` | the top's six stages from global placement to the routed repair of two build folders, written as DEF and compared |
 | `make study-130` | release 1.3's final databases timed and powered at 7.692 ns by sign-off, flat timing at that period, and the study's tables (`runs/timing-130.rst`); `CLK_PERIOD_NS` sets the period of both constraint files (8.695 ns unless set) |
 | `make verify` | RTL assertions, four-state runs of RTL and netlists, scan flush, clock figures, BIST with and without memory faults on the netlists |
