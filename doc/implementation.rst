@@ -453,9 +453,8 @@ hook swaps every flip-flop outside the TAP for its scan twin
 1,667.52 by 1,111.32 um, so the die is 4,735.68 by 2,370.06 um and the spine
 is 1,280.64 um wide. The core of release 1.0 is one site narrower, and the
 spine keeps its width. The 60 um margin holds the supply ring in its outer
-25 um (the rows start 25.44 um inside the west and east edges and 26.46 um
-inside the south and north edges) and 35 um of rows for port buffers and the
-clock trunk.
+20 um (the rows start 20 um inside the die edge) and 40 um of rows for port
+buffers and the clock trunk.
 
 .. list-table::
    :header-rows: 1
@@ -589,10 +588,12 @@ nets of the same name (``flow/ldpc_top/pdn.tcl``).
      - use
      - width, pitch
    * - TopMetal1 and TopMetal2
-     - ring in the die's outer 25 um, TopMetal2 along the north and south
+     - ring in the die's outer 20 um, TopMetal2 along the north and south
        edges, TopMetal1 along the east and west edges
-     - 7 um a rail, 5 um apart (TM2.bR, the space beside a TopMetal2 line
-       wider than 5 um), 2 um from the rows
+     - TopMetal1 7 um a rail, 2 um apart, 2 um from the rows; TopMetal2 5 um
+       a rail (the kit asks 5 um beside a TopMetal2 line wider than 5 um over
+       a run of more than 50 um, TM2.bR), 2 um apart, 6 um from the rows, its
+       outer edge 4.68 um inside the die
    * - Metal1
      - cell rails
      - 0.44 um, every row
@@ -630,7 +631,7 @@ pin by less than a via, and leaves them without one. ``check_power_grid`` finds 
 
 The taps are six per rail on TopMetal2, three on the north edge and three
 on the south edge (``flow/ldpc_top/supply_taps.tcl``). Each is a pin 60 um
-long, the size of a bump, on that net's ring side over the spine, at 300 um
+long, the size of a bump, and 5 um wide, on that net's ring rail over the spine, at 300 um
 steps from the spine's centre line, VDD 50 um west and VSS 50 um east of each
 step. The current runs north and south on the spine's TopMetal1 straps and
 then east and west on the TopMetal2 straps to the cores.

@@ -13,19 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cores. With 10 um straps the drop reached 1.17% at u_core1's pins, 8 mV of
 # it in the spine. Straps of 18 um and 15 um keep TopMetal2 at 60% of the die,
 # under the kit's global maximum of 70%.
-# The ring's rails are 5 um apart, the kit's space beside a TopMetal2 line
-# wider than 5 um over a run of more than 50 um (TM2.bR). The straps' offsets
-# are held to the die's origin (36.16 um and 40.18 um less the core's origin),
-# so the straps do not move with the ring band.
-set core_area [[ord::get_db_block] getCoreArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set top1_offset [expr {36.16 - double([$core_area xMin]) / $dbu}]
-set top2_offset [expr {40.18 - double([$core_area yMin]) / $dbu}]
+# The ring's TopMetal2 rails are 5 um wide, since the kit asks 5 um beside a
+# TopMetal2 line wider than that over a run of more than 50 um (TM2.bR), and
+# sit 6 um from the rows, so that the outer rail's edge, which the TopMetal1
+# straps reach, lies 4.68 um inside the die.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 7.0 -spacings 5.0 -core_offsets 2.0
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths {7.0 5.0} -spacings 2.0 -core_offsets {2.0 6.0 2.0 6.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal1 -width 18.0 -spacing 7.0 -pitch 50.0 -offset $top1_offset -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal2 -width 15.0 -spacing 10.0 -pitch 50.0 -offset $top2_offset -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal1 -width 18.0 -spacing 7.0 -pitch 50.0 -offset 16.0 -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal2 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 17.5 -extend_to_core_ring
 # narrow via stacks from the rails, since the spine's cells draw little, leave
 # Metal2 to Metal5 free between the wide straps
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 10
