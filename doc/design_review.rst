@@ -204,8 +204,8 @@ Review of the first full pass
        sign-off's method too (54.65 mW a core, top drop 0.635%), so the
        peak is the workload at sign-off's figures. The top has the six
        taps a rail of the requirements, north and south, and sign-off
-       reads 0.624% on VSS at 54.80 mW a core, which leaves the 1.0% share
-       up to about 88 mW a core.
+       reads 0.707% on VSS at 54.80 mW a core, which leaves the 1.0% share
+       up to about 77 mW a core.
      - ``make power-compare``; ``signoff run`` power and ir at both levels,
        and their BIST variants (:doc:`power_peak`)
    * - R7

@@ -652,16 +652,17 @@ then east and west on the TopMetal2 straps to the cores.
    * - north and south, the straps above
      - 96.6 mW (``make power``)
      - 1.07%, cores only (estimate)
-   * - north and south, the straps above, main's layout
+   * - north and south, the straps above, 5 um TopMetal2 ring rails
+       (main's third layout)
      - 54.80 mW (sign-off's)
-     - 0.624% on VSS (7.49 mV, at ``u_core1``), 0.565% on VDD (at
-       ``u_core2``), sign-off
+     - 0.707% on VSS (8.48 mV, at ``u_core1``), 0.618% on VDD (at
+       ``u_core2``), sign-off; 0.624% and 0.565% with 7 um rails
 
 The estimates are from ``analyze_power_grid`` on the layout of 371b523 with
 the layer resistances of the kit and each core's power placed at its
 instance, the top's own cells left out. The last row is sign-off's, with
-each core at its own figure (``runs/main-layout.rst``). The top's share of
-the limit is 1.0%, which the drop reaches at about 88 mW a core.
+each core at its own figure (``runs/main-layout-3.rst``). The top's share
+of the limit is 1.0%, which the drop reaches at about 77 mW a core.
 
 Top clock
 =========

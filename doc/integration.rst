@@ -474,7 +474,7 @@ a replay of this sequence.
 Supply
 ======
 
-``VDD`` and ``VSS`` each have six taps on TopMetal2, each 60 um long, three
+``VDD`` and ``VSS`` each have six taps on TopMetal2, each 60 by 5 um, three
 on the north edge and three on the south edge, over the spine. Their
 positions are in the pin table. The modem's top level feeds the block from
 those edges alone. The static drop is limited to 2% per rail at 1.25 times
@@ -493,7 +493,7 @@ the peak power, shared as 0.6% in the core and 1.0% at the top.
      - 54.80 mW
      - sign-off of ``ldpc_core``, gate-level activity
    * - worst static drop, top, at the workload's power
-     - 0.624% on VSS (7.49 mV, at ``u_core1``), 0.565% on VDD
+     - 0.707% on VSS (8.48 mV, at ``u_core1``), 0.618% on VDD
      - sign-off of ``ldpc_top``
    * - worst static drop, core, at the workload's power
      - 0.028% (0.34 mV)

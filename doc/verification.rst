@@ -986,11 +986,12 @@ TopMetal2 wide-line space
 -------------------------
 
 The kit's rule TM2.bR asks 5 um between TopMetal2 lines where at least one is
-wider than 5 um and the parallel run is more than 50 um. The kit's deck
-marks a line beside a wide one only where the line is itself no wider than
-5 um, and the sign-off's drc runs that deck. The top's sign-off therefore
+wider than 5 um and the parallel run is more than 50 um. The kit's deck,
+run on its TopMetal2 table alone, marks a line beside a wide one only where
+the line is itself no wider than 5 um, and the sign-off's drc did not mark
+the top's 7 um ring rails 2 um apart. The top's sign-off therefore
 also runs an own deck (``signoff/decks/topmetal2_wide_space.drc``, item
-``own/topmetal2_wide_space/TM2.bR``): the wide parts of TopMetal2 outside
+``own/topmetal2_wide_space``, markers as rule ``TM2.bR``): the wide parts of TopMetal2 outside
 IND (shrunk and grown by 2.5 um) are checked for space among themselves and
 against every TopMetal2 line, both at 5 um over a projected run of more than
 50 um.

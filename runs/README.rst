@@ -710,3 +710,13 @@ clock tree is built. Area is the standard cells and SRAMs placed in the core.
      - 0 (sign-off's DRC clean)
      - core 34,379 cells, SIGNOFF PASS; top 9,116 cells, FAIL on the stale pending row only, then SIGNOFF PASS; worst data slew 0.653 ns; flat timing passes (+0.012 ns setup, +0.013 ns hold)
      - b295ae9, 8e3021f, a61f027
+   * - :doc:`main-layout-3`
+     - ``ldpc_core``, ``ldpc_top``
+     - ``make signoff`` of 03cc870 from a clean clone (TopMetal2 ring rails 5 um apart in a 25 um band: core signed off, top stopped at its tree stage on GRT-0116), then ``make signoff`` of 8d93961 (5 um rails 2 um apart in the 20 um band) on the same clone, the top's build removed
+     - +0.363 (core), +0.318 (top)
+     - 0
+     - +0.0305 (core), +0.0126 in ``shift`` (top)
+     - 0
+     - 0 (sign-off's DRC clean, own TopMetal2 wide-line deck clean)
+     - core 34,379 cells, SIGNOFF PASS; top 9,116 cells, SIGNOFF PASS; static drop 0.707% (0.624% with 7 um rails); flat timing passes (+0.012 ns setup, +0.013 ns hold)
+     - 03cc870, 8d93961

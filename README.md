@@ -95,6 +95,13 @@ an endpoint short. The second layout is built by `make signoff` of
 slew 0.653 ns, setup +0.318 ns, hold +0.0126 ns in `shift`), and the top's
 verdict FAIL on one stale `tb/pending` row only; with the rows removed
 (a61f027), sign-off of the top on the same build reads SIGNOFF PASS.
+Every layout before the third, releases included, lays the top's TopMetal2
+ring as 7 um rails 2 um apart, which breaks the kit's TM2.bR along the
+north and south edges. The third layout (`runs/main-layout-3.rst`) makes
+those rails 5 um wide and the top's sign-off runs an own TopMetal2
+wide-line deck; `make signoff` of 8d93961 gives SIGNOFF PASS at both levels
+in one invocation, the figures of the second layout but a static drop of
+0.707% at the top.
 
 **Release 1.1** stands on commit 9d221ea (record `runs/release-1.1.rst`,
 attempt 7): power and area recovery, with clock trees sized for their
@@ -113,9 +120,9 @@ Figures are from release 1.3's run (88e1384, attempt 4 of
 full) and the project's own checks on the same final netlists; release
 1.2's figures (3ec510f, `runs/release-1.2.rst`) in brackets, the top's
 from its ECO. The kit-cell row is of release 1.3's rebuild streamed again,
-and the last three rows of main's two layouts, each as named. Every row is
-closed; the last row's top verdict comes from a second sign-off run on the
-same build (open table, first row).
+and the last five rows of main's three layouts, each as named. Every row is
+closed; the verdict of main's second layout at the top comes from a second
+sign-off run on the same build, that of the third from its one run.
 
 | target | limit | `ldpc_core` | `ldpc_top` |
 |---|---|---|---|
@@ -131,7 +138,7 @@ same build (open table, first row).
 | clock network power, typical (goal at the top) | 2.7 mW at the top | 6.90 mW (6.46) | 2.58 mW (5.45) |
 | static IR drop at the workload's power | 0.6% core, 1.0% top | 0.025% | 0.198%, the cores' power included |
 | power, low-SNR workload at the iteration limit, typical (goal) | 56.0 mW core, 236.0 mW top | 54.93 mW (54.22) | 226.74 mW (226.64) |
-| DRC (kit deck with extra rules) and LVS | clean | clean | clean |
+| DRC (kit deck with extra rules) and LVS | clean | clean | clean; the TopMetal2 ring breaks TM2.bR, which that deck does not mark (open table) |
 | antenna (`check_antennas`, the cores' pins judged) | clean | clean | clean |
 | frame, load and unload included | 8,600 cycles | 7,598 | |
 | iteration | 1,100 cycles | 1,026 | |
@@ -147,6 +154,8 @@ same build (open table, first row).
 | main's first layout (42bd492, `runs/main-layout.rst`): setup, hold, port skew, IR drop, clock network | as above | +0.363 ns, +0.007 ns, 0.253 ns, 0.028%, 6.75 mW; 54.80 mW, 34,374 placed cells | +0.155 ns, +0.057 ns, 0.204 ns, 0.624% on VSS with six taps a rail, 2.64 mW; 226.36 mW, 9,146 placed cells; SIGNOFF OPEN on data slew `wire8905/A` 0.7566 ns |
 | main's second layout (8e3021f, `make signoff` from a clean clone, `runs/main-layout-2.rst`): setup, hold, worst data slew, port skew, IR drop, clock network | as above | +0.363 ns, +0.0305 ns, 0.536 ns (memory input, limit 0.5952), 0.254 ns, 0.028%, 6.76 mW; 54.80 mW, 34,379 placed cells | +0.318 ns, +0.0126 ns (`shift`, fast), 0.653 ns, 0.391 ns, 0.624% (7.49 mV at 1.0% share) with six taps a rail, 2.66 mW; 226.43 mW, 9,116 placed cells; `clk` 3.090, 1.967, 1.339 ns and `ring_clk` 3.524, 2.213, 1.500 ns (goals met) |
 | sign-off of main's second layout | SIGNOFF PASS | SIGNOFF PASS (8e3021f's run) | SIGNOFF PASS, from a second `signoff run` on 8e3021f's build after the stale pending row's removal (a61f027); 8e3021f's own run read FAIL on that row only |
+| main's third layout (8d93961, `make signoff` in one invocation, `runs/main-layout-3.rst`): setup, hold, worst data slew, port skew, IR drop, clock network | as above | +0.363 ns, +0.0305 ns, 0.536 ns (memory input, limit 0.5952), 0.254 ns, 0.028%, 6.76 mW; 54.80 mW, 34,379 placed cells | +0.318 ns, +0.0126 ns (`shift`, fast), 0.653 ns, 0.391 ns, 0.707% on VSS (8.48 mV, against the top's 1.0% share) with six taps a rail and 5 um TopMetal2 ring rails, 2.66 mW; 226.43 mW, 9,116 placed cells; `clk` 3.090, 1.967, 1.339 ns and `ring_clk` 3.524, 2.213, 1.500 ns (goals met) |
+| sign-off of main's third layout, the top's own TopMetal2 wide-line deck (TM2.bR) included | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed), `own/topmetal2_wide_space` passing |
 
 ## Signed off and open
 
@@ -190,6 +199,15 @@ top's path to the ring node's reset synchronizer; boundary +0.150 ns), and
 flat clock reads `clk` 2.974 to 3.612 ns, 0.639 ns skew at the slow
 corner.
 
+Main's third layout (8d93961, `runs/main-layout-3.rst`): `make signoff`
+of 8d93961 ran in one invocation on a clone whose build folder kept the
+core of 03cc870's run (core inputs equal; the core's repair ran again) and
+had the top's build removed. Both levels read SIGNOFF PASS, the top's own
+TopMetal2 wide-line deck (TM2.bR) included. Timing, cells, clocks, own
+checks, the power peak (344.70 mW) and flat timing and clock equal the
+second layout's; the top's static drop is 0.707% on VSS (8.48 mV) with its
+5 um TopMetal2 ring rails.
+
 Release 1.2 (3ec510f): the core, release 1.1's top and release 1.2's ECO
 were signed off in full, with the kit's DRC deck and its extra rules clean;
 the ECO's sign-off held the change to release 1.1's database in `[frozen]`
@@ -199,17 +217,18 @@ Open and estimated:
 
 | item | state |
 |---|---|
-| main's second layout: one full run | `make signoff` of 8e3021f ran in one invocation from a clean clone, but its top verdict was FAIL on the stale pending row of the path it mended; the top's SIGNOFF PASS is from a second `signoff run` on the same build after the row's removal (a61f027), and no single `make signoff` of the final commit gives both verdicts |
+| `ldpc_top:drc:rule/TM2.bR` in releases 1.0 to 1.3 and main's first two layouts | the top's TopMetal2 ring, 7 um rails 2 um apart along the north and south edges over the whole die width, breaks the kit's 5 um beside a line wider than 5 um over a run of more than 50 um: two markers, centred at 2,367.84, 12.68 um and 2,367.84, 2,357.38 um; sign-off's run of the kit's deck marks only a narrow line beside a wide one and passed them. Main's third layout has 5 um rails (`runs/main-layout-3.rst`) |
+| TopMetal2 ring rails at the rule's width | the third layout's TopMetal2 rails are 5.0 um wide, which TM2.bR (lines wider than 5.0 um) leaves out; 7 um rails 5 um apart need a 25 um ring band, whose loss of a row at the north and south stopped the top's tree stage (GRT-0116, `runs/main-layout-3.rst`) |
 | flat setup on the top's `m_axis_tready` path | +0.012 ns in flat timing of main's second layout, where the top's own sign-off reads +0.318 ns on the same path (+0.168 ns flat on 93ea822's top); it passes with little room, and the cause of the 0.31 ns between the two was not traced |
 | main's top: wide rule held from the global router | the incremental global router stopped twice on an edge count below zero with the rule `wide_long` in place; the routed repairs hold those nets at the default rule while it works, so its congestion estimate leaves out their second track |
 | releases 1.0 to 1.3 carry four RTL faults that main mends | a frame whose first beat is taken in the cycle of a BIST grant is overwritten by the run and decoded from what March C- left (hold input off, or wait until `s_axis_tready` is low, before a BIST request); a ring access after a read cut short by a marker can be answered not ready (send whole frames); the core's done and fail bits show an older run's result for one cycle at the start of a run, which the top's BIST controller ignores; after a request cancelled by a Test-Logic-Reset before its start, `BIST_STATUS` shows the engines' older done and fail bits under the cancelled request's mask (read the status only after a run that started) |
 | releases 1.0 to 1.3 have twelve supply taps a rail | three on each side of the die; main has the six of the requirements, north and south, and the modem's top level feeds it from those edges alone |
-| static drop at `make power`'s figure | with six taps the top's drop reaches its 1.0% share at about 88 mW a core; sign-off's 54.80 mW gives 0.624%, `make power`'s propagated 96.6 mW would give about 1.1% (`doc/implementation.rst`, Top power grid) |
+| static drop at `make power`'s figure | with six taps the top's drop reaches its 1.0% share at about 77 mW a core; sign-off's 54.80 mW gives 0.707% with the third layout's 5 um TopMetal2 rails (0.624% with 7 um rails), `make power`'s propagated 96.6 mW would give about 1.2% (`doc/implementation.rst`, Top power grid) |
 | the 130 MHz grade: transforms | each stage's `phase` register drives 72 selects: -0.454 ns at 7.692 ns, 420 endpoints a core; a copy for each butterfly, or selects precomputed, costs no cycle and 24 registers a core (`runs/timing-130.rst`) |
 | the 130 MHz grade: streams | the input stream's `s_axis_tready` and first registers need the north pins and precomputed terms (-0.82 ns at the top, -0.96 ns flat); `m_axis_tready` needs a register slice at the east edge (-0.21 ns, one cycle of output latency) |
 | the 130 MHz grade: memories, constraints, power | `u_chk_lo` and `u_in_buf` capture 0.43 and 0.40 ns early and read +0.061 and +0.008 ns: each memory's capture registers belong on its last clock buffer; the core's port budget at 7.692 ns fails on `rst_n` (-0.199 ns) and needs deriving again with the reset apart; power at 130 MHz on release 1.3's layout 62.10 mW a core and 256.30 mW at the top, against the grade's planned 64.0 and 266.8 mW, with the BIST windows to derive again at 7.692 ns |
 | the top's repeat is shown from synthesis through the routed repair | two runs of 1bae3d1 on one machine at 8 threads, one beside other runs, give the same DEF at six stages (`runs/top-repeat.rst`); the core's stages, fill and GDS were not compared, and another machine only at the tree stage |
-| glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); main's 0.624% drop at the top leaves a margin of about 60% of the cores' power to its 1.0% |
+| glitch power | counted neither by sign-off nor by `make power` (gate-level activity without cell delays); main's 0.707% drop at the top leaves a margin of about 40% of the cores' power to its 1.0% |
 | the kit's `sg13g2_antennanp` has no diffusion area in its LEF | `check_antennas` credits no diode; the top's post-route step splits a clock leaf instead (`flow/ldpc_top/antenna_eco.tcl`), and the diodes count only in the kit's own deck |
 | `make power` propagates the activity of the combinational logic from the RTL's pins | on release 1.1's layout it reads 82.7 to 83.6 mW a core where sign-off's gate-level activity gives 54.2 mW; sign-off's figure is the peak (`doc/power_peak.rst`) |
 | three core mutants survive | each is shown in `doc/verification.rst` to change nothing that a port can observe |
